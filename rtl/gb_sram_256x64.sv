@@ -1,0 +1,71 @@
+// Single-port 256x64 SRAM macro with its read capture register.
+module gb_sram_256x64 (
+  input  logic        clk,
+  input  logic        rst_n,           // checks only
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [7:0]  addr,
+  input  logic [63:0] din,
+  input  logic        bist_hold,       // functional port blocked during BIST
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  output logic [63:0] dout_q           // read data, valid the cycle after the read
+);
+
+  logic        macro_men;
+  logic [63:0] macro_dout;
+  logic        read_q;
+
+  assign macro_men = men & ~bist_hold;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (macro_men),
+    .A_WEN       (wen),
+    .A_REN       (ren),
+    .A_ADDR      (addr),
+    .A_DIN       (din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   ({64{1'b1}})
+  );
+
+  // READ CAPTURE
+  always_ff @(posedge clk) begin
+    read_q <= (macro_men & ren & ~bist_en) | (bist_men & bist_ren & bist_en);
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      dout_q <= macro_dout;
+    end
+  end
+
+  // The datasheet allows no access in the cycle before and after A_BIST_EN changes.
+  logic access;
+  logic access_q;
+  logic bist_en_q;
+
+  assign access = macro_men | bist_men;
+
+  always_ff @(posedge clk) begin
+    access_q  <= access;
+    bist_en_q <= bist_en;
+  end
+
+  a_quiet_bist_edge: assert property (@(posedge clk) disable iff (!rst_n) (bist_en != bist_en_q) |-> (!access && !access_q) ##1 !access);
+
+endmodule
