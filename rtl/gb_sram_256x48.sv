@@ -1,7 +1,7 @@
 // Single-port 256x48 SRAM macro with its read capture register.
 module gb_sram_256x48 (
   input  logic        clk,
-  input  logic        rst_n,           // checks only
+  input  logic        rst_n,           // quiet-cycle checks only
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -14,12 +14,11 @@ module gb_sram_256x48 (
   input  logic        bist_ren,
   input  logic [7:0]  bist_addr,
   input  logic [47:0] bist_din,
-  output logic [47:0] dout_q           // read data, valid the cycle after the read
+  output logic [47:0] dout_q           // read data, valid from the cycle after the read until the next read
 );
 
   logic        macro_men;
   logic [47:0] macro_dout;
-  logic        read_q;
 
   assign macro_men = men & ~bist_hold;
 
@@ -44,14 +43,9 @@ module gb_sram_256x48 (
   );
 
   // READ CAPTURE
+  // DOUT holds between reads, so the capture register loads every cycle and no logic sits on the read path.
   always_ff @(posedge clk) begin
-    read_q <= (macro_men & ren & ~bist_en) | (bist_men & bist_ren & bist_en);
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      dout_q <= macro_dout;
-    end
+    dout_q <= macro_dout;
   end
 
   // The datasheet allows no access in the cycle before and after A_BIST_EN changes.
@@ -61,11 +55,17 @@ module gb_sram_256x48 (
 
   assign access = macro_men | bist_men;
 
-  always_ff @(posedge clk) begin
-    access_q  <= access;
-    bist_en_q <= bist_en;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_q  <= 1'b0;
+      bist_en_q <= 1'b0;
+    end else begin
+      access_q  <= access;
+      bist_en_q <= bist_en;
+    end
   end
 
-  a_quiet_bist_edge: assert property (@(posedge clk) disable iff (!rst_n) (bist_en != bist_en_q) |-> (!access && !access_q) ##1 !access);
+  a_quiet_before_bist_edge: assert property (@(posedge clk) disable iff (!rst_n) (bist_en != bist_en_q) |-> !access && !access_q);
+  a_quiet_after_bist_edge: assert property (@(posedge clk) disable iff (!rst_n) (bist_en != bist_en_q) |=> !access);
 
 endmodule
