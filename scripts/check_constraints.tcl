@@ -1,0 +1,83 @@
+set design $::env(CHECK_DESIGN)
+set sdc $::env(CHECK_SDC)
+set top gavelo_bin
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set problems {}
+
+# LIBRARIES
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# DESIGN
+if {[file extension $design] eq ".odb"} {
+    read_db $design
+} else {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $platform/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+    read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+    if {[file extension $design] eq ".def"} {
+        read_def $design
+    } else {
+        read_verilog $design
+        link_design $top
+    }
+}
+
+# CONSTRAINTS
+# Every message while the constraints are read counts, because OpenSTA only warns where a name
+# matches nothing and then drops the object from the command.
+set sdc_log ""
+set read_failed [catch {tee -quiet -variable sdc_log [list read_sdc $sdc]} read_error]
+puts $sdc_log
+if {$read_failed} {
+    lappend problems "read_sdc stopped: $read_error"
+}
+foreach line [split $sdc_log "\n"] {
+    if {[regexp {(?i)warning|error} $line]} {
+        lappend problems "read_sdc: [string trim $line]"
+    }
+}
+
+# SETUP CHECKS
+# Inputs without a delay are left to the path search below, because the asynchronous resets
+# carry only a maximum delay. OpenROAD's check for several clocks at a register ignores case
+# analysis and lists every APB register behind the test clock mux, so it is not run here.
+tee -quiet -variable setup_log {
+    check_setup -verbose -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
+}
+puts $setup_log
+foreach line [split $setup_log "\n"] {
+    if {[string trim $line] ne ""} {
+        lappend problems "check_setup: [string trim $line]"
+    }
+}
+
+# UNCONSTRAINED PATHS
+# The search runs from each input as well, because an input without a delay reaches endpoints
+# that other starts constrain, so it never shows among the unconstrained endpoints.
+proc check_unconstrained {options start} {
+    global problems
+    tee -quiet -variable path_log [list report_checks -unconstrained {*}$options -format end -group_path_count 20]
+    if {[string match "*group unconstrained*" $path_log]} {
+        puts $path_log
+        lappend problems "report_checks: paths from $start that no constraint bounds"
+    }
+}
+
+foreach port [all_inputs -no_clocks] {
+    check_unconstrained [list -from $port] [get_full_name $port]
+}
+check_unconstrained {} "any start"
+
+# VERDICT
+if {[llength $problems]} {
+    puts "CONSTRAINTS FAIL $sdc on $design: [llength $problems] problems"
+    foreach problem $problems {
+        puts "  $problem"
+    }
+    exit 1
+}
+puts "CONSTRAINTS PASS $sdc on $design"
+exit 0
