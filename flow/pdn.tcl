@@ -1,0 +1,39 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*u_macro$} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*u_macro$} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*u_macro$} -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# The ring is 8 um wide, so it keeps 5 um to every parallel TopMetal2 line (TM2.bR);
+# the straps stay at 5 um wide, where the rule does not apply.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 -core_offsets 4.0
+
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.48 -offset 20.16 -extend_to_core_ring
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# METAL5 STRAPS OVER THE LOGIC
+# These stand in a grid of their own. In the core grid pdngen takes Metal5 for the layer
+# above the rails, which it cannot be since both run across, and stops (PDN-0179). Each
+# strap lies between two rails, off the rails' via stacks to TopMetal1, and a pair every
+# twelve rows leaves most Metal5 tracks to signals.
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -spacing 1.58 -pitch 45.36 -offset 0.79 -extend_to_core_ring
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+
+# SRAM GRID
+# The macros' supply pins run upright on Metal4, and Metal5 straps cross them.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} \
+  -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -spacing 2.0 -pitch 37.8 -offset 10.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,10 @@
+# REPAIR ON THE LEGAL PLACEMENT
+# Legalizing moves some cells far from where repair left them, so design rules and
+# setup are repaired once more on the legal placement, and the new cells legalized.
+# Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+estimate_parasitics -placement
