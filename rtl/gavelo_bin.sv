@@ -1,6 +1,6 @@
 // Gavelo-BIN: pixel binning and multi-resolution stream output engine.
 module gavelo_bin #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 6   // 2 to 6; 6 comes nearest the planned 31,000 cells
 ) (
   // PIXEL INPUT
   input  logic        pix_clk,

@@ -1,6 +1,6 @@
 // 2x2 binning: job pairs dealt round robin to identical lanes of equal latency.
 module gb_bin2 #(
-  parameter int NUM_LANES = 4
+  parameter int NUM_LANES = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -199,8 +199,8 @@ module gb_packer (
       bin2_beat     <= {b2_data, bin2_parts};
       bin2_beat_sof <= bin2_first_sof;
       bin2_beat_eol <= b2_eol;
-    end else begin
-      bin2_parts[24 * bin2_index +: 24] <= b2_data;
+    end else if (b2_valid) begin
+      bin2_parts <= {b2_data, bin2_parts[71:24]};
     end
     if (bin2_index == 2'd0) begin
       bin2_first_sof <= b2_sof;
@@ -224,8 +224,8 @@ module gb_packer (
       bin4_beat     <= {b4_data, bin4_parts};
       bin4_beat_sof <= bin4_first_sof;
       bin4_beat_eol <= b4_eol;
-    end else begin
-      bin4_parts[12 * bin4_index +: 12] <= b4_data;
+    end else if (b4_valid) begin
+      bin4_parts <= {b4_data, bin4_parts[83:12]};
     end
     if (bin4_index == 3'd0) begin
       bin4_first_sof <= b4_sof;
