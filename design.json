@@ -22,11 +22,29 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pix_clk", "period_ns": 7.1429, "target_ns": 7.1429},
-    {"port": "apb_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "pix_clk",
+      "period_ns": 7.1429,
+      "target_ns": 7.1429
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "pix_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gavelo_bin_tb",
     "files": [
@@ -35,15 +53,45 @@
       "tb/gavelo_bin_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure +seed=1",
+      "+test=blanking",
+      "+test=commits +seed=2",
+      "+test=markers",
+      "+test=widths +seed=3",
+      "+test=resets +seed=4",
+      "+test=reset_sweep +seed=5",
+      "+test=apb",
+      "+test=bist +seed=6",
+      "+test=bist_fault +sram_fault=64"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/gavelo_bin_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/gavelo_bin.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

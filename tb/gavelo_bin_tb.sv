@@ -1,0 +1,1514 @@
+module gavelo_bin_tb;
+
+  // CASE FILE LIMITS
+  localparam int MAX_BEATS = 16384;
+  localparam int MAX_PLANE_BEATS = 8192;
+  localparam int MAX_CONFIGS = 32;
+  localparam int MAX_SEGMENTS = 64;
+  localparam int MAX_ROWS = 1024;
+  localparam int MAX_APB = 512;
+  localparam int CONFIG_WORDS = 8;
+  localparam int SEGMENT_WORDS = 12;
+  localparam logic [31:0] MAGIC = 32'h6A7E0001;
+
+  // Inputs change 1 ns after the edge of their clock. Part of the design runs on gated and muxed copies of
+  // the clocks, which the simulator may evaluate after inputs driven at the edge itself have moved.
+  localparam real DRIVE_DELAY = 1.0;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_WIDTH = 12'h008;
+  localparam logic [11:0] REG_COMMIT = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_ERROR = 12'h014;
+  localparam logic [11:0] REG_IRQ_EN = 12'h018;
+  localparam logic [11:0] REG_FRAME_COUNT = 12'h01C;
+  localparam logic [11:0] REG_BIST_FAIL_MAP = 12'h020;
+  localparam logic [11:0] REG_WEIGHT0 = 12'h040;
+  localparam logic [11:0] REG_OFFSET = 12'h050;
+
+  localparam logic [31:0] STATUS_BUSY = 32'h1;
+  localparam logic [31:0] STATUS_LOADED = 32'h2;
+  localparam logic [31:0] STATUS_BIST_ACTIVE = 32'h4;
+  localparam logic [31:0] STATUS_BIST_DONE = 32'h8;
+  localparam logic [31:0] STATUS_BIST_FAIL = 32'h10;
+
+  // CLOCKS
+  real pix_period = 7.1429;
+  real apb_period = 20.0;
+  logic pix_clk = 1'b0;
+  logic apb_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", pix_period));
+    forever #(pix_period / 2.0) pix_clk = ~pix_clk;
+  end
+
+  // The register clock starts 3.3 ns late and its ratio to pix_clk is not an integer, so the phase moves.
+  initial begin
+    #(3.3);
+    forever #(apb_period / 2.0) apb_clk = ~apb_clk;
+  end
+
+  // DEVICE UNDER TEST
+  logic pix_rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+  logic px_valid = 1'b0;
+  logic px_ready;
+  logic [47:0] px_data = '0;
+  logic px_sof = 1'b0;
+  logic px_eol = 1'b0;
+  logic [95:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic m_axis_tuser;
+  logic [1:0] m_axis_tdest;
+  logic m_axis_tready = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic mbist_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  logic mbist_done;
+  logic mbist_fail;
+
+  gavelo_bin dut (
+    .pix_clk(pix_clk),
+    .pix_rst_n(pix_rst_n),
+    .px_valid(px_valid),
+    .px_ready(px_ready),
+    .px_data(px_data),
+    .px_sof(px_sof),
+    .px_eol(px_eol),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tdest(m_axis_tdest),
+    .m_axis_tready(m_axis_tready),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .mbist_en(mbist_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // RESULTS
+  string test_name = "";
+  bit trace = 1'b0;
+  int errors = 0;
+  int reported = 0;
+  int received [3];
+  int odd_transfers = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (reported < 20)
+      $display("ERROR at %0t ns: %s", $realtime / 1000.0, message);
+    reported++;
+  endtask
+
+  task automatic finish_run();
+    $display("beats checked: full resolution %0d, 2x2 %0d, 4x4 %0d", received[0], received[1], received[2]);
+    if (odd_transfers > 0)
+      $display("%0d APB transfers without exactly one wait state", odd_transfers);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // BENCH RANDOM NUMBERS
+  // xorshift32, so that a run repeats exactly whatever the simulator does with $urandom
+  logic [31:0] random_state = 32'h2545F491;
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % limit;
+  endfunction
+
+  // CASE DATA
+  logic [31:0] info [0:15];
+  logic [63:0] stimulus [0:MAX_BEATS-1];
+  logic [97:0] plane0 [0:MAX_PLANE_BEATS-1];
+  logic [97:0] plane1 [0:MAX_PLANE_BEATS-1];
+  logic [97:0] plane2 [0:MAX_PLANE_BEATS-1];
+  logic [31:0] configs [0:MAX_CONFIGS*CONFIG_WORDS-1];
+  logic [31:0] segments [0:MAX_SEGMENTS*SEGMENT_WORDS-1];
+  logic [127:0] rows [0:MAX_ROWS-1];
+  logic [127:0] apb_script [0:MAX_APB-1];
+  int beat_count = 0;
+  int plane_count [3];
+  int config_count = 0;
+  int segment_count = 0;
+  int row_count = 0;
+  int apb_count = 0;
+
+  // A short file leaves the sentinel in its last entry.
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    for (int i = 0; i < 16; i++)
+      info[i] = '0;
+    $readmemh({folder, "info.hex"}, info);
+    if (info[0] !== MAGIC) begin
+      fail({"cannot read ", folder, "info.hex"});
+      finish_run();
+    end
+    beat_count = info[1];
+    plane_count[0] = info[2];
+    plane_count[1] = info[3];
+    plane_count[2] = info[4];
+    config_count = info[5];
+    segment_count = info[6];
+    row_count = info[7];
+    apb_count = info[8];
+    if (beat_count > MAX_BEATS || plane_count[0] > MAX_PLANE_BEATS || plane_count[1] > MAX_PLANE_BEATS
+        || plane_count[2] > MAX_PLANE_BEATS || config_count > MAX_CONFIGS || segment_count > MAX_SEGMENTS
+        || row_count > MAX_ROWS || apb_count > MAX_APB) begin
+      fail({"case ", name, " exceeds the bench's arrays"});
+      finish_run();
+    end
+
+    if (beat_count > 0) begin
+      stimulus[beat_count-1] = '1;
+      $readmemh({folder, "stimulus.hex"}, stimulus, 0, beat_count - 1);
+      if (&stimulus[beat_count-1]) fail({folder, "stimulus.hex is short"});
+    end
+    if (plane_count[0] > 0) begin
+      plane0[plane_count[0]-1] = '1;
+      $readmemh({folder, "plane0.hex"}, plane0, 0, plane_count[0] - 1);
+      if (&plane0[plane_count[0]-1]) fail({folder, "plane0.hex is short"});
+    end
+    if (plane_count[1] > 0) begin
+      plane1[plane_count[1]-1] = '1;
+      $readmemh({folder, "plane1.hex"}, plane1, 0, plane_count[1] - 1);
+      if (&plane1[plane_count[1]-1]) fail({folder, "plane1.hex is short"});
+    end
+    if (plane_count[2] > 0) begin
+      plane2[plane_count[2]-1] = '1;
+      $readmemh({folder, "plane2.hex"}, plane2, 0, plane_count[2] - 1);
+      if (&plane2[plane_count[2]-1]) fail({folder, "plane2.hex is short"});
+    end
+    if (config_count > 0) begin
+      configs[config_count*CONFIG_WORDS-1] = '1;
+      $readmemh({folder, "configs.hex"}, configs, 0, config_count * CONFIG_WORDS - 1);
+      if (&configs[config_count*CONFIG_WORDS-1]) fail({folder, "configs.hex is short"});
+    end
+    if (segment_count > 0) begin
+      segments[segment_count*SEGMENT_WORDS-1] = '1;
+      $readmemh({folder, "segments.hex"}, segments, 0, segment_count * SEGMENT_WORDS - 1);
+      if (&segments[segment_count*SEGMENT_WORDS-1]) fail({folder, "segments.hex is short"});
+    end
+    if (row_count > 0) begin
+      rows[row_count-1] = '1;
+      $readmemh({folder, "rows.hex"}, rows, 0, row_count - 1);
+      if (&rows[row_count-1]) fail({folder, "rows.hex is short"});
+    end
+    if (apb_count > 0) begin
+      apb_script[apb_count-1] = '1;
+      $readmemh({folder, "apb.hex"}, apb_script, 0, apb_count - 1);
+      if (&apb_script[apb_count-1]) fail({folder, "apb.hex is short"});
+    end
+  endtask
+
+  function automatic int segment_word(input int segment, input int word);
+    return segments[segment*SEGMENT_WORDS+word];
+  endfunction
+
+  function automatic int segment_first_beat(input int segment);
+    return segment_word(segment, 0);
+  endfunction
+
+  function automatic int segment_last_beat(input int segment);
+    return segment_word(segment, 1);
+  endfunction
+
+  function automatic int segment_config(input int segment);
+    return segment_word(segment, 2);
+  endfunction
+
+  function automatic int segment_plane_first(input int segment, input int plane);
+    return segment_word(segment, 3 + plane);
+  endfunction
+
+  function automatic int segment_plane_end(input int segment, input int plane);
+    return segment_word(segment, 6 + plane);
+  endfunction
+
+  function automatic int segment_errors(input int segment);
+    return segment_word(segment, 9);
+  endfunction
+
+  function automatic int segment_frames(input int segment);
+    return segment_word(segment, 10);
+  endfunction
+
+  function automatic bit segment_clears(input int segment);
+    return (segment_word(segment, 11) & 2) != 0;
+  endfunction
+
+  function automatic int config_width(input int index);
+    return configs[index*CONFIG_WORDS+1];
+  endfunction
+
+  // PIXEL CYCLE COUNT
+  // Every reader at an edge sees the count before that edge, which numbers the edge.
+  int unsigned cycle = 0;
+
+  always @(posedge pix_clk)
+    cycle <= cycle + 1;
+
+  // RESET STATE
+  bit checks_on = 1'b0;
+
+  // OUTPUT CHECKER
+  // Two candidate expectations run side by side where either of two configurations is allowed.
+  int exp_ptr [2][3];
+  int exp_end [2][3];
+  bit candidate_on [2];
+  bit candidate_ok [2];
+  bit latency_on = 1'b0;
+  int max_latency = 0;
+  int latency_count = 0;
+  bit bist_quiet = 1'b0;
+  int quiet_beats = 0;
+  int quiet_allowed = 0;
+  bit ready_must_stay = 1'b0;
+  bit ready_fell = 1'b0;
+  int unsigned accept_cycle [MAX_BEATS];
+  logic previous_valid = 1'b0;
+  logic previous_taken = 1'b0;
+  logic [99:0] previous_beat = '0;
+
+  initial begin
+    for (int c = 0; c < 2; c++) begin
+      candidate_on[c] = (c == 0);
+      candidate_ok[c] = (c == 0);
+      for (int p = 0; p < 3; p++) begin
+        exp_ptr[c][p] = 0;
+        exp_end[c][p] = 0;
+      end
+    end
+    for (int p = 0; p < 3; p++)
+      received[p] = 0;
+  end
+
+  function automatic logic [97:0] expected_beat(input int plane, input int index);
+    case (plane)
+      0: return plane0[index];
+      1: return plane1[index];
+      default: return plane2[index];
+    endcase
+  endfunction
+
+  function automatic void expect_segment(input int segment);
+    for (int p = 0; p < 3; p++) begin
+      exp_ptr[0][p] = segment_plane_first(segment, p);
+      exp_end[0][p] = segment_plane_end(segment, p);
+    end
+    candidate_on[0] = 1'b1;
+    candidate_ok[0] = 1'b1;
+    candidate_on[1] = 1'b0;
+    candidate_ok[1] = 1'b0;
+  endfunction
+
+  function automatic void expect_either(input int first, input int second);
+    for (int p = 0; p < 3; p++) begin
+      exp_ptr[0][p] = segment_plane_first(first, p);
+      exp_end[0][p] = segment_plane_end(first, p);
+      exp_ptr[1][p] = segment_plane_first(second, p);
+      exp_end[1][p] = segment_plane_end(second, p);
+    end
+    candidate_on[0] = 1'b1;
+    candidate_ok[0] = 1'b1;
+    candidate_on[1] = 1'b1;
+    candidate_ok[1] = 1'b1;
+  endfunction
+
+  // Continue into the next segment without a reset in between.
+  function automatic void extend_segment(input int segment);
+    for (int p = 0; p < 3; p++)
+      exp_end[0][p] = segment_plane_end(segment, p);
+  endfunction
+
+  function automatic bit drained();
+    for (int c = 0; c < 2; c++) begin
+      if (candidate_on[c] && candidate_ok[c] && exp_ptr[c][0] == exp_end[c][0]
+          && exp_ptr[c][1] == exp_end[c][1] && exp_ptr[c][2] == exp_end[c][2])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic take_beat();
+    logic [97:0] beat;
+    int plane;
+    bit matched;
+    plane = m_axis_tdest;
+    beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    if (m_axis_tdest == 2'd3) begin
+      fail("beat with TDEST 3");
+      return;
+    end
+    received[plane]++;
+    matched = 1'b0;
+    if (trace)
+      $display("%0t out plane %0d user %0b last %0b %h", $realtime, plane, beat[97], beat[96], beat[95:0]);
+    for (int c = 0; c < 2; c++) begin
+      if (candidate_on[c] && candidate_ok[c]) begin
+        if (exp_ptr[c][plane] < exp_end[c][plane] && expected_beat(plane, exp_ptr[c][plane]) == beat) begin
+          exp_ptr[c][plane]++;
+          matched = 1'b1;
+        end else begin
+          candidate_ok[c] = 1'b0;
+        end
+      end
+    end
+    if (!matched) begin
+      logic [97:0] wanted;
+      wanted = expected_beat(plane, exp_ptr[0][plane]);
+      if (exp_ptr[0][plane] >= exp_end[0][plane])
+        fail($sformatf("plane %0d: unexpected beat %0d (user %0b last %0b data %h)", plane,
+                       exp_ptr[0][plane], beat[97], beat[96], beat[95:0]));
+      else
+        fail($sformatf("plane %0d beat %0d: got user %0b last %0b data %h, expected user %0b last %0b data %h",
+                       plane, exp_ptr[0][plane], beat[97], beat[96], beat[95:0],
+                       wanted[97], wanted[96], wanted[95:0]));
+      // resynchronise on the primary candidate to avoid a cascade
+      candidate_on[0] = 1'b1;
+      candidate_ok[0] = 1'b1;
+      if (exp_ptr[0][plane] < exp_end[0][plane])
+        exp_ptr[0][plane]++;
+    end
+  endtask
+
+  always @(posedge pix_clk) begin
+    if (checks_on && !pix_rst_n) begin
+      if (px_ready !== 1'b0 || m_axis_tvalid !== 1'b0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+        fail("px_ready, m_axis_tvalid, mbist_done or mbist_fail not low during pix_rst_n");
+      previous_valid <= 1'b0;
+      previous_taken <= 1'b0;
+    end else if (checks_on) begin
+      if ($isunknown({px_ready, m_axis_tvalid, mbist_done, mbist_fail}))
+        fail("unknown level on px_ready, m_axis_tvalid, mbist_done or mbist_fail");
+      if (ready_must_stay && px_ready !== 1'b1)
+        fail("px_ready fell without back-pressure");
+      if (px_valid && !px_ready)
+        ready_fell = 1'b1;
+
+      // held beat must not change
+      if (previous_valid && !previous_taken
+          && (m_axis_tvalid !== 1'b1 || previous_beat != {m_axis_tdest, m_axis_tuser, m_axis_tlast, m_axis_tdata}))
+        fail("stream beat changed or withdrawn before it was accepted");
+
+      // first presentation of a beat
+      if (m_axis_tvalid && (!previous_valid || previous_taken)) begin
+        if (bist_quiet) begin
+          fail("beat presented during memory BIST");
+        end
+        if (latency_on && m_axis_tdest == 2'd0) begin
+          int word;
+          int latency;
+          word = exp_ptr[0][0];
+          latency = int'(cycle) - 1 - int'(accept_cycle[2*word]);
+          if (latency > max_latency)
+            max_latency = latency;
+          latency = int'(cycle) - 1 - int'(accept_cycle[2*word+1]);
+          if (latency > max_latency)
+            max_latency = latency;
+          latency_count++;
+        end
+      end
+
+      if (m_axis_tvalid && m_axis_tready) begin
+        if (bist_quiet) begin
+          quiet_beats++;
+          if (quiet_beats > quiet_allowed)
+            fail("beat sent during memory BIST beyond the one already presented");
+        end
+        take_beat();
+      end
+      previous_valid <= m_axis_tvalid;
+      previous_taken <= m_axis_tvalid && m_axis_tready;
+      previous_beat <= {m_axis_tdest, m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    end
+  end
+
+  // Register-side outputs during apb_rst_n and the three edges after it.
+  int apb_edges_after_release = 0;
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      apb_edges_after_release = 0;
+      if (checks_on && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0 || irq !== 1'b0))
+        fail("apb_pready, apb_pslverr, apb_prdata or irq not low during apb_rst_n");
+    end else begin
+      apb_edges_after_release++;
+      if (checks_on && apb_edges_after_release <= 3 && apb_pready !== 1'b0)
+        fail("apb_pready high within three apb_clk edges of the release of apb_rst_n");
+      if (checks_on && $isunknown({irq, apb_pready}))
+        fail("unknown level on irq or apb_pready");
+    end
+  end
+
+  bit drain_failed = 1'b0;
+
+  task automatic wait_drained(input int limit, input string what);
+    int waited = 0;
+    while (!drained()) begin
+      @(posedge pix_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: output not complete after %0d cycles, planes at %0d/%0d %0d/%0d %0d/%0d", what, limit,
+                       exp_ptr[0][0], exp_end[0][0], exp_ptr[0][1], exp_end[0][1], exp_ptr[0][2], exp_end[0][2]));
+        for (int p = 0; p < 3; p++)
+          exp_ptr[0][p] = exp_end[0][p];
+        candidate_on[0] = 1'b1;
+        candidate_ok[0] = 1'b1;
+        candidate_on[1] = 1'b0;
+        drain_failed = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // M_AXIS_TREADY PATTERNS
+  int tready_percent = 100;
+
+  always @(posedge pix_clk) begin
+    #(DRIVE_DELAY);
+    m_axis_tready = (random_below(100) < tready_percent);
+  end
+
+  // PIXEL DRIVER
+  int driver_index = 0;
+  bit driver_abort = 1'b0;
+
+  realtime pix_drive_time = -1.0;
+
+  task automatic pix_drive_point();
+    if ($realtime != pix_drive_time) begin
+      @(posedge pix_clk);
+      #(DRIVE_DELAY);
+    end
+  endtask
+
+  task automatic drive_one(input int index);
+    logic [63:0] word;
+    int gap;
+    bit accepted;
+    word = stimulus[index];
+    gap = word[63:52];
+    pix_drive_point();
+    if (gap > 0) begin
+      px_valid = 1'b0;
+      repeat (gap) @(posedge pix_clk);
+      #(DRIVE_DELAY);
+      if (gap >= 100)
+        check_rows(index);
+    end
+    px_valid = 1'b1;
+    px_data = word[47:0];
+    px_sof = word[48];
+    px_eol = word[49];
+    do begin
+      @(posedge pix_clk);
+      accepted = px_ready === 1'b1 && pix_rst_n === 1'b1;
+      if (accepted)
+        accept_cycle[index] = cycle;
+      #(DRIVE_DELAY);
+    end while (!accepted);
+    driver_index = index + 1;
+    if (trace)
+      $display("%0t in %0d sof %0b eol %0b %h", $realtime, index, word[48], word[49], word[47:0]);
+    px_valid = 1'b0;
+    pix_drive_time = $realtime;
+  endtask
+
+  task automatic drive_range(input int first, input int last);
+    for (int i = first; i < last; i++) begin
+      if (driver_abort)
+        break;
+      drive_one(i);
+    end
+  endtask
+
+  task automatic drive_segment(input int segment);
+    drive_range(segment_first_beat(segment), segment_last_beat(segment));
+  endtask
+
+  task automatic stop_driving();
+    pix_drive_point();
+    px_valid = 1'b0;
+    px_sof = 1'b0;
+    px_eol = 1'b0;
+    pix_drive_time = $realtime;
+  endtask
+
+  // After a long gap every row completed before it must have left in full.
+  task automatic check_rows(input int index);
+    int row;
+    row = -1;
+    for (int r = 0; r < row_count; r++)
+      if (int'(rows[r][127:96]) <= index)
+        row = r;
+    if (row < 0)
+      return;
+    for (int p = 0; p < 3; p++) begin
+      if (exp_ptr[0][p] != int'(rows[row][95-32*p -: 32]))
+        fail($sformatf("plane %0d has %0d beats after a blanking gap before beat %0d, expected %0d",
+                       p, exp_ptr[0][p], index, rows[row][95-32*p -: 32]));
+    end
+  endtask
+
+  // APB MASTER
+  realtime apb_done_time = -1.0;
+  realtime apb_release_time = 0.0;
+
+  always @(posedge apb_rst_n)
+    apb_release_time = $realtime;
+
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error);
+    int waited;
+    bit settled;
+    realtime start;
+    waited = 0;
+    if ($realtime != apb_done_time) begin
+      @(posedge apb_clk);
+      #(DRIVE_DELAY);
+    end
+    start = $realtime;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'(random_below(32'hFFFFFFFF));
+    @(posedge apb_clk);
+    #(DRIVE_DELAY);
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge apb_clk);
+      if (apb_pready === 1'b1)
+        break;
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("APB transfer to %03h not finished", address));
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    settled = apb_rst_n === 1'b1 && start - apb_release_time > 3.0 * apb_period;
+    if (settled && waited != 1) begin
+      if (odd_transfers == 0)
+        fail($sformatf("APB transfer to %03h took %0d wait states, not one", address, waited));
+      else
+        errors++;
+      odd_transfers++;
+    end
+    #(DRIVE_DELAY);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_done_time = $realtime;
+    if (trace)
+      $display("%0t apb %s %03h %08h -> %08h err %0b waits %0d", $realtime, write ? "write" : "read ",
+               address, data, read_data, error, waited);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit error;
+    apb_transfer(1'b1, address, data, unused, error);
+    if (error !== expect_error)
+      fail($sformatf("write %08h to %03h: pslverr %0b, expected %0b", data, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_transfer(1'b0, address, 32'h0, data, error);
+    if (error !== 1'b0)
+      fail($sformatf("read of %03h answered pslverr", address));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value,
+                            input logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("read %03h = %08h, expected %08h (mask %08h)", address, data, value, mask));
+  endtask
+
+  task automatic apb_idle(input int count);
+    repeat (count) @(posedge apb_clk);
+  endtask
+
+  // CONFIGURATION
+  task automatic write_config(input int index);
+    apb_write(REG_CTRL, configs[index*CONFIG_WORDS]);
+    apb_write(REG_WIDTH, configs[index*CONFIG_WORDS+1]);
+    for (int c = 0; c < 4; c++)
+      apb_write(REG_WEIGHT0 + 12'(4 * c), configs[index*CONFIG_WORDS+2+c]);
+    apb_write(REG_OFFSET, configs[index*CONFIG_WORDS+6]);
+  endtask
+
+  task automatic wait_not_busy();
+    logic [31:0] status;
+    for (int i = 0; i < 100; i++) begin
+      apb_read(REG_STATUS, status);
+      if ((status & STATUS_BUSY) == 0)
+        return;
+    end
+    fail("STATUS.BUSY stuck high");
+  endtask
+
+  task automatic commit(input logic [31:0] bits = 32'h1);
+    apb_write(REG_COMMIT, bits);
+    wait_not_busy();
+  endtask
+
+  task automatic apply_config(input int index);
+    write_config(index);
+    commit();
+  endtask
+
+  task automatic wait_loaded();
+    int waited = 0;
+    while (px_ready !== 1'b1) begin
+      @(posedge pix_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("px_ready did not rise after reset");
+        return;
+      end
+    end
+  endtask
+
+  // Status of the pixel domain after a segment, once the synchronizers have caught up.
+  task automatic check_status(input int segment);
+    apb_idle(4);
+    apb_expect(REG_ERROR, segment_errors(segment));
+    apb_expect(REG_FRAME_COUNT, segment_frames(segment));
+  endtask
+
+  // RESETS
+  // A reset is asserted at any phase and held for exactly its minimum length unless told otherwise.
+  task automatic initial_reset(input bit minimum);
+    #(1.0);
+    pix_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    fork
+      begin
+        #(minimum ? 4.0 * pix_period : 20.0 * pix_period);
+        pix_rst_n = 1'b1;
+      end
+      begin
+        #(minimum ? 4.0 * apb_period : 8.0 * apb_period);
+        apb_rst_n = 1'b1;
+      end
+      // Flops start in any state, so outputs are judged once both clocks have ticked in reset.
+      begin
+        fork
+          repeat (2) @(posedge pix_clk);
+          repeat (2) @(posedge apb_clk);
+        join
+        checks_on = 1'b1;
+      end
+    join
+    wait_loaded();
+  endtask
+
+  task automatic pulse_pix_reset(input real length_cycles);
+    pix_rst_n = 1'b0;
+    #(length_cycles * pix_period);
+    pix_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_apb_reset(input real length_cycles);
+    apb_rst_n = 1'b0;
+    #(length_cycles * apb_period);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // Status registers of the pixel domain while pix_rst_n is held.
+  task automatic check_pixel_status_cleared();
+    apb_idle(3);
+    apb_expect(REG_ERROR, 32'h0);
+    apb_expect(REG_FRAME_COUNT, 32'h0);
+    apb_expect(REG_BIST_FAIL_MAP, 32'h0);
+    apb_expect(REG_STATUS, 32'h0, 32'h1E);
+  endtask
+
+  task automatic check_reset_registers();
+    apb_expect(REG_ID, 32'h47420001);
+    apb_expect(REG_CTRL, 32'h7);
+    apb_expect(REG_WIDTH, 32'h800);
+    apb_expect(REG_COMMIT, 32'h0);
+    apb_expect(REG_IRQ_EN, 32'h0);
+    for (int c = 0; c < 4; c++)
+      apb_expect(REG_WEIGHT0 + 12'(4 * c), 32'h04040404);
+    apb_expect(REG_OFFSET, 32'h0);
+  endtask
+
+  // WATCHDOG
+  real watchdog_us = 2000.0;
+
+  initial begin
+    #(1000.0);
+    #(watchdog_us * 1000.0 - 1000.0);
+    fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  // TEST HELPERS
+  task automatic at_random_phase(input real period);
+    #(period * real'(random_below(1000)) / 1000.0);
+  endtask
+
+  task automatic wait_pix(input int count);
+    repeat (count) @(posedge pix_clk);
+  endtask
+
+  // Pixel reset in mid-traffic: the driver holds its beat through the reset, the checker moves on to
+  // the next segment, and an APB transfer starts in the first apb_clk cycle after the release.
+  task automatic pixel_reset_mid_traffic(input int next_segment, input real length_cycles, input bit read_status);
+    at_random_phase(pix_period);
+    driver_abort = 1'b1;
+    pix_rst_n = 1'b0;
+    expect_segment(next_segment);
+    fork
+      begin
+        #(length_cycles * pix_period);
+        pix_rst_n = 1'b1;
+      end
+      if (read_status)
+        check_pixel_status_cleared();
+    join
+    apb_done_time = -1.0;
+    apb_expect(REG_ID, 32'h47420001);
+    apb_expect(REG_STATUS, 32'h0, 32'h1C);
+  endtask
+
+  // Register reset with the release just after an apb_clk edge and a transfer set up at once.
+  task automatic register_reset(input real length_cycles, input bit quick_access);
+    at_random_phase(apb_period);
+    apb_rst_n = 1'b0;
+    #(length_cycles * apb_period);
+    if (quick_access) begin
+      @(posedge apb_clk);
+      #(DRIVE_DELAY);
+    end
+    apb_rst_n = 1'b1;
+    if (quick_access) begin
+      apb_done_time = $realtime;
+      apb_write(REG_IRQ_EN, 32'h5);
+    end
+  endtask
+
+  task automatic wait_bist_done(input int limit);
+    int waited = 0;
+    while (mbist_done !== 1'b1) begin
+      @(posedge pix_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("mbist_done did not rise");
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_irq(input logic level, input string what);
+    apb_idle(3);
+    if (irq !== level)
+      fail($sformatf("irq is %b, expected %b (%s)", irq, level, what));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int first;
+    int last;
+    real mean;
+    watchdog_us = 250.0;
+    load_case("workload");
+    tready_percent = 100;
+    initial_reset(1'b0);
+    apply_config(segment_config(0));
+    expect_segment(0);
+    drive_segment(0);
+    stop_driving();
+    wait_drained(20000, "workload");
+    check_status(0);
+    if (drain_failed) begin
+      fail("row time not measured, the frame did not leave");
+      return;
+    end
+
+    first = int'(rows[0][127:96]) - 1;
+    last = int'(rows[row_count-1][127:96]) - 1;
+    mean = real'(accept_cycle[last] - accept_cycle[first]) / real'(row_count - 1);
+    if (mean == real'(int'(mean)))
+      $display("FIGURE row_cycles %0d", int'(mean));
+    else
+      $display("FIGURE row_cycles %0.2f", mean);
+    if (mean > 512.0)
+      fail($sformatf("mean row time %0.2f cycles, the specification's limit is 512", mean));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    watchdog_us = 60.0;
+    load_case("latency");
+    tready_percent = 100;
+    initial_reset(1'b0);
+    apply_config(segment_config(0));
+    expect_segment(0);
+    latency_on = 1'b1;
+    drive_segment(0);
+    stop_driving();
+    wait_drained(2000, "latency");
+    latency_on = 1'b0;
+    check_status(0);
+    if (latency_count != plane_count[0]) begin
+      fail($sformatf("latency measured on %0d of %0d beats", latency_count, plane_count[0]));
+      return;
+    end
+    $display("FIGURE fullres_latency %0d", max_latency);
+    if (max_latency > 5)
+      fail($sformatf("full-resolution latency %0d cycles, the specification's limit is 5", max_latency));
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_backpressure();
+    watchdog_us = 250.0;
+    load_case("backpressure");
+    tready_percent = 60;
+    initial_reset(1'b0);
+    apply_config(segment_config(0));
+    expect_segment(0);
+    extend_segment(1);
+    fork
+      begin
+        drive_segment(0);
+        drive_segment(1);
+        stop_driving();
+      end
+      begin
+        wait (driver_index >= segment_first_beat(1) + 300);
+        tready_percent = 0;
+        ready_fell = 1'b0;
+        wait_pix(3000);
+        if (!ready_fell)
+          fail("px_ready did not fall during a long stall");
+        tready_percent = 30;
+        wait_pix(2000);
+        tready_percent = 100;
+      end
+    join
+    tready_percent = 0;
+    wait_pix(1500);
+    tready_percent = 100;
+    wait_drained(20000, "backpressure");
+    check_status(1);
+  endtask
+
+  // BLANKING
+  task automatic test_blanking();
+    watchdog_us = 300.0;
+    load_case("blanking");
+    tready_percent = 100;
+    initial_reset(1'b0);
+    apply_config(segment_config(0));
+    expect_segment(0);
+    extend_segment(1);
+    drive_segment(0);
+    drive_segment(1);
+    stop_driving();
+    wait_pix(2500);
+    check_rows(beat_count);
+    if (!drained())
+      fail("last rows of the frame did not leave during frame blanking");
+    wait_drained(100, "blanking");
+    check_status(1);
+  endtask
+
+  // CONFIGURATION COMMITS
+  // The second COMMIT ends six apb_clk cycles after the first, inside the specification's BUSY time
+  // of about ten, so it must be refused, and the weight written between them must stay out of the snapshot.
+  task automatic refused_commit();
+    apb_write(REG_WEIGHT0, 32'h1F001F00);
+    apb_write(REG_COMMIT, 32'h1, 1'b1);
+    wait_not_busy();
+    apb_expect(REG_WEIGHT0, 32'h1F001F00);
+  endtask
+
+  task automatic test_commits();
+    int last;
+    watchdog_us = 150.0;
+    load_case("commits");
+    last = segment_count - 4;
+    tready_percent = 70;
+    initial_reset(1'b0);
+    apply_config(segment_config(0));
+    expect_segment(0);
+    for (int s = 0; s < last; s++) begin
+      extend_segment(s);
+      fork
+        drive_segment(s);
+        if (s + 1 < last) begin
+          int first;
+          int last;
+          first = segment_first_beat(s);
+          last = segment_last_beat(s);
+          wait (driver_index >= (first + last) / 2);
+          write_config(segment_config(s + 1));
+          wait (driver_index >= last - config_width(segment_config(s)) / 4);
+          apb_write(REG_COMMIT, 32'h1);
+          if (s == 2)
+            refused_commit();
+          wait_not_busy();
+        end
+      join
+    end
+    stop_driving();
+    wait_drained(20000, "commits");
+
+    // a frame that starts while STATUS.BUSY is high
+    apply_config(segment_config(last));
+    expect_segment(last);
+    drive_segment(last);
+    stop_driving();
+    wait_drained(5000, "frame before the racing COMMIT");
+    write_config(segment_config(last + 2));
+    apb_write(REG_COMMIT, 32'h1);
+    expect_either(last + 1, last + 2);
+    drive_segment(last + 1);
+    stop_driving();
+    wait_not_busy();
+    wait_drained(5000, "frame that started during STATUS.BUSY");
+    expect_segment(last + 3);
+    drive_segment(last + 3);
+    stop_driving();
+    wait_drained(5000, "frame after the racing COMMIT");
+    check_status(last + 3);
+  endtask
+
+  // MARKER ERRORS
+  task automatic test_markers();
+    logic [31:0] enables [12] = '{32'h1, 32'h1, 32'h2, 32'h4, 32'h4, 32'h1, 32'h2, 32'h3, 32'h7, 32'h4, 32'h5, 32'h3};
+    watchdog_us = 150.0;
+    load_case("markers");
+    tready_percent = 90;
+    initial_reset(1'b0);
+    apply_config(segment_config(0));
+    expect_segment(0);
+    for (int s = 0; s < segment_count; s++) begin
+      apb_write(REG_IRQ_EN, enables[s % 12]);
+      extend_segment(s);
+      drive_segment(s);
+      stop_driving();
+      wait_drained(5000, $sformatf("markers segment %0d", s));
+      check_status(s);
+      check_irq((segment_errors(s) & enables[s % 12]) != 0, $sformatf("markers segment %0d", s));
+      // a working register that CLEAR_ERRORS alone must not apply
+      if (s == 4)
+        apb_write(REG_WIDTH, 32'd128);
+      if (segment_clears(s)) begin
+        commit(32'h2);
+        apb_idle(4);
+        apb_expect(REG_ERROR, 32'h0);
+        check_irq(1'b0, "after CLEAR_ERRORS");
+      end
+    end
+  endtask
+
+  // WIDTHS
+  task automatic test_widths();
+    watchdog_us = 150.0;
+    load_case("widths");
+    tready_percent = 85;
+    initial_reset(1'b0);
+    expect_segment(0);
+    for (int s = 0; s < segment_count; s++) begin
+      apply_config(segment_config(s));
+      extend_segment(s);
+      drive_segment(s);
+    end
+    stop_driving();
+    wait_drained(20000, "widths");
+    check_status(segment_count - 1);
+  endtask
+
+  // RESETS ALONE AND TOGETHER IN MID-TRAFFIC
+  task automatic test_resets();
+    watchdog_us = 200.0;
+    load_case("resets");
+    tready_percent = 100;
+    initial_reset(1'b0);
+
+    // pixel reset after an odd number of COMMITs, with EOL_EARLY set and a frame counted
+    apply_config(segment_config(0));
+    expect_segment(0);
+    fork
+      drive_segment(0);
+      begin
+        wait (driver_index >= segment_first_beat(0) + 200);
+        apb_expect(REG_ERROR, 32'h1);
+        apb_expect(REG_FRAME_COUNT, 32'h1);
+        pixel_reset_mid_traffic(1, 60.0, 1'b1);
+      end
+    join
+    driver_abort = 1'b0;
+    drive_segment(1);
+    stop_driving();
+    wait_drained(5000, "frame after the first pixel reset");
+    check_status(1);
+    apb_expect(REG_STATUS, STATUS_LOADED);
+
+    // pixel reset after an even number of COMMITs
+    apply_config(segment_config(2));
+    expect_segment(2);
+    fork
+      drive_segment(2);
+      begin
+        wait (driver_index >= segment_first_beat(2) + 150);
+        pixel_reset_mid_traffic(3, 8.0, 1'b0);
+      end
+    join
+    driver_abort = 1'b0;
+    drive_segment(3);
+    stop_driving();
+    wait_drained(5000, "frame after the second pixel reset");
+    check_status(3);
+
+    // register reset in mid-frame: traffic goes on unbroken
+    expect_segment(4);
+    ready_must_stay = 1'b1;
+    fork
+      drive_segment(4);
+      begin
+        wait (driver_index >= segment_first_beat(4) + 150);
+        register_reset(6.0, 1'b1);
+        apb_expect(REG_IRQ_EN, 32'h5);
+        apb_expect(REG_STATUS, STATUS_LOADED, 32'h1F);
+        apb_expect(REG_ERROR, 32'h0);
+        apb_expect(REG_FRAME_COUNT, segment_frames(4));
+        apb_write(REG_IRQ_EN, 32'h0);
+        check_reset_registers();
+      end
+    join
+    stop_driving();
+    wait_drained(5000, "frame across the register reset");
+    ready_must_stay = 1'b0;
+    check_status(4);
+
+    // the pixel side keeps its configuration until the next COMMIT
+    extend_segment(5);
+    drive_segment(5);
+    stop_driving();
+    wait_drained(5000, "frame after the register reset");
+    apply_config(segment_config(6));
+    extend_segment(6);
+    drive_segment(6);
+    stop_driving();
+    wait_drained(5000, "frame after a new COMMIT");
+
+    // register reset during a configuration transfer: old or new configuration, never a mix
+    write_config(segment_config(8));
+    apb_write(REG_COMMIT, 32'h1);
+    apb_idle(1 + random_below(3));
+    register_reset(5.0, 1'b0);
+    apb_idle(4);
+    check_reset_registers();
+    expect_either(7, 8);
+    drive_segment(7);
+    stop_driving();
+    wait_drained(5000, "frame after a register reset during a transfer");
+    check_status(7);
+
+    // both resets in mid-frame
+    apply_config(segment_config(9));
+    expect_segment(9);
+    fork
+      drive_segment(9);
+      begin
+        wait (driver_index >= segment_first_beat(9) + 100);
+        at_random_phase(pix_period);
+        driver_abort = 1'b1;
+        pix_rst_n = 1'b0;
+        apb_rst_n = 1'b0;
+        expect_segment(10);
+        fork
+          begin
+            #(10.0 * pix_period);
+            pix_rst_n = 1'b1;
+          end
+          begin
+            #(5.0 * apb_period);
+            @(posedge apb_clk);
+            #(DRIVE_DELAY);
+            apb_rst_n = 1'b1;
+            apb_done_time = $realtime;
+            apb_expect(REG_ID, 32'h47420001);
+          end
+        join
+      end
+    join
+    driver_abort = 1'b0;
+    check_reset_registers();
+    drive_segment(10);
+    stop_driving();
+    wait_drained(10000, "frame after both resets");
+    check_status(10);
+    apb_expect(REG_STATUS, STATUS_LOADED);
+  endtask
+
+  // MINIMUM-LENGTH RESETS ACROSS A CONFIGURATION TRANSFER
+  task automatic test_reset_sweep();
+    int frames;
+    int sweep_end;
+    watchdog_us = 1300.0;
+    load_case("reset_sweep");
+    tready_percent = 100;
+    initial_reset(1'b1);
+    frames = 0;
+    sweep_end = 40;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < sweep_end; offset += (kind == 2 ? 3 : 1)) begin
+        apply_config(segment_config(1));
+        write_config(segment_config(2));
+        apb_write(REG_COMMIT, 32'h1);
+        wait_pix(offset);
+        #(pix_period * real'((offset * 7) % 10) / 10.0);
+
+        if (kind != 1) begin
+          px_valid = 1'b1;
+          px_data = stimulus[segment_first_beat(0)][47:0];
+          px_sof = 1'b0;
+          px_eol = 1'b0;
+        end
+        case (kind)
+          0: pulse_pix_reset(4.0);
+          1: pulse_apb_reset(4.0);
+          default: begin
+            fork
+              pulse_pix_reset(4.0);
+              pulse_apb_reset(4.0);
+            join
+          end
+        endcase
+        apb_done_time = -1.0;
+        apb_expect(REG_ID, 32'h47420001);
+
+        case (kind)
+          0: begin
+            expect_segment(2);
+            drive_segment(0);
+            drive_segment(1);
+            frames = 1;
+          end
+          1: begin
+            expect_either(1, 2);
+            drive_segment(1);
+            frames++;
+          end
+          default: begin
+            expect_segment(3);
+            drive_segment(0);
+            drive_segment(3);
+            frames = 1;
+          end
+        endcase
+        stop_driving();
+        wait_drained(5000, $sformatf("reset kind %0d offset %0d", kind, offset));
+        apb_idle(4);
+        apb_expect(REG_FRAME_COUNT, frames);
+        apb_expect(REG_ERROR, 32'h0);
+      end
+    end
+  endtask
+
+  // REGISTERS
+  task automatic test_apb();
+    logic [31:0] flags;
+    logic [31:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [31:0] value;
+    bit error;
+    watchdog_us = 60.0;
+    load_case("apb");
+    tready_percent = 100;
+    initial_reset(1'b0);
+    at_random_phase(pix_period);
+    pix_rst_n = 1'b0;
+    apb_idle(3);
+    for (int i = 0; i < apb_count; i++) begin
+      flags = apb_script[i][127:96];
+      address = apb_script[i][95:64];
+      data = apb_script[i][63:32];
+      mask = apb_script[i][31:0];
+      if ((flags & 4) && pix_rst_n === 1'b0) begin
+        pix_rst_n = 1'b1;
+        wait_loaded();
+        apb_idle(4);
+      end
+      apb_transfer(flags[0], address[11:0], data, value, error);
+      if (error !== flags[1])
+        fail($sformatf("%s %03h: pslverr %0b, expected %0b", flags[0] ? "write" : "read", address, error, flags[1]));
+      if (!flags[0] && ((value & mask) !== (data & mask)))
+        fail($sformatf("read %03h = %08h, expected %08h", address, value, data));
+    end
+
+    // COMMIT rules
+    apb_write(REG_COMMIT, 32'h1);
+    apb_write(REG_COMMIT, 32'h1, 1'b1);
+    apb_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY);
+    wait_not_busy();
+    apb_write(REG_COMMIT, 32'h0);
+    apb_expect(REG_STATUS, STATUS_LOADED);
+    apb_expect(REG_COMMIT, 32'h0);
+
+    // no interrupt without a cause
+    apb_write(REG_IRQ_EN, 32'hF);
+    check_irq(1'b0, "IRQ_EN set with no error and no BIST");
+    apb_write(REG_IRQ_EN, 32'h0);
+  endtask
+
+  // MEMORY BIST
+  task automatic test_bist();
+    watchdog_us = 250.0;
+    load_case("bist");
+    tready_percent = 100;
+    initial_reset(1'b0);
+    apb_write(REG_IRQ_EN, 32'h8);
+
+    // entry mid-frame, exit after done
+    apply_config(segment_config(0));
+    expect_segment(0);
+    fork
+      drive_segment(0);
+      begin
+        wait (driver_index >= segment_first_beat(0) + 150);
+        tready_percent = 50;
+        at_random_phase(pix_period);
+        mbist_en = 1'b1;
+        driver_abort = 1'b1;
+        wait_pix(6);
+        if (px_ready !== 1'b0)
+          fail("px_ready still high after BIST entry");
+        quiet_allowed = m_axis_tvalid ? 1 : 0;
+        quiet_beats = 0;
+        bist_quiet = 1'b1;
+        if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+          fail("mbist_done or mbist_fail high at BIST entry");
+        apb_expect(REG_STATUS, STATUS_LOADED | STATUS_BIST_ACTIVE, 32'h1E);
+        wait_bist_done(60000);
+        if (mbist_fail !== 1'b0)
+          fail("mbist_fail high with fault-free memories");
+        apb_idle(3);
+        apb_expect(REG_STATUS, STATUS_LOADED | STATUS_BIST_ACTIVE | STATUS_BIST_DONE, 32'h1E);
+        apb_expect(REG_BIST_FAIL_MAP, 32'h0);
+        check_irq(1'b1, "BIST_DONE with IRQ_EN[3]");
+        tready_percent = 100;
+        at_random_phase(pix_period);
+        mbist_en = 1'b0;
+        wait (px_ready === 1'b1);
+        @(posedge pix_clk);
+        bist_quiet = 1'b0;
+        expect_segment(1);
+      end
+    join
+    driver_abort = 1'b0;
+    if (mbist_done !== 1'b1)
+      fail("mbist_done did not hold after BIST exit");
+    apb_idle(3);
+    apb_expect(REG_STATUS, STATUS_LOADED | STATUS_BIST_DONE, 32'h1E);
+    check_irq(1'b1, "BIST_DONE after exit");
+    apb_write(REG_IRQ_EN, 32'h0);
+    check_irq(1'b0, "IRQ_EN cleared");
+    drive_segment(1);
+    stop_driving();
+    wait_drained(5000, "frame after BIST");
+    check_status(1);
+
+    // COMMIT with BIST entry close behind, exit before done
+    write_config(segment_config(2));
+    apb_write(REG_COMMIT, 32'h1);
+    mbist_en = 1'b1;
+    wait_not_busy();
+    wait_pix(6);
+    bist_quiet = 1'b1;
+    quiet_allowed = 0;
+    quiet_beats = 0;
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("mbist_done or mbist_fail did not fall at BIST entry");
+    wait_pix(800);
+    if (mbist_done !== 1'b0)
+      fail("mbist_done rose too early to test an exit before done");
+    at_random_phase(pix_period);
+    mbist_en = 1'b0;
+    wait (px_ready === 1'b1);
+    @(posedge pix_clk);
+    bist_quiet = 1'b0;
+    if (mbist_done !== 1'b0)
+      fail("mbist_done high after an exit before done");
+    apb_idle(3);
+    apb_expect(REG_STATUS, STATUS_LOADED, 32'h1F);
+    expect_segment(2);
+    drive_segment(2);
+    stop_driving();
+    wait_drained(5000, "frame after an early BIST exit");
+    check_status(2);
+
+    // pixel reset during BIST
+    mbist_en = 1'b1;
+    wait_pix(300);
+    at_random_phase(pix_period);
+    pix_rst_n = 1'b0;
+    wait_pix(3);
+    mbist_en = 1'b0;
+    wait_pix(20);
+    pix_rst_n = 1'b1;
+    wait_loaded();
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("mbist_done or mbist_fail high after a pixel reset during BIST");
+    apb_idle(4);
+    apb_expect(REG_STATUS, STATUS_LOADED, 32'h1F);
+    apb_expect(REG_BIST_FAIL_MAP, 32'h0);
+    expect_segment(3);
+    drive_segment(3);
+    stop_driving();
+    wait_drained(5000, "frame after a pixel reset during BIST");
+    check_status(3);
+
+    // mbist_en dropped again after 1 to 16 cycles, under back-pressure
+    tready_percent = 40;
+    for (int length = 1; length <= 16; length++) begin
+      at_random_phase(pix_period);
+      mbist_en = 1'b1;
+      wait_pix(length);
+      mbist_en = 1'b0;
+      wait_pix(4);
+      wait (px_ready === 1'b1);
+      if (mbist_done !== 1'b0)
+        fail($sformatf("mbist_done high after a BIST left after %0d cycles", length));
+    end
+    expect_segment(4);
+    drive_segment(4);
+    stop_driving();
+    tready_percent = 100;
+    wait_drained(5000, "frame after a BIST left during its entry");
+    check_status(4);
+  endtask
+
+  // MEMORY BIST WITH A FAULTY MACRO
+  task automatic test_bist_fault();
+    int fault_width;
+    logic [31:0] fail_map;
+    watchdog_us = 150.0;
+    fault_width = 0;
+    void'($value$plusargs("sram_fault=%d", fault_width));
+    case (fault_width)
+      48: fail_map = 32'hCFF;
+      64: fail_map = 32'h300;
+      default: begin
+        fail("test bist_fault needs +sram_fault=48 or +sram_fault=64");
+        return;
+      end
+    endcase
+    tready_percent = 100;
+    initial_reset(1'b0);
+    apb_write(REG_IRQ_EN, 32'h8);
+    at_random_phase(pix_period);
+    mbist_en = 1'b1;
+    wait_bist_done(60000);
+    if (mbist_fail !== 1'b1)
+      fail("mbist_fail low with a stuck bit in a macro");
+    apb_idle(3);
+    apb_expect(REG_BIST_FAIL_MAP, fail_map);
+    apb_expect(REG_STATUS, STATUS_LOADED | STATUS_BIST_ACTIVE | STATUS_BIST_DONE | STATUS_BIST_FAIL, 32'h1E);
+    check_irq(1'b1, "BIST_DONE with IRQ_EN[3]");
+    mbist_en = 1'b0;
+    wait (px_ready === 1'b1);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b1)
+      fail("mbist_done and mbist_fail did not hold after BIST exit");
+    apb_expect(REG_BIST_FAIL_MAP, fail_map);
+
+    // a pixel reset clears the result
+    at_random_phase(pix_period);
+    pix_rst_n = 1'b0;
+    wait_pix(2);
+    check_pixel_status_cleared();
+    pix_rst_n = 1'b1;
+    wait_loaded();
+    check_irq(1'b0, "after a pixel reset");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      "blanking": test_blanking();
+      "commits": test_commits();
+      "markers": test_markers();
+      "widths": test_widths();
+      "resets": test_resets();
+      "reset_sweep": test_reset_sweep();
+      "apb": test_apb();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    // nothing more may leave once every expected beat is in
+    wait_pix(300);
+    if (!drained())
+      fail("expected beats still missing at the end of the run");
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test= given");
+      finish_run();
+    end
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'h2545F491 ^ (32'(seed) * 32'h9E3779B9);
+    trace = $test$plusargs("trace");
+    $display("test %s, pix_clk %0.4f ns", test_name, pix_period);
+    run_test();
+    finish_run();
+  end
+
+endmodule
