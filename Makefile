@@ -147,18 +147,21 @@ check-floorplan: $(RESULTS)/3_5_place_dp.odb
 
 # The bad case must fail, with the reasons printed.
 check-floorplan-bad:
+	@mkdir -p $(REPORTS)
 	if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
 	    --floorplan-def tests/cases/floorplan_bad/placed.def --lef $(CELL_LEFS) \
-	    --config tests/cases/floorplan_bad/config.mk --routing tests/cases/floorplan_bad/fastroute.tcl; then \
-	    echo "check_floorplan.py passed a bad layout"; exit 1; \
-	else echo "check_floorplan.py failed the bad layout, as it must"; fi
+	    --config tests/cases/floorplan_bad/config.mk --routing tests/cases/floorplan_bad/fastroute.tcl \
+	    > $(REPORTS)/floorplan_bad.log 2>&1; then \
+	    cat $(REPORTS)/floorplan_bad.log; echo "check_floorplan.py passed a bad layout"; exit 1; \
+	else grep -A20 "FLOORPLAN CHECK FAIL: [0-9]* problems" $(REPORTS)/floorplan_bad.log \
+	    && echo "check_floorplan.py failed the bad layout, as it must"; fi
 
 check-placement-bad: $(RESULTS)/3_3_place_gp.odb
 	GOOD_DB=$< BAD_DB=$(FLOW_BUILD)/placement_bad.odb $(PNR) tests/cases/placement_bad/break_placement.tcl \
 	    > $(REPORTS)/placement_bad.log 2>&1 || (tail -5 $(REPORTS)/placement_bad.log; exit 1)
 	if STAGE_DB=$(FLOW_BUILD)/placement_bad.odb $(PNR) scripts/check_placement.tcl > $(REPORTS)/placement_bad_check.log 2>&1; then \
 	    cat $(REPORTS)/placement_bad_check.log; echo "check_placement.tcl passed a bad placement"; exit 1; \
-	else grep -A12 "PLACEMENT CHECK" $(REPORTS)/placement_bad_check.log; echo "check_placement.tcl failed the bad placement, as it must"; fi
+	else grep -A12 "PLACEMENT CHECK FAIL" $(REPORTS)/placement_bad_check.log && echo "check_placement.tcl failed the bad placement, as it must"; fi
 
 # PICTURE
 picture: doc/placed.png
@@ -173,3 +176,18 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 FORCE:
+
+# CONSTRAINT CHECK ON A BAD INPUT
+# The bad file leaves out the stream ports and names a port that does not exist.
+check-constraints-bad: $(SYNTH_NETLIST)
+	@mkdir -p $(REPORTS)
+	if CHECK_DESIGN=$(SYNTH_NETLIST) CHECK_SDC=tests/cases/constraints_bad_func.sdc \
+	    $(PNR) scripts/check_constraints.tcl > $(REPORTS)/constraints_bad.log 2>&1; then \
+	    tail -5 $(REPORTS)/constraints_bad.log; echo "check_constraints.tcl passed a bad constraint file"; exit 1; \
+	else grep -m1 "CONSTRAINTS FAIL" $(REPORTS)/constraints_bad.log && echo "check_constraints.tcl failed the bad constraint file, as it must"; fi
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/run_ci.sh
+
+.PHONY: ci check-constraints-bad

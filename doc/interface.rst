@@ -108,7 +108,7 @@ The 2x2 image is again a Bayer image, of half the width and height. Its pixel at
        + W[c][2]*P(r0+2, q0) + W[c][3]*P(r0+2, q0+2)
     out = min(4095, (S + 8) >> 4)
 
-``W[c][t]`` are the 5-bit weights of register WEIGHTc and ``OFFSET_X``, ``OFFSET_Y`` the bits of register OFFSET. The weights of a color are meant to add up to 16. Other sums are computed as written and saturated, and ``S`` needs 17 bits.
+``W[c][t]`` are the 5-bit weights of register WEIGHTc and ``OFFSET_X``, ``OFFSET_Y`` the bits of register OFFSET. The weights of a color are meant to add up to 16. Other sums are computed as written and saturated, and ``S`` needs 19 bits.
 
 ``P(r, q)`` is the input pixel, with the frame's edge handled by the nearest pixel of the same color: a row above the frame (``r < 0``) reads row ``r + 2``, and a column left of the frame (``q < 0``) reads column ``q + 2``. The offsets only move the footprint up or left, so no tap lies below the live row or right of the row end.
 
@@ -138,7 +138,7 @@ The last rows of every plane leave without further input: a frame's final beats 
 Registers
 ---------
 
-The registers are on APB3 with 12-bit byte addresses and 32-bit data. Every transfer finishes in its first access cycle (``apb_pready`` high), except while ``apb_rst_n`` is asserted or has just been released, when ``apb_pready`` stays low until the domain is out of reset. Bits that the table does not name read as zero and ignore writes.
+The registers are on APB3 with 12-bit byte addresses and 32-bit data. Every transfer takes exactly one wait state: ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from flops and are valid in the second access cycle, so that no path runs from an APB input to an APB output. While ``apb_rst_n`` is asserted, and for three ``apb_clk`` edges after its release, ``apb_pready`` stays low. ``apb_prdata`` and ``apb_pslverr`` are meaningful only in the cycle in which ``apb_pready`` is high. Bits that the table does not name read as zero and ignore writes.
 
 =======  ================  ======  ==============  =======================================================
 Offset   Name              Access  Reset           Fields
@@ -165,7 +165,7 @@ A transfer answers with ``apb_pslverr`` high, and changes nothing, in these case
 
 - an address that the table does not list;
 - a write to a read-only register;
-- a write to WIDTH with a value that is not a multiple of 32 or lies outside 64 to 2048;
+- a write to WIDTH whose data word, read as a whole, is not a multiple of 32 or lies outside 64 to 2048;
 - a write to COMMIT while STATUS.BUSY is high.
 
 Taps in WEIGHTc are ordered top left, top right, bottom left, bottom right, so ``W[c][0]`` multiplies ``P(r0, q0)``. BIST_FAIL_MAP bits 0 to 7 are the line-buffer macros LB0 to LB7, bits 8 and 9 the accumulator macros ACC0 and ACC1, and bits 10 and 11 the staging macros STG0 and STG1.
@@ -177,13 +177,13 @@ ERROR, FRAME_COUNT, STATUS bits 1 to 4 and BIST_FAIL_MAP live in the pixel domai
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
-CTRL, WIDTH, WEIGHT0 to WEIGHT3 and OFFSET are working registers. The pixel domain never reads them directly. A write to COMMIT with APPLY set copies them into a snapshot register, and the snapshot crosses to the pixel domain by a level request and acknowledge. STATUS.BUSY is high from the COMMIT until the acknowledge has returned low, about 10 ``apb_clk`` cycles. CLEAR_ERRORS travels with the same request and clears ERROR in the pixel domain, where an error in the same cycle wins over the clear. A COMMIT with neither bit set does nothing.
+CTRL, WIDTH, WEIGHT0 to WEIGHT3 and OFFSET are working registers. The pixel domain never reads them directly. A write to COMMIT with APPLY set copies them into a snapshot register, and the snapshot crosses to the pixel domain by a level request and acknowledge. STATUS.BUSY is high from the COMMIT until the acknowledge has returned low, 7 to 10 ``apb_clk`` cycles. CLEAR_ERRORS travels with the same request and clears ERROR in the pixel domain, where an error in the same cycle wins over the clear. A COMMIT with CLEAR_ERRORS alone leaves the pixel side's configuration as it is, and a COMMIT with neither bit set does nothing.
 
 The pixel side keeps the configuration that it loaded last and hands it to each frame when the frame's ``px_sof`` beat is accepted. Every unit switches to it when that frame's first data reaches it, so the tail of the previous frame finishes with the configuration it started with. A configuration applies in full to the first frame whose ``px_sof`` is accepted after STATUS.BUSY has returned low; a frame that starts while BUSY is high gets either the old or the new configuration, never a mix.
 
 A write to a working register while BUSY is high is stored and is not part of the transfer in flight. A COMMIT while BUSY is high is refused with ``apb_pslverr``, and the snapshot keeps its value.
 
-After a pixel reset the pixel side holds no configuration. The register side sees that (STATUS.LOADED low) and sends the snapshot again by the same handshake, with no COMMIT. That snapshot is the last committed configuration, or the reset values if none was committed since the last register reset. ``px_ready`` stays low until this load is done.
+After a pixel reset the pixel side holds no configuration. The register side sees that (STATUS.LOADED low) and sends the snapshot again by the same handshake, with no COMMIT, and STATUS.BUSY is high meanwhile, so a COMMIT then is refused. That snapshot is the last committed configuration, or the reset values if none was committed since the last register reset. ``px_ready`` stays low until this load is done.
 
 Resets
 ------
@@ -200,9 +200,11 @@ Reset                  What is seen
                        within 3 ``apb_clk`` cycles. After release the snapshot is loaded again, then
                        ``px_ready`` rises and input resumes at the next ``px_sof``.
 ``apb_rst_n`` alone    While asserted, ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` are
-                       low and the registers return to their reset values. The pixel domain goes on
-                       with the configuration it holds, without a break in traffic. A configuration
-                       transfer cut by the reset is discarded whole by the pixel side. After release
+                       low and the registers return to their reset values. ERROR, FRAME_COUNT,
+                       BIST_FAIL_MAP and STATUS bits 1 to 4 keep showing the pixel domain's values
+                       once the reset ends. The pixel domain goes on with the configuration it holds,
+                       without a break in traffic. A configuration transfer cut by the reset leaves
+                       the pixel side with the old or the new configuration, never a mix. After release
                        the first transfer finishes once the synchronizer has let go, and the pixel
                        side keeps its configuration until the next COMMIT.
 Both                   Both sides return to their reset state. After release the pixel side loads the
@@ -216,7 +218,7 @@ Raising ``mbist_en`` starts a March C- test of all twelve macros in parallel at 
 
 On entry ``px_ready`` falls, and the frame in progress is aborted: a beat already presented on the stream stays until it is accepted, and no further beat of the aborted frame is sent. ``mbist_done`` and ``mbist_fail`` fall, STATUS.BIST_ACTIVE rises, and the test starts. When it is complete, ``mbist_done`` rises and ``mbist_fail`` shows whether any macro failed; BIST_FAIL_MAP gives the macros. Both outputs hold until the next entry or a pixel reset.
 
-Lowering ``mbist_en`` ends BIST, also before ``mbist_done``. The macros return to functional use, the frame state (line-buffer rows, accumulator rows, staging contents and row descriptors, partly built beats) is cleared, ``px_ready`` rises and input resumes at the next ``px_sof``. An exit before ``mbist_done`` leaves ``mbist_done`` low. BIST never changes the configuration.
+Lowering ``mbist_en`` ends BIST, also before ``mbist_done``. The macros return to functional use, the frame state (line-buffer rows, accumulator rows, staging contents and row descriptors, partly built beats) is cleared, ``px_ready`` rises and input resumes at the next ``px_sof``. An exit before ``mbist_done`` leaves ``mbist_done`` and ``mbist_fail`` low and BIST_FAIL_MAP zero, since results are kept only when the test completes. BIST never changes the configuration.
 
 The macro datasheet allows no access in the cycle before and after its A_BIST_EN pin changes. The block keeps both of the macro's ports idle in those cycles.
 
@@ -236,8 +238,7 @@ word in consecutive cycles         to both updates applied in order. Not visible
                                    4x4 plane.
 Staging write and read             Writes and reads take alternate cycles, so neither waits on the other.
 Full-resolution and binned beats   The full-resolution beat goes first. A beat once presented is finished before
-ready together                     any other. Between the 2x2 and 4x4 planes, rows leave in the order they were
-                                   made.
+ready together                     any other. The order between the 2x2 and 4x4 planes is free.
 COMMIT while BUSY                  Refused with ``apb_pslverr``; the snapshot keeps its value.
 Working register write while BUSY  Stored; not part of the transfer in flight.
 CLEAR_ERRORS and a new error in    The error stays set.

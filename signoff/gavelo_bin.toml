@@ -19,3 +19,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into eight chains after the floorplan"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# The capture mode times the scan capture cycle with both domains on pix_clk; it has the shift
+# mode's clock and the test ports' budget.
+[[timing.clock]]
+name = "pix_clk"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]

@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reading alone. Each fault below was shown with a concrete failing case. The fixes are in ``plan.rst`` and ``interface.rst``, and the last column names the test or run that covers it. Runs named ``+test=...`` are runs of the testbench ``tb/gavelo_bin_tb.sv``.
+
+Plan review
+-----------
+
+====  ========  ========================================  ============================================  ====================================
+Id    Severity  Failing case                              Fix, or reason for none                       Covered by
+====  ========  ========================================  ============================================  ====================================
+R1    high      Stages paced only by input beats left a   A valid bit per stage. The last line-buffer   +test=blanking, +test=backpressure
+                row's last beats and the last binned      slot of a row is started by the ingress
+                rows of a frame stuck during blanking,    unit's own row end.
+                and a full FIFO with px_ready low
+                deadlocked.
+R2    high      The first half of a full-resolution word  A 96-bit input register loaded half by half,  +test=latency (FIGURE
+                waited for the second half and left       complete one edge after the second beat.      fullres_latency 5)
+                after six cycles.
+R3    high      A COMMIT during a frame changed the tail  Configuration rides a frame-start token.      +test=commits
+                of the frame before, and staging had no   Separate staging regions and a
+                side bits to rebuild TDEST and TLAST.     row-descriptor FIFO.
+R4    medium    Each accumulator word was written once    One update a cycle into half a word. The      +test=workload; coverage and mutants
+                and read once four rows later, so         upper-half update completes the word that     of gb_acc4
+                forwarding and write-back were            the lower half started, which is the
+                unreachable.                              forwarding.
+R5    high      After an even number of COMMITs a pixel   Level request and acknowledge, a reload       +test=resets, +test=reset_sweep
+                reset left the pixel side on defaults,    while the pixel side's loaded flag is low,
+                and an APB reset flipped a toggle         and requests ignored during a register
+                request.                                  reset.
+R6    medium    A one-sided reset made status toggles     Sticky errors and the frame count kept in     +test=resets, +test=markers
+                report false events, and two errors 14    the pixel domain, crossed as levels and Gray
+                ns apart were lost.                       code.
+R7    high      A_BIST_EN changed with accesses in the    mbist_en synchronized, A_BIST_EN from a       +test=bist, +test=bist_fault;
+                next cycle, and BIST patterns left        collar flop, quiet cycles, the frame aborted  assertions a_quiet_before_bist_edge
+                through staging as pixels.                on entry and cleared on exit.                 and a_quiet_after_bist_edge
+R8    high      Macro input hold (up to 1.08 ns at the    Macro clock branch about 1 ns ahead of the    hold at both corners after the clock
+                slow corner) failed by 0.31 to 0.59 ns.   flops, and delay cells for the rest.          tree (open)
+R9    medium    Pin spans did not fit the centre columns  Spans centred on their columns and sized      scripts/check_floorplan.py in CI
+                once the outline was fixed.               from the outline.
+R10   medium    The locked ceiling of 62,000 cells lets   None. The ceiling is kept against synthesis   runs/synthesis.rst
+                synthesis reach 93,000.                   variation, and the size is the count at the
+                                                          first synthesis.
+R11   medium    Spare groups on a 200 um grid reach only  A 175 um grid or larger groups, sized         spare-cell check on the final layout
+                1.76% of the planned cell area.           against the routed cell area.                 (open)
+====  ========  ========================================  ============================================  ====================================
+
+Second review
+-------------
+
+A second reading of the plan found six more cases. Each was settled in the specification and the RTL, or found not to hold.
+
+====  ========  ========================================  ============================================  ====================================
+Id    Severity  Failing case                              Fix, or reason for none                       Covered by
+====  ========  ========================================  ============================================  ====================================
+S1    high      No mode timed the scan capture cycle, so  A capture mode (test_mode 1, scan_en 0, 40    early sign-off in CI; slack after
+                a hold race between the two domains on    ns) with no cut between the domains, listed   layout (open)
+                pix_clk passed every report.              in the sign-off configuration.
+S2    high      An APB reset just before the pixel side   The pixel side captures the snapshot into a   +test=resets, +test=reset_sweep
+                sampled the snapshot gave a mixed         holding register and adopts it only if the
+                configuration, and the reload after a     register domain stayed out of reset for
+                pixel reset sampled without a request.    three more edges. The reload uses the
+                                                          request handshake.
+S3    medium    A second COMMIT during the handshake was  A COMMIT while BUSY is refused with           +test=commits, +test=apb
+                lost without notice.                      apb_pslverr, and STATUS.BUSY shows the
+                                                          handshake.
+S4    high      After BIST exit or a pixel reset, a held  px_ready rises once configured and beats are  +test=resets, +test=bist
+                beat without px_sof was never accepted    discarded until px_sof. The descriptor FIFO
+                and input hung.                           and partial beats are cleared with staging.
+S5    medium    A misplaced px_eol had two readings, one  An early px_eol pads to WIDTH with px_ready   +test=markers
+                of which shifted the rest of the frame.   low; a late one closes the row at WIDTH and
+                                                          discards through px_eol. The last slot
+                                                          starts from the ingress row end.
+S6    medium    The px_ready budget seemed to leave out   No change: port delays count from the mean    sign-off clocks and slack at the
+                the tree's insertion delay, made worse    clock arrival at the registers, so insertion  south ports (open)
+                by the macro clock lead.                  delay cancels. The port flops must sit
+                                                          within 300 ps of the mean.
+====  ========  ========================================  ============================================  ====================================
+
+Found in the work
+-----------------
+
+====  ========  ========================================  ============================================  ====================================
+Id    Severity  Failing case                              Fix, or reason for none                       Covered by
+====  ========  ========================================  ============================================  ====================================
+L1    high      The APB read data and error were decoded  The response is registered and every          placement run R9; +test=apb
+                from apb_paddr with no register, so an    transfer takes one wait state.
+                input-to-output path had no time under
+                the 50% budgets (-2.08 ns placed).
+L2    medium    The staging beat assembly wrote a         The assembly shifts pairs and pixels in from  mutants in CI
+                part-select at a computed offset, which   the top; no computed offset remains.
+                the sign-off's RTL reader took
+                differently from the simulator, so the
+                mutant check could not start.
+====  ========  ========================================  ============================================  ====================================

@@ -1,0 +1,180 @@
+Gavelo-BIN design plan
+======================
+
+Gavelo-BIN is the pixel binning and multi-resolution output engine of a stacked machine-vision sensor's logic die. It sits between the hybrid-bond field that carries the pixel die's column readout and the CSI-2 packetizer. Four 12-bit Bayer pixels enter each cycle, and the full-resolution, 2x2-binned and 4x4-binned images leave on one 96-bit AXI4-Stream. It is one flat hard block, ``gavelo_bin``, in IHP SG13G2 at 140 MHz at the slow corner, with about 31,000 cells and twelve single-port SRAM macros.
+
+What is seen at the ports and registers is specified in ``interface.rst``. This document gives the internal plan: units, memories, clocks, timing budgets, floorplan and power grid, with the sizes and margins derived from them. ``design_review.rst`` lists the faults found in the plan and what covers each.
+
+Data flow
+---------
+
+Data moves from the south edge to the north edge. Every stage carries a valid bit and moves whenever the next stage can take its data, so row and frame tails drain during blanking. Back-pressure from ``m_axis_tready`` fills the full-resolution FIFO and the staging FIFO, and the packer's ``room`` signal lowers ``px_ready`` through one flop.
+
+=====================  ===================================================================================
+Unit                   Function
+=====================  ===================================================================================
+``gb_ingress``         96-bit input register loaded half by half, ``px_ready`` flop, column count against
+                       WIDTH, marker errors with padding and discarding, frame-start token
+``gb_linebuf``         four row slots of two 256x48 macros each (LB0 to LB7), two-cycle slots: read the
+                       word column from all slots, then write the live row's word over the oldest row
+``gb_window``          five rows by ten columns of pixels, edge taps
+``gb_bin2``            2x2 jobs, two a cycle, round robin over ``NUM_LANES`` identical ``gb_lane``
+``gb_lane``            four weighted taps, adder tree, rounding and saturation in two pipeline stages
+``gb_acc4``            vertical partial sums of 2x2 pixels in ACC0 and ACC1 (256x64, one per row phase),
+                       read-modify-write with forwarding, horizontal pair and rounding into 4x4 pixels
+``gb_packer``          five-register full-resolution pass-through with a flop FIFO, staging FIFO of binned
+                       beats in STG0 and STG1 with a row-descriptor FIFO, arbiter, output register slice
+``gb_regs``            APB3 registers on ``apb_clk``, configuration snapshot and handshake, status crossings
+``gb_mbist``           March C- controller for all twelve macros, entry and exit sequences
+``gb_mbist_collar``    one beside each macro: pin registers, background expansion, compare
+Wrappers               ``gb_sram_256x48``, ``gb_sram_256x64`` (macro and read capture register),
+                       ``gb_clock_gate``, ``gb_clock_mux``, ``gb_sync``, ``gb_reset_sync``
+=====================  ===================================================================================
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+The datapath pushes into the packer without back-pressure, so the packer reserves space ahead.
+
+==================================  ===================================================================
+Signal                              Meaning
+==================================  ===================================================================
+``fr_valid``, ``fr_data``,          a complete word of eight full-resolution pixels, one cycle per word,
+``fr_sof``, ``fr_eol``              straight from the input register
+``b2_valid``, ``b2_data``,          two 2x2 pixels of one row, in raster order
+``b2_sof``, ``b2_eol``
+``b4_valid``, ``b4_data``,          one 4x4 pixel, in raster order
+``b4_sof``, ``b4_eol``
+``pk_room``                         the packer can take every word and binned beat still in flight
+``cfg``, ``cfg_loaded``             the configuration that the pixel side holds, sampled at each
+                                    accepted ``px_sof`` and passed down with the frame's first data
+``bist``, ``bist_active``,          BIST bus to the collars, abort and clear of the frame state
+``bist_clear``
+==================================  ===================================================================
+
+Full-resolution latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A full-resolution pixel passes exactly five registers from pin to pin. A pixel in the first half of a word is accepted at edge 0 into the low half of the input register, and the word is complete after edge 1. It then passes the beat register (edge 2), the transport register placed mid-die (edge 3), the alignment and arbitration register (edge 4) and the output register (edge 5). The flop FIFO beside the arbiter is bypassed while it is empty, so the chain holds five cycles with no back-pressure.
+
+Rates
+~~~~~
+
+At WIDTH 2048, one block of four input rows takes 2,048 cycles and yields 8,192 full-resolution, 2,048 2x2 and 512 4x4 pixels, 5.25 pixels a cycle. The worst single row adds 0.5 full-resolution, 0.25 2x2 and 0.125 4x4 beats a cycle, 0.875 beats in all, below the one beat a cycle that the stream moves. Staging fills at 0.375 beats a cycle at most and the macro pair serves 0.5, since reads and writes alternate.
+
+Memories
+--------
+
+=============  ===============================  =====  ================================
+Instance       Macro                            Count  Use
+=============  ===============================  =====  ================================
+LB0 to LB7     RM_IHPSG13_1P_256x48_c2_bm_bist  8      row slot ``s`` in LB(2s) and LB(2s+1)
+ACC0, ACC1     RM_IHPSG13_1P_256x64_c2_bm_bist  2      4x4 partial sums, one per row phase
+STG0, STG1     RM_IHPSG13_1P_256x48_c2_bm_bist  2      staging FIFO of binned beats
+=============  ===============================  =====  ================================
+
+The 256x48 macro is 596.48 x 118.78 um and the 256x64 macro 784.48 x 118.78 um, so the twelve take 10 x 70,850 + 2 x 93,181 = 894,860 um2. Their signal pins all lie on the bottom edge on Metal2, and the supply pins run upright on Metal4. In RTL the macro instances are ``u_linebuf.g_lb[i].u_sram.u_macro``, ``u_acc4.g_acc[i].u_sram.u_macro`` and ``u_packer.g_stg[i].u_sram.u_macro``.
+
+Clocks, resets and modes
+------------------------
+
+========  =========  =======  ========  ==========  ==========
+Mode      test_mode  scan_en  mbist_en  pix_clk     apb_clk
+========  =========  =======  ========  ==========  ==========
+func      0          0        0         7.143 ns    20 ns
+shift     1          1        0         40 ns       on pix_clk
+capture   1          0        0         40 ns       on pix_clk
+bist      0          0        1         7.143 ns    20 ns
+========  =========  =======  ========  ==========  ==========
+
+The capture mode times the scan capture cycle. There both domains run from ``pix_clk`` through separate branches of the tree, and the paths between them are timed with no cut, for setup and hold.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``gb_clock_gate``, test enable from ``scan_en``) sit on each plane and on the clock of each line-buffer pair, each accumulator macro and the staging pair. Both resets are asserted asynchronously and released through ``gb_reset_sync``, which passes the pin straight through in test mode.
+
+Timing budgets
+--------------
+
+The slow corner is 1.08 V and 125 C. Setup uncertainty is 3% of the period (0.214 ns at 140 MHz) and hold uncertainty 50 ps, with 5% derates on cells and nets, early and late.
+
+South ports
+~~~~~~~~~~~
+
+The pixel ports take 65% of the period outside, 4.643 ns, counted from the mean clock arrival at the registers. That leaves 7.143 - 4.643 - 0.214 = 2.286 ns for the input buffer, wire, the enable mux and setup, and the same from the ``px_ready`` flop back out. The input register and the ``px_ready`` flop are placed at the south pins, and their clocks must lie within 300 ps of the mean arrival. The tree's insertion delay does not enter this budget, since the port delays count from the mean arrival and not from the clock pin. Input hold at the fast corner is met with delay cells placed at the flops, never on the setup side.
+
+North ports
+~~~~~~~~~~~
+
+The stream ports take 45% outside, 3.214 ns, which leaves 3.714 ns from the output register's clock to the pins. ``m_axis_tready`` reaches only the output register slice's control.
+
+West ports
+~~~~~~~~~~
+
+The APB and test ports take 50% of their clock's period. The asynchronous inputs ``apb_rst_n``, ``pix_rst_n`` and ``mbist_en`` enter through synchronizers.
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+At the slow corner a macro's DOUT arrives 5.26 to 5.50 ns after A_CLK. With the capture register's setup of about 0.2 ns, the 5% derate (0.28 ns) and the uncertainty, the read path needs about 6.2 ns, so it meets 7.143 ns with about 0.95 ns to spare when the macro and the capture register are clocked together. DOUT goes to the capture register with no logic, within about 50 um of the pin.
+
+Input hold binds at the slow corner: up to 1.08 ns on DIN and 0.94 ns on ADDR. A flop beside the pins gives about 0.37 ns from clock to output, so the macro clock branch is planned about 1 ns ahead of the surrounding flops. That leaves the hold checks positive and widens the read path's margin to about 2 ns, while input setup (at most 1 ns) keeps over 4 ns. Delay cells at the macro pins cover the rest, with up to 1,400 of them in the cell budget.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle at 53% utilization, counted as the standard-cell area of the floorplanned netlist (scan flops included) plus the macro area, over the core::
+
+    core area = (cell area + 894,860 um2) / 0.53
+    core width = sqrt(1.6 * core area),  core height = core width / 1.6
+
+With 630,000 um2 of cells the core is about 2,146 x 1,341 um. The outline is fixed at RTL freeze from the measured area.
+
+Macros are placed at the east and west edges in back-to-back pairs whose pin edges face an 80 um channel. The channel holds the capture registers and collars. Elsewhere a 20 um halo keeps cells off the macros.
+
+==============  ===========================  ==============================================================
+Group           Place                        Stack, bottom to top
+==============  ===========================  ==============================================================
+LB0 to LB3      west edge, from the south    LB0 (MX), channel, LB1 (R0), halo, LB2 (MX), channel, LB3 (R0)
+LB4 to LB7      east edge, from the south    the same, mirrored
+ACC0, ACC1      north-west corner            ACC0 (MX), channel, ACC1 (R0)
+STG0, STG1      north-east corner            STG0 (MX), channel, STG1 (R0)
+==============  ===========================  ==============================================================
+
+A line-buffer stack is 4 x 118.78 + 2 x 80 + 20 = 655 um tall and an accumulator or staging stack 2 x 118.78 + 80 = 318 um. The centre column is about 2,146 - 2 x (596.5 + 20) = 913 um wide between the line-buffer stacks and 2,146 - 784.5 - 596.5 - 2 x 20 = 725 um between the accumulator and staging stacks. The channels open toward the centre column, so the read buses run along them.
+
+Ingress sits at the south pins with the lanes above it. The packer sits under the north pins, with the accumulator on its west and staging on its east. The band between the stacks holds the registers and the BIST controller on the west side, next to the west pins. Each pin span is centred on its column and sized from the final outline, clear of the macro halos: the south pins on Metal2 within about 500 um, the north pins on Metal2 within about 600 um, and the west pins on Metal3 in the middle band. Soft placement blockages keep the channel mouths from filling with logic.
+
+Power grid
+----------
+
+The grid has Metal1 rails, horizontal Metal5 straps that also cross the macros' Metal4 supply pins, vertical TopMetal1 straps and horizontal TopMetal2 straps, with a TopMetal1 and TopMetal2 ring. The chip grid feeds each rail at five TopMetal2 taps on the north edge and five on the south edge, and these are the sign-off's power sources. The Metal5 strap pitch leaves most Metal5 tracks to signals. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
+
+Static drop scales with current, so the requirement of 2% at 1.25 times the workload power is 1.6% at the workload power, the figure that the sign-off computes.
+
+Finishing and test
+------------------
+
+- Decap cells fill at least half of the free area, placed before detailed routing, and fill cells the rest after it.
+- Spare groups of two scan flops, one clock gate and about eight gates, inputs tied, stand on a grid of about 175 um over the standard-cell area. They must reach 2% of the routed cell area with no cell farther than 150 um from one.
+- Metal and active fill are added in tiles and checked with the kit's density rules.
+- Eight scan chains are balanced to one flop. Flops are swapped to scan flops after the floorplan and stitched by location after global placement. No chain ends on a synchronizer's first stage, and the macros are not in the chains.
+
+Cell budget
+-----------
+
+============================  ==============
+Unit                          Cells, planned
+============================  ==============
+Ingress                       800
+Line buffer control, capture  2,500
+Window                        2,500
+Lanes (four of 1,800)         7,200
+4x4 accumulator               2,500
+Packer and staging            5,500
+Registers and crossings       3,500
+Memory BIST and collars       5,000
+Clocking and resets           500
+Total before layout           30,000
+Macro input hold cells        up to 1,400
+============================  ==============
+
+The locked ceiling is 62,000 cells, twice the 31,000 estimate, because synthesis settings alone move the count by half. The size itself is the count at the first synthesis, with ``NUM_LANES`` set within 2 to 6 to come nearest 31,000; ``runs/synthesis.rst`` records it.

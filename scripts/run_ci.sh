@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Runs the continuous-integration steps in order and prints one summary line.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failed_steps=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== ${name}: $*"
+    local start=$SECONDS
+    if "$@" > "build/ci/${name}.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- ${name} passed in $((SECONDS - start)) s"
+        tail -4 "build/ci/${name}.log"
+    else
+        failed=$((failed + 1))
+        failed_steps="${failed_steps} ${name}"
+        echo "--- ${name} FAILED in $((SECONDS - start)) s"
+        tail -40 "build/ci/${name}.log"
+    fi
+}
+
+# FUNCTION
+step model python3 -m pytest -q model
+step function signoff run signoff/gavelo_bin.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
+
+# LAYOUT THROUGH GLOBAL PLACEMENT
+step placement make ci-place
+step floorplan_check_bad_input make check-floorplan-bad
+step placement_check_bad_input make check-placement-bad
+step constraints_check_bad_input make check-constraints-bad
+step equivalence make eq EQ_NETLIST=build/flow/def/3_3_place_gp.def
+step early signoff run signoff/gavelo_bin.toml --early build/flow/def/3_3_place_gp.def --out build/ci/signoff_early
+
+echo "ci: ${passed} passed, ${failed} failed${failed_steps:+ (${failed_steps# })}"
+[ "${failed}" -eq 0 ]
