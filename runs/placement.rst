@@ -27,6 +27,7 @@ R5     RTL, 28,827     -2.062    -54.31   -0.754     0              not read    
 R7     RTL, 29,316     -2.081    -56.19   -0.754     0              637,743 um2   Metal5 straps over the logic as well
 R8     RTL, 29,316     -2.076    -55.13   -0.755     0              637,684 um2   register the APB response
 R9     RTL, 30,441     +0.951    0.00     -0.743     0              not read      target met; NUM_LANES = 6
+R10    RTL, 30,483     +0.772    0.00     -0.743     0              not read      commit 3884faf, from a clean clone
 =====  ==============  ========  =======  =========  =============  ============  ===========================================
 
 Figures are the ``func`` mode; ``bist`` gave the same WNS, TNS and hold in every run that reported
@@ -98,6 +99,15 @@ Placement check             12 macros legal and fixed, every supply pin connecte
 The worst setup end is now a reset recovery check at a line-buffer collar flop, behind a chain of
 buffers from ``u_pix_reset_sync``; the register-to-register paths have more slack. The APB ends
 that failed R1 to R8 by about 2.1 ns now meet.
+
+Run R10
+-------
+
+R10 is ``make place`` on a clean clone of commit ``3884faf``, after the staging beat assembly in
+the packer was rewritten (30,483 cells at synthesis). The core is 2,125.44 x 1,326.78 um at 53.06%
+utilization (54.4% placed), and setup is met in func and bist by +0.772 ns with ideal clocks, TNS
+0. Hold reads -0.743 ns with ideal clocks and is left to the clock tree step. ``make place`` took
+10 s of wall time on a warm machine with the synthesis result already built by ``make ci``.
 
 Causes and fixes
 ----------------
