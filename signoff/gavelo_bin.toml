@@ -50,3 +50,36 @@ name = ["*"]
 modes = ["capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# CROSSINGS
+# In the capture mode both reset synchronizers pass their pins straight through, so the resets reach
+# every flop of their domain; the tester holds them static around the capture edge.
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n", "apb_rst_n"]
+modes = ["capture"]
+reason = "test mode bypasses the reset synchronizers and the tester holds both resets static during capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n"]
+to = ["u_pix_reset_sync.stage1", "u_pix_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "outside pin, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+modes = ["func", "bist"]
+reason = "outside pin, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.bist_active", "u_mbist.fail_map", "u_mbist.mbist_done", "u_mbist.mbist_fail", "u_regs.acknowledge", "u_regs.cfg_loaded", "u_regs.error_flags", "u_regs.frame_gray_low", "u_regs.frame_binary[15]", "u_regs.request", "u_apb_reset_sync.stage2"]
+reason = "levels, the commit handshake and the Gray-coded frame count, each bit into its own two-flop synchronizer; the register domain's reset is read as a level by the pixel side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot", "u_regs.snapshot_apply", "u_regs.snapshot_clear"]
+reason = "the snapshot is held while the request is raised and is captured only behind the synchronized request"
