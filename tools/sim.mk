@@ -1,0 +1,124 @@
+# SIMULATION
+POPPY ?= poppy
+SIM_PNR = $(or $(PNR_EXE),laypnr)
+SIM_DIR ?= build/v3
+SIM_OPTIONS := -nospecify --seed 1 --threads 4 --build-threads 4
+
+# The RTL instantiates kit cells (clock gates, the clock mux), so every file list has the
+# kit's models.
+KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+SIM_RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Run $(1), print its elapsed time, and keep its exit status.
+timed = start=$$(date +%s%N); $(1); status=$$?; \
+	echo "elapsed $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; [ $$status -eq 0 ]
+
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad xcheck-layout SIM_FORCE
+
+# LAYOUT NETLIST
+# The DEF is copied first, since the flow may rewrite it during a run. There is no fallback:
+# a missing DEF fails.
+SCAN_DEF ?= build/flow/final/gavelo_bin.def
+SCAN_WORK := $(SIM_DIR)/scan
+SCAN_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SCAN_LEFS := $(SCAN_LEF_DIR)/sg13g2_tech.lef $(SCAN_LEF_DIR)/sg13g2_stdcell.lef \
+    $(SCAN_LEF_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef $(SCAN_LEF_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Spare cells wait for an ECO with their inputs tied, so their flops stay off the chains.
+SCAN_OFF_CHAIN ?= ^spare_
+
+$(SCAN_WORK)/layout.def: SIM_FORCE
+	@mkdir -p $(@D)
+	@test -f "$(SCAN_DEF)" || { echo "no layout at $(SCAN_DEF)"; exit 1; }
+	@cmp -s "$(SCAN_DEF)" $@ || cp "$(SCAN_DEF)" $@
+	@echo "layout: $(SCAN_DEF), sha256 $$(sha256sum $@ | cut -c1-16)"
+
+$(SCAN_WORK)/layout.v: $(SCAN_WORK)/layout.def scripts/scan_netlist.tcl
+	SCAN_LEFS="$(SCAN_LEFS)" SCAN_DEF=$< SCAN_NETLIST=$@ $(SIM_PNR) -no_init -threads 4 -exit \
+	    scripts/scan_netlist.tcl > $(SCAN_WORK)/netlist.log 2>&1 || (tail -20 $(SCAN_WORK)/netlist.log; rm -f $@; exit 1)
+
+$(SCAN_WORK)/chains.f: $(SCAN_WORK)/layout.v scripts/scan_chains.py
+	python3 scripts/scan_chains.py --netlist $< --models $(KIT_CELL_MODELS) $(SRAM_MODELS) \
+	    --allow-outside '$(SCAN_OFF_CHAIN)' --plusargs $@ --report $(SCAN_WORK)/chains.txt \
+	    || (rm -f $@; exit 1)
+
+# SCAN SHIFT
+# test_mode and scan_en high, 25 MHz, every chain at once. The checks and their figures are
+# in the testbench's log.
+scan_shift = \
+	printf '%s\n' $(KIT_CELL_MODELS) $(SRAM_MODELS) $(1) tests/scan/scan_shift_tb.sv > $(2).f; \
+	$(call timed,$(POPPY) sim -f $(2).f -f $(SCAN_WORK)/chains.f --top scan_shift_tb $(SIM_OPTIONS) > $(2).log 2>&1)
+
+scan-sim: $(SCAN_WORK)/chains.f
+	@$(call scan_shift,$(SCAN_WORK)/layout.v,$(SCAN_WORK)/shift) || true
+	@grep -v "edge [0-9]* scan_out" $(SCAN_WORK)/shift.log | tail -12
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_WORK)/shift.log && ! grep -q "^ERROR\|^FATAL" $(SCAN_WORK)/shift.log
+
+# Each bad netlist must fail in the simulation itself, with the chains of the good one. The
+# crossed chains are also refused by the chain trace; the cut scan enable is not.
+SCAN_FAULTS := swap enable
+
+scan-sim-bad: $(SCAN_WORK)/chains.f
+	@for fault in $(SCAN_FAULTS); do \
+	    python3 tests/scan/break_chain.py --netlist $(SCAN_WORK)/layout.v --chains $(SCAN_WORK)/chains.txt \
+	        --fault $$fault --out $(SCAN_WORK)/bad_$$fault.v || exit 1; \
+	    python3 scripts/scan_chains.py --netlist $(SCAN_WORK)/bad_$$fault.v --models $(KIT_CELL_MODELS) $(SRAM_MODELS) \
+	        --allow-outside '$(SCAN_OFF_CHAIN)' | tail -1 | sed 's/^/trace of the bad netlist: /'; \
+	    if ( $(call scan_shift,$(SCAN_WORK)/bad_$$fault.v,$(SCAN_WORK)/bad_$$fault) ); then \
+	        tail -12 $(SCAN_WORK)/bad_$$fault.log; echo "scan shift passed a bad netlist ($$fault)"; exit 1; \
+	    fi; \
+	    grep -q "^SCAN SHIFT FAIL: [0-9]* of [0-9]* chains" $(SCAN_WORK)/bad_$$fault.log \
+	        || { tail -20 $(SCAN_WORK)/bad_$$fault.log; echo "scan shift did not run on the bad netlist ($$fault)"; exit 1; }; \
+	    grep "length\|^SCAN SHIFT FAIL: [0-9]" $(SCAN_WORK)/bad_$$fault.log; \
+	    echo "scan shift failed the bad netlist ($$fault), as it must"; \
+	done
+
+# RESET X CHECK
+# Both resets at their minimum length, both clocks running, inputs held. The synthesized
+# netlist is copied first, like the DEF.
+XCHECK_NETLIST ?= build/synth/gavelo_bin.synth.v
+XCHECK_WORK := $(SIM_DIR)/xcheck
+
+reset_xcheck = \
+	printf '%s\n' $(KIT_CELL_MODELS) $(1) $(SRAM_MODELS) tests/xcheck/reset_xcheck_tb.sv > $(2).f; \
+	$(call timed,$(POPPY) sim -f $(2).f --top reset_xcheck_tb $(SIM_OPTIONS) > $(2).log 2>&1)
+
+xcheck_result = \
+	grep -v "samples, known" $(1).log | grep -v "^ *Time:"; \
+	grep -q "^XCHECK PASS" $(1).log && ! grep -q "^ERROR\|^FATAL" $(1).log
+
+xcheck:
+	@mkdir -p $(XCHECK_WORK)
+	@$(call reset_xcheck,$(SIM_RTL_FILES),$(XCHECK_WORK)/rtl) || true
+	@echo "rtl: $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl || echo ' with local changes')"
+	@$(call xcheck_result,$(XCHECK_WORK)/rtl)
+	@test -f "$(XCHECK_NETLIST)" || { echo "no netlist at $(XCHECK_NETLIST)"; exit 1; }
+	@cp "$(XCHECK_NETLIST)" $(XCHECK_WORK)/netlist.v
+	@$(call reset_xcheck,$(XCHECK_WORK)/netlist.v,$(XCHECK_WORK)/netlist) || true
+	@echo "netlist: $(XCHECK_NETLIST), sha256 $$(sha256sum $(XCHECK_WORK)/netlist.v | cut -c1-16)"
+	@$(call xcheck_result,$(XCHECK_WORK)/netlist)
+
+# The stitched layout, whose chain ends drive scan_out also in functional use.
+xcheck-layout: $(SCAN_WORK)/layout.v
+	@mkdir -p $(XCHECK_WORK)
+	@$(call reset_xcheck,$(SCAN_WORK)/layout.v,$(XCHECK_WORK)/layout) || true
+	@$(call xcheck_result,$(XCHECK_WORK)/layout)
+
+# The patch takes the reset off one output flop, in a copy of the RTL.
+XCHECK_BAD_PATCH := tests/cases/xcheck_bad/mbist_done_no_reset.patch
+
+xcheck-bad:
+	rm -rf $(XCHECK_WORK)/bad && mkdir -p $(XCHECK_WORK)/bad
+	cp -r rtl $(XCHECK_WORK)/bad/
+	patch -p1 -d $(XCHECK_WORK)/bad < $(XCHECK_BAD_PATCH)
+	@if ( $(call reset_xcheck,$(addprefix $(XCHECK_WORK)/bad/,$(SIM_RTL_FILES)),$(XCHECK_WORK)/bad/run) ); then \
+	    cat $(XCHECK_WORK)/bad/run.log; echo "X check passed the bad RTL"; exit 1; \
+	fi
+	@grep -q "XCHECK FAIL: mbist_done" $(XCHECK_WORK)/bad/run.log \
+	    || { tail -20 $(XCHECK_WORK)/bad/run.log; echo "X check did not run on the bad RTL"; exit 1; }
+	@grep -v "samples, known" $(XCHECK_WORK)/bad/run.log | grep -v "^ *Time:"
+	@echo "X check failed the bad RTL, as it must"
+
+SIM_FORCE:
