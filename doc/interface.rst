@@ -138,7 +138,7 @@ The last rows of every plane leave without further input: a frame's final beats 
 Registers
 ---------
 
-The registers are on APB3 with 12-bit byte addresses and 32-bit data. Every transfer takes exactly one wait state: ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from flops and are valid in the second access cycle, so that no path runs from an APB input to an APB output. While ``apb_rst_n`` is asserted, and for three ``apb_clk`` edges after its release, ``apb_pready`` stays low. ``apb_prdata`` and ``apb_pslverr`` are meaningful only in the cycle in which ``apb_pready`` is high. Bits that the table does not name read as zero and ignore writes.
+The registers are on APB3 with 12-bit byte addresses and 32-bit data. Every transfer takes exactly one wait state: ``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` come from flops and are valid in the second access cycle, so that no path runs from an APB input to an APB output. While ``apb_rst_n`` is asserted, and for four ``apb_clk`` edges after its release, ``apb_pready`` stays low, so that the first transfer already reads the synchronized pixel-domain status. ``apb_prdata`` and ``apb_pslverr`` are meaningful only in the cycle in which ``apb_pready`` is high. Bits that the table does not name read as zero and ignore writes.
 
 =======  ================  ======  ==============  =======================================================
 Offset   Name              Access  Reset           Fields
@@ -177,7 +177,7 @@ ERROR, FRAME_COUNT, STATUS bits 1 to 4 and BIST_FAIL_MAP live in the pixel domai
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
-CTRL, WIDTH, WEIGHT0 to WEIGHT3 and OFFSET are working registers. The pixel domain never reads them directly. A write to COMMIT with APPLY set copies them into a snapshot register, and the snapshot crosses to the pixel domain by a level request and acknowledge. STATUS.BUSY is high from the COMMIT until the acknowledge has returned low, 7 to 10 ``apb_clk`` cycles. CLEAR_ERRORS travels with the same request and clears ERROR in the pixel domain, where an error in the same cycle wins over the clear. A COMMIT with CLEAR_ERRORS alone leaves the pixel side's configuration as it is, and a COMMIT with neither bit set does nothing.
+CTRL, WIDTH, WEIGHT0 to WEIGHT3 and OFFSET are working registers. The pixel domain never reads them directly. A write to COMMIT with APPLY set copies them into a snapshot register, and the snapshot crosses to the pixel domain by a level request and acknowledge. STATUS.BUSY is high from the COMMIT until the acknowledge has returned low, 7 to 10 ``apb_clk`` cycles counted from the COMMIT's access cycle. CLEAR_ERRORS travels with the same request and clears ERROR in the pixel domain, where an error in the same cycle wins over the clear. A COMMIT with CLEAR_ERRORS alone leaves the pixel side's configuration as it is, and a COMMIT with neither bit set does nothing.
 
 The pixel side keeps the configuration that it loaded last and hands it to each frame when the frame's ``px_sof`` beat is accepted. Every unit switches to it when that frame's first data reaches it, so the tail of the previous frame finishes with the configuration it started with. A configuration applies in full to the first frame whose ``px_sof`` is accepted after STATUS.BUSY has returned low; a frame that starts while BUSY is high gets either the old or the new configuration, never a mix.
 

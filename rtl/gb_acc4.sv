@@ -107,7 +107,7 @@ module gb_acc4 (
 
     gb_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (men_q[i] | capture_q[i] | bist_active),
+      .enable      (men_q[i] | capture_q[i] | bist_active | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (macro_clk[i])
     );

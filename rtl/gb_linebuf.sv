@@ -123,7 +123,7 @@ module gb_linebuf (
 
     gb_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (men_q[s] | capture_q[s] | bist_active),
+      .enable      (men_q[s] | capture_q[s] | bist_active | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk[s])
     );

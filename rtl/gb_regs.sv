@@ -99,8 +99,9 @@ module gb_regs (
   );
 
   // READY AFTER RESET
-  // The status synchronizers hold their reset value for two edges after release, so the automatic
-  // reload waits for settled to avoid reloading a pixel side that is in fact loaded.
+  // The status synchronizers hold their reset value for two edges after release, so transfers and
+  // the automatic reload wait for settled: a read then shows the pixel side's values, and a pixel
+  // side that is in fact loaded is not reloaded.
   logic ready;
   logic settled;
 
@@ -211,7 +212,7 @@ module gb_regs (
   logic [31:0] response_data;
   logic        response_error;
 
-  assign access = apb_psel & apb_penable & ready & !respond;
+  assign access = apb_psel & apb_penable & settled & !respond;
 
   assign error = !known
                | (apb_pwrite & read_only)
