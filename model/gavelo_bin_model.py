@@ -169,6 +169,7 @@ class Engine:
         self.frame_count = 0
         self.out = {FULLRES: [], BIN2: [], BIN4: []}
         self.rows_done = []
+        self.pad_beats = 0
 
     def load(self, config):
         self.loaded = config
@@ -184,7 +185,9 @@ class Engine:
         self.bin2 = {}
 
     def beat(self, pixels, sof=False, eol=False):
+        """Takes one accepted beat. pad_beats then gives the pad beats that it started."""
         assert len(pixels) == 4
+        self.pad_beats = 0
         if sof:
             if self.state == "row" and self.row:
                 self.errors |= SOF_MIDROW
@@ -217,6 +220,7 @@ class Engine:
         self.state = "row"
 
     def _pad_row(self):
+        self.pad_beats += (self.frame_config.width - len(self.row)) // 4
         self.row.extend([0] * (self.frame_config.width - len(self.row)))
         self._close_row()
 

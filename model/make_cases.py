@@ -24,6 +24,10 @@ MAX_APB = 512
 SEG_FRESH = 1
 SEG_CLEAR_AFTER = 2
 
+# A stimulus beat with this bit set starts at least PAD_FLAGGED pad beats, during which px_ready must be low.
+PAD_BIT = 50
+PAD_FLAGGED = 3
+
 
 class Case:
     """One run's data: configurations, segments of beats and their expected beats."""
@@ -33,6 +37,7 @@ class Case:
         self.seed = seed
         self.rng = random.Random(seed)
         self.beats = []
+        self.pad_flags = []
         self.planes = ([], [], [])
         self.configs = []
         self.segments = []
@@ -45,13 +50,16 @@ class Case:
         return len(self.configs) - 1
 
     def segment(self, beats, config_index, fresh=False, clear_after=False, engine=None, reuse=None,
-                abort=False):
+                abort=False, pad_gap=None):
         """Runs beats through the model and records them as one segment.
 
         A fresh segment starts from the state after a pixel reset. The engine
         may be given, to branch from a saved state. With reuse, the segment
         takes the beats of an earlier one and adds none to the stimulus. An
         aborted segment starts after a memory BIST, which keeps the counts.
+        With pad_gap, the beat after one that starts padding waits the gap
+        that pad_gap returns, so that no beat is offered in the cycle where
+        the block parks one.
         """
         if reuse is not None:
             first, last = self.segments[reuse][0:2]
@@ -69,12 +77,15 @@ class Case:
         plane_first = [len(p) for p in self.planes]
         emitted = [len(engine.out[p]) for p in range(3)]
         rows_before = len(engine.rows_done)
+        extra_gap = 0
         for gap, sof, eol, pixels in beats:
             engine.beat(pixels, sof, eol)
             if reuse is not None:
                 rows_before = len(engine.rows_done)
                 continue
-            self.beats.append((gap, sof, eol, pixels))
+            self.beats.append((max(gap, extra_gap), sof, eol, pixels))
+            self.pad_flags.append(engine.pad_beats >= PAD_FLAGGED)
+            extra_gap = pad_gap() if pad_gap is not None and engine.pad_beats > 0 else 0
             while len(engine.rows_done) > rows_before:
                 counts = engine.rows_done[rows_before]
                 self.rows.append((len(self.beats),
@@ -155,9 +166,9 @@ class Case:
         dump("info.hex", [f"{word:08x}" for word in info])
 
         stimulus = []
-        for gap, sof, eol, pixels in self.beats:
+        for (gap, sof, eol, pixels), pad in zip(self.beats, self.pad_flags):
             assert gap <= GAP_MAX
-            word = (gap << 52) | (int(eol) << 49) | (int(sof) << 48) | model.beat_word(pixels)
+            word = (gap << 52) | (int(pad) << PAD_BIT) | (int(eol) << 49) | (int(sof) << 48) | model.beat_word(pixels)
             stimulus.append(f"{word:016x}")
         dump("stimulus.hex", stimulus)
 
@@ -281,7 +292,7 @@ def case_markers():
     # px_sof with px_eol in mid-row: SOF_MIDROW and EOL_EARLY
     case.segment(case.frame(64, 2) + case.row(9) + case.row(1, eol_at=0, sof_at=0) + rows(7), config,
                  clear_after=True)
-    # every marker case mixed at random, row by row
+    # every marker case mixed at random, row by row, with a gap after some of the beats that start padding
     beats = case.frame(64, 1)
     kinds = ["good"] * 6 + ["early", "late", "missing", "sof_midrow", "sof_eol", "sof_row"]
     for _ in range(60):
@@ -302,7 +313,7 @@ def case_markers():
             beats += case.row(1, eol_at=0, sof_at=0)
         else:
             beats += case.row(16, eol_at=15, sof_at=0)
-    case.segment(beats, config, clear_after=True)
+    case.segment(beats, config, clear_after=True, pad_gap=lambda: case.rng.choice([0, 1, 2]))
     return case
 
 
@@ -363,16 +374,20 @@ def case_apb():
         error = regs.write(address, data)
         case.apb.append((write_flag | (error_flag if error else 0), address, data, 0))
 
-    # STATUS.BUSY is left out while pix_rst_n is held, since the snapshot may be waiting to be sent again.
+    # While pix_rst_n is held, the register side waits to send the snapshot again, so STATUS.BUSY is high.
     def read(address, loaded=True):
-        error, data = regs.read(address, {model.REG_STATUS: 0x2 if loaded else 0})
-        mask = 0xFFFFFFFE if address == model.REG_STATUS and not loaded else 0xFFFFFFFF
-        case.apb.append(((error_flag if error else 0), address, data, 0 if error else mask))
+        error, data = regs.read(address, {model.REG_STATUS: 0x2 if loaded else 0x1})
+        case.apb.append(((error_flag if error else 0), address, data, 0 if error else 0xFFFFFFFF))
 
-    # reset values with pix_rst_n held, then the rest with the pixel side loaded
+    # reset values with pix_rst_n held, where a COMMIT is refused, then the rest with the pixel side loaded
     mapped = sorted(model.RESET_VALUES)
     for address in mapped:
         read(address, loaded=False)
+    regs.busy = True
+    write(model.REG_COMMIT, 0x1)
+    write(model.REG_COMMIT, 0x2)
+    read(model.REG_STATUS, loaded=False)
+    regs.busy = False
     release_flag = 4
     read(model.REG_STATUS)
     case.apb[-1] = (case.apb[-1][0] | release_flag,) + case.apb[-1][1:]

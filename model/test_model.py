@@ -134,6 +134,19 @@ def test_sof_midrow_pads_and_restarts():
     assert engine.row == [2] * 4
 
 
+def test_pad_beats_of_each_beat():
+    engine = model.Engine(config())
+    engine.beat([1] * 4, sof=True)
+    assert engine.pad_beats == 0
+    engine.beat([1] * 4, eol=True)
+    assert engine.pad_beats == 14
+    engine.beat([1] * 4)
+    engine.beat([2] * 4, sof=True)
+    assert engine.pad_beats == 15
+    engine.beat([2] * 4, sof=True, eol=True)
+    assert engine.pad_beats == 15 + 15
+
+
 def test_beats_before_sof_are_discarded():
     engine = model.Engine(config())
     engine.beat([3] * 4, eol=True)

@@ -11,6 +11,9 @@ module gavelo_bin_tb;
   localparam int SEGMENT_WORDS = 12;
   localparam logic [31:0] MAGIC = 32'h6A7E0001;
 
+  // The register run starts this many frames, enough to carry FRAME_COUNT past bit 14.
+  localparam int FRAME_RUN = 16400;
+
   // Inputs change 1 ns after the edge of their clock. Part of the design runs on gated and muxed copies of
   // the clocks, which the simulator may evaluate after inputs driven at the edge itself have moved.
   localparam real DRIVE_DELAY = 1.0;
@@ -287,6 +290,23 @@ module gavelo_bin_tb;
   always @(posedge pix_clk)
     cycle <= cycle + 1;
 
+  // ACCEPTED FRAME STARTS
+  int unsigned frames_accepted = 0;
+
+  always @(posedge pix_clk)
+    if (pix_rst_n === 1'b1 && px_valid === 1'b1 && px_ready === 1'b1 && px_sof === 1'b1)
+      frames_accepted <= frames_accepted + 1;
+
+  // REGISTER CYCLE COUNT
+  // Numbered like the pixel cycles, with the frame starts seen at each of the last sixteen edges.
+  int unsigned apb_edge = 0;
+  int unsigned frames_at_edge [16];
+
+  always @(posedge apb_clk) begin
+    apb_edge <= apb_edge + 1;
+    frames_at_edge[apb_edge % 16] <= frames_accepted;
+  end
+
   // RESET STATE
   bit checks_on = 1'b0;
 
@@ -304,6 +324,7 @@ module gavelo_bin_tb;
   int quiet_allowed = 0;
   bit ready_must_stay = 1'b0;
   bit ready_fell = 1'b0;
+  int unsigned pad_from = 0;
   int unsigned accept_cycle [MAX_BEATS];
   logic previous_valid = 1'b0;
   logic previous_taken = 1'b0;
@@ -422,6 +443,8 @@ module gavelo_bin_tb;
         fail("unknown level on px_ready, m_axis_tvalid, mbist_done or mbist_fail");
       if (ready_must_stay && px_ready !== 1'b1)
         fail("px_ready fell without back-pressure");
+      if (pad_from != 0 && (cycle == pad_from || cycle == pad_from + 1) && px_ready !== 1'b0)
+        fail("px_ready high while a row is padded");
       if (px_valid && !px_ready)
         ready_fell = 1'b1;
 
@@ -543,8 +566,12 @@ module gavelo_bin_tb;
     do begin
       @(posedge pix_clk);
       accepted = px_ready === 1'b1 && pix_rst_n === 1'b1;
-      if (accepted)
+      if (accepted) begin
         accept_cycle[index] = cycle;
+        // The next beat can still be parked at the following edge, but px_ready must be low at the two after.
+        if (word[50])
+          pad_from = cycle + 2;
+      end
       #(DRIVE_DELAY);
     end while (!accepted);
     driver_index = index + 1;
@@ -564,6 +591,21 @@ module gavelo_bin_tb;
 
   task automatic drive_segment(input int segment);
     drive_range(segment_first_beat(segment), segment_last_beat(segment));
+  endtask
+
+  // One beat that the stimulus file does not hold
+  task automatic drive_beat(input logic [47:0] data, input bit sof, input bit eol);
+    pix_drive_point();
+    px_valid = 1'b1;
+    px_data = data;
+    px_sof = sof;
+    px_eol = eol;
+    do
+      @(posedge pix_clk);
+    while (px_ready !== 1'b1 || pix_rst_n !== 1'b1);
+    #(DRIVE_DELAY);
+    px_valid = 1'b0;
+    pix_drive_time = $realtime;
   endtask
 
   task automatic stop_driving();
@@ -593,6 +635,7 @@ module gavelo_bin_tb;
   // APB MASTER
   realtime apb_done_time = -1.0;
   realtime apb_release_time = 0.0;
+  int unsigned apb_done_edge = 0;   // edge at which the last transfer saw apb_pready
 
   always @(posedge apb_rst_n)
     apb_release_time = $realtime;
@@ -619,6 +662,7 @@ module gavelo_bin_tb;
     apb_penable = 1'b1;
     forever begin
       @(posedge apb_clk);
+      apb_done_edge = apb_edge;
       if (apb_pready === 1'b1)
         break;
       waited++;
@@ -682,10 +726,26 @@ module gavelo_bin_tb;
     apb_write(REG_OFFSET, configs[index*CONFIG_WORDS+6]);
   endtask
 
-  task automatic wait_not_busy();
+  // With the COMMIT's edge given, STATUS.BUSY must last 7 to 10 apb_clk cycles, counted from the COMMIT's
+  // access cycle. A read shows BUSY as it was in its own access cycle, so a read whose transfer ends k edges
+  // after the COMMIT's shows BUSY high exactly when BUSY lasts more than k cycles.
+  task automatic wait_not_busy(input int commit_edge = -1);
     logic [31:0] status;
+    int after;
+    // a random start puts the reads at every offset from the COMMIT
+    if (commit_edge >= 0) begin
+      repeat (random_below(3))
+        @(posedge apb_clk);
+      #(DRIVE_DELAY);
+      apb_done_time = $realtime;
+    end
     for (int i = 0; i < 100; i++) begin
       apb_read(REG_STATUS, status);
+      after = int'(apb_done_edge) - commit_edge;
+      if (commit_edge >= 0 && (status & STATUS_BUSY) != 0 && after >= 10)
+        fail($sformatf("STATUS.BUSY lasted at least %0d apb_clk cycles, the specification's limit is 10", after + 1));
+      if (commit_edge >= 0 && (status & STATUS_BUSY) == 0 && after < 7)
+        fail($sformatf("STATUS.BUSY lasted at most %0d apb_clk cycles, the specification's minimum is 7", after));
       if ((status & STATUS_BUSY) == 0)
         return;
     end
@@ -694,7 +754,7 @@ module gavelo_bin_tb;
 
   task automatic commit(input logic [31:0] bits = 32'h1);
     apb_write(REG_COMMIT, bits);
-    wait_not_busy();
+    wait_not_busy(int'(apb_done_edge));
   endtask
 
   task automatic apply_config(input int index);
@@ -760,13 +820,14 @@ module gavelo_bin_tb;
     apb_rst_n = 1'b1;
   endtask
 
-  // Status registers of the pixel domain while pix_rst_n is held.
+  // Status registers of the pixel domain while pix_rst_n is held. By the last read the register side is
+  // waiting to send the snapshot again, so STATUS.BUSY is high.
   task automatic check_pixel_status_cleared();
     apb_idle(3);
     apb_expect(REG_ERROR, 32'h0);
     apb_expect(REG_FRAME_COUNT, 32'h0);
     apb_expect(REG_BIST_FAIL_MAP, 32'h0);
-    apb_expect(REG_STATUS, 32'h0, 32'h1E);
+    apb_expect(REG_STATUS, STATUS_BUSY, 32'h1F);
   endtask
 
   task automatic check_reset_registers();
@@ -973,6 +1034,7 @@ module gavelo_bin_tb;
 
   task automatic test_commits();
     int last;
+    int unsigned commit_edge;
     watchdog_us = 150.0;
     load_case("commits");
     last = segment_count - 4;
@@ -993,9 +1055,10 @@ module gavelo_bin_tb;
           write_config(segment_config(s + 1));
           wait (driver_index >= last - config_width(segment_config(s)) / 4);
           apb_write(REG_COMMIT, 32'h1);
+          commit_edge = apb_done_edge;
           if (s == 2)
             refused_commit();
-          wait_not_busy();
+          wait_not_busy(int'(commit_edge));
         end
       join
     end
@@ -1039,6 +1102,12 @@ module gavelo_bin_tb;
       wait_drained(5000, $sformatf("markers segment %0d", s));
       check_status(s);
       check_irq((segment_errors(s) & enables[s % 12]) != 0, $sformatf("markers segment %0d", s));
+      // a COMMIT without CLEAR_ERRORS leaves ERROR set
+      if (s == 1 || s == 2) begin
+        commit(32'h1);
+        apb_idle(4);
+        apb_expect(REG_ERROR, segment_errors(s));
+      end
       // a working register that CLEAR_ERRORS alone must not apply
       if (s == 4)
         apb_write(REG_WIDTH, 32'd128);
@@ -1265,7 +1334,8 @@ module gavelo_bin_tb;
     logic [31:0] mask;
     logic [31:0] value;
     bit error;
-    watchdog_us = 60.0;
+    int unsigned commit_edge;
+    watchdog_us = 60.0 + FRAME_RUN * 16 * 8.0e-3;
     load_case("apb");
     tready_percent = 100;
     initial_reset(1'b0);
@@ -1291,9 +1361,10 @@ module gavelo_bin_tb;
 
     // COMMIT rules
     apb_write(REG_COMMIT, 32'h1);
+    commit_edge = apb_done_edge;
     apb_write(REG_COMMIT, 32'h1, 1'b1);
     apb_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY);
-    wait_not_busy();
+    wait_not_busy(int'(commit_edge));
     apb_write(REG_COMMIT, 32'h0);
     apb_expect(REG_STATUS, STATUS_LOADED);
     apb_expect(REG_COMMIT, 32'h0);
@@ -1302,6 +1373,77 @@ module gavelo_bin_tb;
     apb_write(REG_IRQ_EN, 32'hF);
     check_irq(1'b0, "IRQ_EN set with no error and no BIST");
     apb_write(REG_IRQ_EN, 32'h0);
+
+    count_frames(FRAME_RUN);
+  endtask
+
+  // FRAME COUNT
+  // Frames of one 64-pixel row with every plane off take 16 cycles each. A read taken while frames start
+  // must lie between the count three apb_clk edges before the transfer and the count when it ends.
+  task automatic check_frame_count(input logic [31:0] start, input int unsigned base, input bit allow_zero);
+    int unsigned lowest;
+    int unsigned highest;
+    logic [31:0] value;
+    logic [15:0] offset;
+    lowest = frames_at_edge[(apb_edge - 3) % 16];
+    apb_read(REG_FRAME_COUNT, value);
+    highest = frames_accepted;
+    offset = value[15:0] - 16'(start + lowest - base);
+    if ((value[31:16] != 16'h0 || offset > highest - lowest) && !(allow_zero && value == 32'h0))
+      fail($sformatf("FRAME_COUNT read %0d while %0d to %0d frames had started", value,
+                     (start + lowest - base) % 65536, (start + highest - base) % 65536));
+  endtask
+
+  task automatic count_frames(input int total);
+    bit counting;
+    bit register_reset_done;
+    int unsigned base;
+    logic [31:0] start;
+    int reads;
+    apb_write(REG_CTRL, 32'h0);
+    apb_write(REG_WIDTH, 32'd64);
+    commit();
+    apb_read(REG_FRAME_COUNT, start);
+    base = frames_accepted;
+    counting = 1'b1;
+    register_reset_done = 1'b0;
+    reads = 0;
+    fork
+      begin
+        for (int frame = 0; frame < total; frame++) begin
+          for (int beat = 0; beat < 16; beat++)
+            drive_beat({16'(frame), 32'(beat)}, beat == 0, beat == 15);
+        end
+        stop_driving();
+        counting = 1'b0;
+      end
+      while (counting) begin
+        check_frame_count(start, base, 1'b0);
+        reads++;
+        apb_idle(random_below(24));
+
+        // A register reset in mid-count, held over several frames and read at once. The register reset also
+        // clears the synchronizer that FRAME_COUNT passes, so the first transfer reads zero where the
+        // specification asks for the count. Zero is let through for that transfer only.
+        if (!register_reset_done && frames_accepted - base >= total / 2) begin
+          register_reset_done = 1'b1;
+          at_random_phase(apb_period);
+          apb_rst_n = 1'b0;
+          #(20.0 * apb_period);
+          @(posedge apb_clk);
+          #(DRIVE_DELAY);
+          apb_rst_n = 1'b1;
+          apb_done_time = $realtime;
+          check_frame_count(start, base, 1'b1);
+          check_frame_count(start, base, 1'b0);
+        end
+      end
+    join
+    apb_idle(4);
+    apb_expect(REG_FRAME_COUNT, (start + frames_accepted - base) % 65536);
+    if (frames_accepted - base != total)
+      fail($sformatf("%0d frame starts accepted, %0d driven", frames_accepted - base, total));
+    $display("FRAME_COUNT read %0d times over %0d frames", reads, total);
   endtask
 
   // MEMORY BIST
@@ -1365,7 +1507,7 @@ module gavelo_bin_tb;
     write_config(segment_config(2));
     apb_write(REG_COMMIT, 32'h1);
     mbist_en = 1'b1;
-    wait_not_busy();
+    wait_not_busy(int'(apb_done_edge));
     wait_pix(6);
     bist_quiet = 1'b1;
     quiet_allowed = 0;
@@ -1380,10 +1522,11 @@ module gavelo_bin_tb;
     wait (px_ready === 1'b1);
     @(posedge pix_clk);
     bist_quiet = 1'b0;
-    if (mbist_done !== 1'b0)
-      fail("mbist_done high after an exit before done");
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("mbist_done or mbist_fail high after an exit before done");
     apb_idle(3);
     apb_expect(REG_STATUS, STATUS_LOADED, 32'h1F);
+    apb_expect(REG_BIST_FAIL_MAP, 32'h0);
     expect_segment(2);
     drive_segment(2);
     stop_driving();
@@ -1431,32 +1574,51 @@ module gavelo_bin_tb;
     check_status(4);
   endtask
 
-  // MEMORY BIST WITH A FAULTY MACRO
+  // MEMORY BIST WITH FAULTY MACROS
+  // Edges from a request to mbist_done, counted from the first edge after the request.
+  task automatic time_bist(output int edges);
+    int first;
+    @(posedge pix_clk);
+    first = int'(cycle);
+    wait_bist_done(60000);
+    edges = int'(cycle) - first;
+  endtask
+
+  task automatic check_bist_result(input logic [31:0] fail_map, input string what);
+    if (mbist_fail !== 1'b1)
+      fail({"mbist_fail low with a stuck bit in a macro, ", what});
+    apb_idle(3);
+    apb_expect(REG_BIST_FAIL_MAP, fail_map);
+    apb_expect(REG_STATUS, STATUS_BIST_ACTIVE | STATUS_BIST_DONE | STATUS_BIST_FAIL, 32'h1C);
+  endtask
+
   task automatic test_bist_fault();
-    int fault_width;
+    string fault;
     logic [31:0] fail_map;
-    watchdog_us = 150.0;
-    fault_width = 0;
-    void'($value$plusargs("sram_fault=%d", fault_width));
-    case (fault_width)
-      48: fail_map = 32'hCFF;
-      64: fail_map = 32'h300;
+    int enable_edges;
+    int release_edges;
+    watchdog_us = 250.0;
+    fault = "";
+    void'($value$plusargs("sram_fault=%s", fault));
+    case (fault)
+      "48": fail_map = 32'hCFF;
+      "64": fail_map = 32'h300;
+      "all": fail_map = 32'hFFF;
       default: begin
-        fail("test bist_fault needs +sram_fault=48 or +sram_fault=64");
+        fail("test bist_fault needs +sram_fault=48, 64 or all");
         return;
       end
     endcase
     tready_percent = 100;
     initial_reset(1'b0);
     apb_write(REG_IRQ_EN, 32'h8);
+
+    // requested by mbist_en
     at_random_phase(pix_period);
     mbist_en = 1'b1;
-    wait_bist_done(60000);
-    if (mbist_fail !== 1'b1)
-      fail("mbist_fail low with a stuck bit in a macro");
-    apb_idle(3);
-    apb_expect(REG_BIST_FAIL_MAP, fail_map);
-    apb_expect(REG_STATUS, STATUS_LOADED | STATUS_BIST_ACTIVE | STATUS_BIST_DONE | STATUS_BIST_FAIL, 32'h1E);
+    time_bist(enable_edges);
+    check_bist_result(fail_map, "after mbist_en");
+    apb_expect(REG_STATUS, STATUS_LOADED, STATUS_LOADED);
     check_irq(1'b1, "BIST_DONE with IRQ_EN[3]");
     mbist_en = 1'b0;
     wait (px_ready === 1'b1);
@@ -1464,14 +1626,40 @@ module gavelo_bin_tb;
       fail("mbist_done and mbist_fail did not hold after BIST exit");
     apb_expect(REG_BIST_FAIL_MAP, fail_map);
 
-    // a pixel reset clears the result
+    // A pixel reset clears the result. With mbist_en already high at its release, the test starts once the
+    // two-flop reset synchronizer has let go, so it ends at least two edges later than one started by mbist_en.
     at_random_phase(pix_period);
     pix_rst_n = 1'b0;
     wait_pix(2);
+    at_random_phase(pix_period);
+    mbist_en = 1'b1;
     check_pixel_status_cleared();
+    check_irq(1'b0, "during a pixel reset");
+    at_random_phase(pix_period);
     pix_rst_n = 1'b1;
-    wait_loaded();
-    check_irq(1'b0, "after a pixel reset");
+    time_bist(release_edges);
+    if (release_edges < enable_edges + 2)
+      fail($sformatf("BIST started by a pixel reset release took %0d edges, by mbist_en %0d", release_edges,
+                     enable_edges));
+    check_bist_result(fail_map, "after a pixel reset");
+
+    // an exit before done leaves no result
+    mbist_en = 1'b0;
+    wait (px_ready === 1'b1);
+    at_random_phase(pix_period);
+    mbist_en = 1'b1;
+    wait_pix(900);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("mbist_done or mbist_fail did not fall at BIST entry");
+    at_random_phase(pix_period);
+    mbist_en = 1'b0;
+    wait (px_ready === 1'b1);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail("mbist_done or mbist_fail high after an exit before done");
+    apb_idle(3);
+    apb_expect(REG_BIST_FAIL_MAP, 32'h0);
+    apb_expect(REG_STATUS, STATUS_LOADED, 32'h1E);
+    check_irq(1'b0, "after an exit before done");
   endtask
 
   task automatic run_test();

@@ -20,8 +20,9 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 );
     parameter WORDS = 256;
     parameter BITS = 64;
-    parameter FAULT_ADDRESS = 8'h5A;   // +sram_fault=64 puts a stuck-at-1 bit here
+    parameter FAULT_ADDRESS = 8'h5A;   // +sram_fault=64 or +sram_fault=all puts a stuck-at-1 bit here
     parameter FAULT_BIT = 41;
+    parameter FAULT_NAME = "64";
 
     input A_CLK;
     input A_MEN;
@@ -45,13 +46,13 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     reg [BITS-1:0] read_data;
     reg [BITS-1:0] stuck_high;
     reg [BITS-1:0] next_word;
-    integer fault_width;
+    reg [63:0] fault_text;
 
     // FAULT INJECTION
     initial begin
         stuck_high = {BITS{1'b0}};
-        fault_width = 0;
-        if ($value$plusargs("sram_fault=%d", fault_width) && fault_width == BITS)
+        fault_text = 0;
+        if ($value$plusargs("sram_fault=%s", fault_text) && (fault_text == "all" || fault_text == FAULT_NAME))
             stuck_high[FAULT_BIT] = 1'b1;
     end
 
@@ -79,4 +80,48 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     end
 
     assign A_DOUT = read_data;
+
+    // QUIET CYCLES AROUND A_BIST_EN
+    // The datasheet allows no access at the clock edge before and after A_BIST_EN changes, so such an
+    // access ends the run. A change between edges comes from a reset, which leaves no macro contents in use,
+    // and is not checked. Checking starts after two quiet edges, so that reset has acted on the pins.
+    reg bist_en_q;
+    reg access_q;
+    reg changed_q;
+    reg quiet_q;
+    reg armed;
+    reg changed;
+    realtime bist_en_time;
+    realtime edge_time;
+
+    wire access = (A_MEN === 1'b1) || (A_BIST_MEN === 1'b1);
+    wire quiet = (A_BIST_EN === 1'b0) && (A_MEN === 1'b0) && (A_BIST_MEN === 1'b0);
+
+    initial begin
+        bist_en_q = 1'b0;
+        access_q = 1'b0;
+        changed_q = 1'b0;
+        quiet_q = 1'b0;
+        armed = 1'b0;
+        bist_en_time = 0.0;
+        edge_time = -1.0;
+    end
+
+    always @(posedge A_BIST_EN or negedge A_BIST_EN)
+        bist_en_time = $realtime;
+
+    always @(posedge clock) begin
+        changed = (A_BIST_EN !== bist_en_q) && (bist_en_time == edge_time || bist_en_time == $realtime);
+        if (armed && ((changed && (access || access_q)) || (changed_q && access))) begin
+            $display("ERROR at %0t: %m accessed at the edge before or after A_BIST_EN changed", $realtime);
+            $display("BENCH FAIL");
+            $finish;
+        end
+        bist_en_q = A_BIST_EN;
+        access_q = access;
+        changed_q = changed;
+        armed = armed || (quiet && quiet_q);
+        quiet_q = quiet;
+        edge_time = $realtime;
+    end
 endmodule
