@@ -1,0 +1,226 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from measure_common import MeasureError, cell_box, fail_to_measure, is_macro, read_def, read_lef, spacer_kind, unescape
+
+AREA_SHARE = 2.0       # percent of the routed cell area
+REACH = 150.0          # um, cell centre to the nearest group outline
+LINK = 15.0            # um between outlines of cells of one group
+GROUP = {"scan flop": 2, "clock gate": 1, "gate": 6}   # least of each kind in a group
+SPARE_NAME = re.compile(r"spare", re.I)
+CLOCK_PINS = {"CLK"}
+
+
+def kind_of(master):
+    if master.startswith("sg13g2_sdf"):
+        return "scan flop"
+    if re.match(r"sg13g2_s?lgcp", master):
+        return "clock gate"
+    if master.startswith("sg13g2_tie"):
+        return "tie"
+    if re.match(r"sg13g2_(df|dl[hl])", master):
+        return "other register"
+    return "gate"
+
+
+def outline_gap(first, second):
+    dx = max(0, max(first[0], second[0]) - min(first[2], second[2]))
+    dy = max(0, max(first[1], second[1]) - min(first[3], second[3]))
+    return math.hypot(dx, dy)
+
+
+def group_cells(boxes, link):
+    names = sorted(boxes)
+    parent = {name: name for name in names}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            if outline_gap(boxes[first], boxes[second]) <= link:
+                parent[root(second)] = root(first)
+    groups = {}
+    for name in names:
+        groups.setdefault(root(name), []).append(name)
+    return list(groups.values())
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare-cell groups: composition, tied inputs, area share and reach.")
+    parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--map", required=True, help="spare-cell map to write")
+    args = parser.parse_args()
+
+    try:
+        sites, cells = read_lef(args.lef)
+        design = read_def(args.layout, sections=("COMPONENTS", "NETS", "SPECIALNETS"))
+        units = design["units"]
+        boxes, masters = {}, {}
+        for name, component in design["components"].items():
+            cell = cells.get(component["master"])
+            if cell is None:
+                raise MeasureError(f"no LEF for {component['master']} ({name})")
+            if is_macro(cell) or spacer_kind(component["master"], cell):
+                continue
+            box = cell_box(component, cell, units)
+            if box is None:
+                raise MeasureError(f"{name} is not placed")
+            boxes[name] = tuple(value / units for value in box)
+            masters[name] = component["master"]
+    except MeasureError as error:
+        fail_to_measure("measure_spares", error)
+
+    spares = {name: box for name, box in boxes.items() if SPARE_NAME.search(unescape(name))}
+    if not spares:
+        fail_to_measure("measure_spares", f"no standard cell with 'spare' in its name in {args.layout}")
+
+    # CONNECTIONS
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+    supplies = set()
+    for text in design["special"]:
+        found = re.match(r"-\s+(\S+)(.*?)(\+|$)", text)
+        supplies.add(found.group(1))
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found.group(2)):
+            if instance not in ("*", "PIN"):
+                pin_net[(instance, pin)] = found.group(1)
+    tie_nets = set(supplies)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if kind_of(masters.get(instance, "")) == "tie" and cells[masters[instance]]["pins"].get(pin, ("",))[0] == "OUTPUT":
+                tie_nets.add(net)
+
+    floating, untied, in_use = [], [], []
+    for name in spares:
+        master = masters[name]
+        if kind_of(master) == "tie":
+            continue
+        for pin, (direction, use) in cells[master]["pins"].items():
+            if use in ("POWER", "GROUND"):
+                continue
+            net = pin_net.get((name, pin))
+            if direction == "INPUT":
+                if net is None:
+                    floating.append(f"{unescape(name)}/{pin}")
+                elif pin not in CLOCK_PINS and net not in tie_nets:
+                    untied.append(f"{unescape(name)}/{pin}")
+            elif direction == "OUTPUT" and net is not None:
+                loads = [instance for instance, other in design["nets"].get(net, []) if instance != name and instance != "PIN"]
+                if any(instance not in spares for instance in loads):
+                    in_use.append(unescape(name))
+
+    # GROUPS
+    # A group is named by the number after "spare" where every spare cell has one, else it is
+    # the cells that lie within the link distance of one another.
+    numbered = {name: re.match(r"^(.*?spare\D*?\d+)", unescape(name), re.I) for name in spares}
+    if all(numbered.values()):
+        by_name = {}
+        for name, found in numbered.items():
+            by_name.setdefault(found.group(1), []).append(name)
+        labels = sorted(by_name, key=lambda label: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", label)])
+        groups = [by_name[label] for label in labels]
+    else:
+        groups = group_cells(spares, LINK)
+        # A tie cell that legalization moved away joins the nearest group.
+        lone = [members for members in groups if all(kind_of(masters[m]) == "tie" for m in members)]
+        groups = [members for members in groups if members not in lone]
+        for members in lone:
+            if groups:
+                nearest = min(groups, key=lambda other: min(outline_gap(spares[a], spares[b]) for a in members for b in other))
+                nearest.extend(members)
+        groups.sort(key=lambda members: (round(min(spares[m][1] for m in members)), min(spares[m][0] for m in members)))
+        labels = [f"group_{number}" for number in range(1, len(groups) + 1)]
+    outlines, short = [], []
+    for members in groups:
+        outline = (min(spares[m][0] for m in members), min(spares[m][1] for m in members),
+                   max(spares[m][2] for m in members), max(spares[m][3] for m in members))
+        outlines.append(outline)
+        counts = {}
+        for member in members:
+            kind = kind_of(masters[member])
+            counts[kind] = counts.get(kind, 0) + 1
+        missing = {kind: least for kind, least in GROUP.items() if counts.get(kind, 0) < least}
+        if missing:
+            short.append((labels[len(outlines) - 1], counts))
+
+    # AREA
+    def area(name):
+        cell = cells[masters[name]]
+        return cell["width"] * cell["height"]
+
+    cell_area = sum(area(name) for name in boxes)
+    spare_area = sum(area(name) for name in spares)
+    share = 100 * spare_area / cell_area
+
+    # REACH
+    farthest, farthest_cell, beyond = 0.0, None, 0
+    for name, box in boxes.items():
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        point = (centre[0], centre[1], centre[0], centre[1])
+        distance = min(outline_gap(point, outline) for outline in outlines)
+        if distance > farthest:
+            farthest, farthest_cell = distance, name
+        beyond += distance > REACH
+
+    # MAP
+    lines = [f"# Spare-cell map of {args.layout}, written by scripts/measure_spares.py",
+             "# group  group_x_um  group_y_um  instance  master  x_um  y_um"]
+    for label, members, outline in zip(labels, groups, outlines):
+        centre = ((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2)
+        for member in sorted(members, key=lambda m: (spares[m][1], spares[m][0])):
+            lines.append(f"{label}  {centre[0]:.2f}  {centre[1]:.2f}  {unescape(member)}  {masters[member]}  "
+                         f"{spares[member][0]:.2f}  {spares[member][1]:.2f}")
+    Path(args.map).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.map).write_text("\n".join(lines) + "\n")
+
+    # REPORT
+    kinds = {}
+    for name in spares:
+        kind = kind_of(masters[name])
+        kinds[kind] = kinds.get(kind, 0) + 1
+    print(f"layout: {args.layout}")
+    grouping = "name" if all(numbered.values()) else "position"
+    print(f"  spare cells {len(spares)} in {len(groups)} groups, grouped by {grouping}: "
+          + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
+    print(f"  spare area {spare_area:.0f} um2 of {cell_area:.0f} um2 of cells (decap and fill left out), {share:.2f}%")
+    print(f"  farthest cell {farthest:.1f} um from a group ({unescape(farthest_cell) if farthest_cell else 'none'}), "
+          f"{beyond} cells beyond {REACH:.0f} um")
+    print(f"  map: {args.map}")
+    if in_use:
+        print(f"  note: {len(in_use)} spare cells drive other logic, such as {in_use[:3]}")
+
+    failures = []
+    if share < AREA_SHARE:
+        failures.append(f"spare area {share:.2f}% of the cell area, target at least {AREA_SHARE:.0f}%")
+    if beyond:
+        failures.append(f"{beyond} cells lie farther than {REACH:.0f} um from a spare group")
+    if short:
+        needed = ", ".join(f"{least} {kind}{'s' if least > 1 else ''}" for kind, least in GROUP.items())
+        failures.append(f"{len(short)} groups hold fewer than the {needed} that a group needs, "
+                        f"such as {short[0][0]} with {short[0][1]}")
+    if floating:
+        failures.append(f"{len(floating)} spare inputs are unconnected, such as {floating[:3]}")
+    if untied:
+        failures.append(f"{len(untied)} spare inputs are not tied to a constant, such as {untied[:3]}")
+    if failures:
+        for failure in failures:
+            print(f"  {failure}")
+        print("SPARE CELLS FAIL")
+        sys.exit(1)
+    print(f"SPARE CELLS PASS: {share:.2f}% of the cell area (at least {AREA_SHARE:.0f}%), every cell within {REACH:.0f} um of a group")
+
+
+if __name__ == "__main__":
+    main()
