@@ -83,3 +83,10 @@ reason = "levels, the commit handshake and the Gray-coded frame count, each bit 
 scheme = "qualified"
 from = ["u_regs.snapshot", "u_regs.snapshot_apply", "u_regs.snapshot_clear"]
 reason = "the snapshot is held while the request is raised and is captured only behind the synchronized request"
+
+# POWER
+# The chip grid feeds each rail at five TopMetal2 taps on the north edge and five on the south edge.
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 242.78, 1378.02], ["TopMetal2", 667.87, 1378.02], ["TopMetal2", 1092.96, 1378.02], ["TopMetal2", 1518.05, 1378.02], ["TopMetal2", 1943.14, 1378.02], ["TopMetal2", 242.78, 9.24], ["TopMetal2", 667.87, 9.24], ["TopMetal2", 1092.96, 9.24], ["TopMetal2", 1518.05, 9.24], ["TopMetal2", 1943.14, 9.24]]
+sources.VSS = [["TopMetal2", 242.78, 1365.02], ["TopMetal2", 667.87, 1365.02], ["TopMetal2", 1092.96, 1365.02], ["TopMetal2", 1518.05, 1365.02], ["TopMetal2", 1943.14, 1365.02], ["TopMetal2", 242.78, 22.24], ["TopMetal2", 667.87, 22.24], ["TopMetal2", 1092.96, 22.24], ["TopMetal2", 1518.05, 22.24], ["TopMetal2", 1943.14, 22.24]]
