@@ -49,7 +49,7 @@ $(SCAN_WORK)/chains.f: $(SCAN_WORK)/layout.v scripts/scan_chains.py
 # in the testbench's log.
 scan_shift = \
 	printf '%s\n' $(KIT_CELL_MODELS) $(SRAM_MODELS) $(1) tests/scan/scan_shift_tb.sv > $(2).f; \
-	$(call timed,$(POPPY) sim -f $(2).f -f $(SCAN_WORK)/chains.f --top scan_shift_tb $(SIM_OPTIONS) > $(2).log 2>&1)
+	$(call timed,$(POPPY) sim -f $(2).f -f $(SCAN_WORK)/chains.f --top scan_shift_tb $(SIM_OPTIONS) +sram_scan_shift > $(2).log 2>&1)
 
 scan-sim: $(SCAN_WORK)/chains.f
 	@$(call scan_shift,$(SCAN_WORK)/layout.v,$(SCAN_WORK)/shift) || true

@@ -89,3 +89,8 @@ eq: $(EQ_REFERENCE) $(EQ_VERILOG)
 # The layout runs the stock flow's steps, and its own scripts, with this executable in
 # the place of openroad. Layout settings stay in flow/config.mk.
 PNR_EXE ?= /usr/local/bin/laypnr
+
+# The executable's tree builder spends skew on timing unless -max_skew bounds it. The
+# stock flow's tree options are given again here, since this list replaces them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -distance_between_buffers 100 -max_skew 0.2
