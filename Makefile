@@ -1,6 +1,8 @@
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+SIM_DIR := build/sim
+include tools/sim.mk
 
 # LAYOUT SETTINGS
 FLOW_BUILD ?= build/flow
@@ -16,6 +18,7 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 SRAM_LIB_DIR := $(abspath $(FLOW_BUILD))/lib
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(SRAM_LIB_DIR)/$(sram)_$(corner).lib))
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %slow_1p08V_125C.lib,$(SRAM_LIBS))
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %fast_1p32V_m55C.lib,$(SRAM_LIBS))
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 
 ORFS_WORK := $(abspath $(FLOW_BUILD))/orfs
@@ -24,16 +27,19 @@ GENERATED := $(abspath $(FLOW_BUILD))/generated
 KEYS := $(FLOW_BUILD)/keys
 DEFS := $(FLOW_BUILD)/def
 REPORTS := $(FLOW_BUILD)/reports
-FLOORPLAN_OPTIONS ?=
+FINAL := $(FLOW_BUILD)/final
+# The outline is frozen at the figures of the first complete netlist, so it no longer
+# follows the netlist's area.
+FLOORPLAN_OPTIONS ?= --core 2125.44,1326.78
 
 export CONSTRAINTS_DIR := $(CURDIR)/constraints
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
     WORK_HOME=$(ORFS_WORK) GENERATED_DIR=$(GENERATED) SRAM_LIB_DIR=$(SRAM_LIB_DIR) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
-    SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
+    SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_TIMING_SDC=$(abspath $(FLOW_SDC))
 PNR := $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: floorplan global-place place timing ci-place check-floorplan check-floorplan-bad check-placement-bad picture clean-flow FORCE
+.PHONY: floorplan global-place place cts global-route route gds layout density density-bad stage-timing layout-picture layout-report timing ci-place check-floorplan check-floorplan-bad check-placement-bad picture clean-flow FORCE
 
 # SRAM VIEWS
 # Run-time copies with the DOUT capacitance limit in the file's own unit (see flow/config.mk).
@@ -64,7 +70,8 @@ $(addprefix $(GENERATED)/,floorplan.json outline.mk macros.tcl pins.tcl) &: $(KE
 # Stage name, its own inputs, the stage before it, and the steps of the stock flow that
 # it runs (copies of its results under the stock flow's names included).
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+    4_1_cts 5_1_grt 5_1_test_hold 5_2_route 5_3_fillcell 6_final
 
 inputs_1_synth := $(FLOW_NETLIST) $(wildcard constraints/*.sdc) $(FLOW_CONFIG) tools/tools.mk $(SRAM_LIBS)
 inputs_2_1_floorplan := $(GENERATED)/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
@@ -76,6 +83,12 @@ inputs_3_2_place_iop := $(GENERATED)/pins.tcl
 inputs_3_3_place_gp := flow/pin_flops.tcl flow/macro_pin_cells.tcl
 inputs_3_4_place_resized :=
 inputs_3_5_place_dp := flow/repair_setup.tcl
+inputs_4_1_cts := flow/pre_cts.tcl flow/spare_cells.tcl flow/macro_clock_gates.tcl flow/post_cts.tcl
+inputs_5_1_grt := flow/post_grt.tcl
+inputs_5_1_test_hold := flow/test_mode_hold.tcl constraints/shift.sdc constraints/capture.sdc
+inputs_5_2_route := flow/decap.tcl
+inputs_5_3_fillcell :=
+inputs_6_final :=
 
 previous_2_1_floorplan := 1_synth
 previous_2_2_floorplan_macro := 2_1_floorplan
@@ -86,10 +99,33 @@ previous_3_2_place_iop := 3_1_place_gp_skip_io
 previous_3_3_place_gp := 3_2_place_iop
 previous_3_4_place_resized := 3_3_place_gp
 previous_3_5_place_dp := 3_4_place_resized
+previous_4_1_cts := 3_5_place_dp
+previous_5_1_grt := 4_1_cts
+previous_5_1_test_hold := 5_1_grt
+previous_5_2_route := 5_1_test_hold
+previous_5_3_fillcell := 5_2_route
+previous_6_final := 5_3_fillcell
 
 steps_1_synth := do-1_synth
 steps_2_4_floorplan_pdn := do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 steps_3_5_place_dp := do-3_5_place_dp do-3_place do-3_place.sdc
+steps_4_1_cts := do-4_1_cts do-4_cts
+steps_5_3_fillcell := do-5_3_fillcell do-5_route do-5_route.sdc
+steps_6_final := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# Hold in the test modes is repaired on the global routes in sessions of our own, one a
+# mode, starting from a copy of the global route's own database. The stock flow's
+# detailed routing reads the result under the global route's name, with the date of this
+# stage's database so that make sees both as current.
+command_5_1_grt = $(ORFS) do-5_1_grt && cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_routes.odb
+command_5_1_test_hold = cp $(RESULTS)/5_1_grt_routes.odb $(RESULTS)/5_1_test_hold.odb && \
+    $(foreach mode,capture shift,STAGE_DB=$(RESULTS)/5_1_test_hold.odb TIMING_SDC=constraints/$(mode).sdc \
+        SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+        $(PNR) flow/test_mode_hold.tcl > $(DEFS)/5_1_test_hold_$(mode).log 2>&1 &&) \
+    cp -p $(RESULTS)/5_1_test_hold.odb $(RESULTS)/5_1_grt.odb
+
+# Detailed routing is the one step that runs on eight threads.
+threads_5_2_route := 8
 
 define stage
 $(KEYS)/$(1).key: FORCE $(if $(previous_$(1)),$(KEYS)/$(previous_$(1)).key) $(filter $(FLOW_NETLIST) $(GENERATED)/% $(SRAM_LIB_DIR)/%,$(inputs_$(1)))
@@ -97,7 +133,9 @@ $(KEYS)/$(1).key: FORCE $(if $(previous_$(1)),$(KEYS)/$(previous_$(1)).key) $(fi
 
 $(RESULTS)/$(1).odb: $(KEYS)/$(1).key $(if $(previous_$(1)),$(RESULTS)/$(previous_$(1)).odb)
 	@mkdir -p $(DEFS)
-	$(ORFS) $(or $(steps_$(1)),do-$(1))
+	@date +%s > $(DEFS)/$(1).start
+	$(or $(command_$(1)),$(ORFS) $(if $(threads_$(1)),NUM_CORES=$(threads_$(1))) $(or $(steps_$(1)),do-$(1)))
+	@echo "$(1): $$$$(( $$$$(date +%s) - $$$$(cat $(DEFS)/$(1).start) )) s" | tee $(DEFS)/$(1).time
 	STAGE_DB=$$@ STAGE_DEF=$(DEFS)/$(1).def $(PNR) flow/write_def.tcl > $(DEFS)/$(1).log 2>&1 \
 	    || (tail -5 $(DEFS)/$(1).log; exit 1)
 endef
@@ -114,6 +152,101 @@ $(RESULTS)/1_2_yosys.v: $(KEYS)/1_synth.key
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_5_place_dp.odb timing
+cts: $(RESULTS)/4_1_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.v $(FINAL)/spare_cells.txt stage-timing layout-report
+gds: $(FINAL)/gavelo_bin.gds density
+layout: route gds layout-picture
+
+# FINAL VIEWS
+# The routed DEF and netlist come from the final stage. Fill cells are in the DEF, and
+# metal and active fill go into the GDS alone.
+$(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.v &: $(RESULTS)/6_final.odb
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/gavelo_bin.def
+	cp $(RESULTS)/6_final.v $(FINAL)/gavelo_bin.v
+
+# The stock flow streams the routed DEF with the cells' and macros' GDS.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	@date +%s > $(DEFS)/gds.start
+	$(ORFS) do-gds
+	@echo "gds merge: $$(( $$(date +%s) - $$(cat $(DEFS)/gds.start) )) s" | tee $(DEFS)/gds.time
+
+$(FINAL)/gavelo_bin.gds: $(RESULTS)/6_final.gds flow/metal_fill.py
+	@mkdir -p $(FINAL)
+	@date +%s > $(DEFS)/fill.start
+	python3 flow/metal_fill.py --gds $< --out $@ > $(REPORTS)/metal_fill.log 2>&1 \
+	    || (tail -20 $(REPORTS)/metal_fill.log; exit 1)
+	tail -12 $(REPORTS)/metal_fill.log
+	@echo "fill: $$(( $$(date +%s) - $$(cat $(DEFS)/fill.start) )) s" | tee $(DEFS)/fill.time
+
+# PICTURE OF THE ROUTED LAYOUT
+layout-picture: doc/layout.png
+
+doc/layout.png: $(FINAL)/gavelo_bin.def flow/layout_picture.tcl
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/gavelo_bin.def PICTURE_LEFS="$(CELL_LEFS)" PICTURE=$@ \
+	    openroad -no_init -threads $(NUM_CORES) -exit flow/layout_picture.tcl > $(REPORTS)/layout_picture.log 2>&1 \
+	    || (tail -10 $(REPORTS)/layout_picture.log; exit 1)
+	python3 -c "import os, sys; size = os.path.getsize('$@'); print('$@', size, 'bytes'); sys.exit(size > 300000)"
+
+# LAYOUT FIGURES
+# Areas by kind, decap share, spare share and reach, buffers at the macro inputs and
+# clock fanout, on the final database, with the spare-cell map of where each group stands.
+layout-report: $(REPORTS)/layout.txt
+
+$(REPORTS)/layout.txt $(FINAL)/spare_cells.txt &: $(RESULTS)/6_final.odb flow/report_layout.tcl
+	@mkdir -p $(REPORTS) $(FINAL)
+	STAGE_DB=$< REPORT_FILE=$(REPORTS)/layout.txt SPARE_MAP=$(FINAL)/spare_cells.txt $(PNR) flow/report_layout.tcl \
+	    > $(REPORTS)/layout_report.log 2>&1 || (tail -10 $(REPORTS)/layout_report.log; exit 1)
+	cat $(REPORTS)/layout.txt
+
+# DENSITY
+# The kit's density rules on the filled GDS. Every marker fails.
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+
+density: $(REPORTS)/density.lyrdb
+
+$(REPORTS)/density.lyrdb: $(FINAL)/gavelo_bin.gds
+	@mkdir -p $(REPORTS)
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $<) -rd topcell=gavelo_bin -rd report=$(abspath $@).new \
+	    -rd threads=$(NUM_CORES) -rd log=$(abspath $(REPORTS))/density.log > $(REPORTS)/density_run.log 2>&1 \
+	    || (tail -20 $(REPORTS)/density_run.log; exit 1)
+	python3 flow/count_markers.py $@.new
+	mv $@.new $@
+
+# The marker count must fail on a report with one marker, and on one that does not parse.
+density-bad:
+	@mkdir -p $(REPORTS)
+	printf '<report-database><items><item><category>M1.j</category></item></items></report-database>\n' > $(REPORTS)/marker_bad.lyrdb
+	printf '<report-database><items>\n' > $(REPORTS)/marker_broken.lyrdb
+	for report in $(REPORTS)/marker_bad.lyrdb $(REPORTS)/marker_broken.lyrdb; do \
+	    if python3 flow/count_markers.py $$report > $(REPORTS)/marker_bad.log 2>&1; then \
+	        cat $(REPORTS)/marker_bad.log; echo "count_markers.py passed $$report"; exit 1; \
+	    else tail -1 $(REPORTS)/marker_bad.log; echo "count_markers.py failed $$report, as it must"; fi; \
+	done
+
+# STAGE TIMING
+# Setup and hold of every mode at each corner after each stage, with the stage's own
+# parasitics: placement estimates after the tree, global routes, then extraction.
+STAGE_MODES := func bist shift capture
+TIMED_STAGES := 4_1_cts 5_1_test_hold 6_final
+
+stage-timing: $(foreach stage,$(TIMED_STAGES),$(REPORTS)/$(stage)/timing.txt)
+
+define stage_timing
+$(REPORTS)/$(1)/timing.txt: $(RESULTS)/$(1).odb flow/report_stage_timing.tcl $(wildcard constraints/*.sdc)
+	@mkdir -p $(REPORTS)/$(1)
+	for mode in $(STAGE_MODES); do for corner in slow fast; do \
+	    libs="$$$$(if [ $$$$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)"; \
+	    TIMING_MODE=$$$$mode TIMING_CORNER=$$$$corner TIMING_STAGE=$(1) REPORT_DIR=$(REPORTS)/$(1) STAGE_DB=$(RESULTS)/$(1).odb \
+	        TIMING_SDC=constraints/$$$$mode.sdc TIMING_LIBS="$$$$libs" PLATFORM_DIR=$(PLATFORM_DIR) \
+	        $(PNR) flow/report_stage_timing.tcl \
+	        > $(REPORTS)/$(1)/timing_$$$${mode}_$$$$corner.log 2>&1 || { tail -20 $(REPORTS)/$(1)/timing_$$$${mode}_$$$$corner.log; exit 1; }; \
+	done; done
+	cat $(REPORTS)/$(1)/timing_*_*.txt | tee $$@
+endef
+$(foreach stage,$(TIMED_STAGES),$(eval $(call stage_timing,$(stage))))
 
 # TIMING
 # Placed design at the slow corner against each mode's constraints, clocks ideal.
@@ -191,3 +324,66 @@ ci:
 	scripts/run_ci.sh
 
 .PHONY: ci check-constraints-bad
+
+# MEASUREMENTS
+# The project's own figures on the final layout, for the targets that the sign-off command
+# does not measure. The clock and drop figures read the sign-off run's parasitics and report.
+MEASURE := build/measure
+SIGNOFF_OUT ?= build/signoff/gavelo_bin
+MEASURE_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+MEASURE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+MEASURE_SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+MEASURE_FAST_SPEF ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: measure measure-layout measure-outline measure-decap-fill measure-spares measure-topmetal2 measure-clock measure-ir-drop measure-bad signoff
+
+measure-layout: measure-outline measure-decap-fill measure-spares measure-topmetal2
+measure: measure-layout measure-clock measure-ir-drop
+
+measure-outline:
+	python3 scripts/measure_outline.py --floorplan $(DEFS)/2_4_floorplan_pdn.def --final $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS)
+
+measure-decap-fill:
+	python3 scripts/measure_decap_fill.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS)
+
+measure-spares:
+	@mkdir -p $(MEASURE)
+	python3 scripts/measure_spares.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --map $(FINAL)/gavelo_bin.spares.txt
+
+measure-topmetal2:
+	python3 scripts/measure_topmetal2.py --gds $(FINAL)/gavelo_bin.gds
+
+measure-clock:
+	@mkdir -p $(MEASURE)
+	python3 scripts/measure_clock.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) \
+	    --slow-libs $(MEASURE_SLOW_LIBS) --fast-libs $(MEASURE_FAST_LIBS) \
+	    --slow-spef $(MEASURE_SLOW_SPEF) --fast-spef $(MEASURE_FAST_SPEF) --work $(MEASURE)/clock
+
+measure-ir-drop:
+	python3 scripts/measure_ir_drop.py --report $(SIGNOFF_OUT)/report.json
+
+# Each check must fail on its bad input with exit 1 (a measured miss); exit 2, a check that
+# could not measure, is expected only of the drop check's input that lacks the ir check.
+define expect_exit
+	@$(2) > $(MEASURE)/$(1).log 2>&1; status=$$?; tail -3 $(MEASURE)/$(1).log; \
+	    if [ $$status -eq $(3) ]; then echo "$(1): failed with exit $$status, as it must"; \
+	    else echo "$(1): exit $$status, expected $(3)"; exit 1; fi
+endef
+
+measure-bad:
+	@mkdir -p $(MEASURE)
+	$(call expect_exit,outline_bad,python3 scripts/measure_outline.py --floorplan tests/cases/outline_bad/floorplan.def --lef $(CELL_LEFS),1)
+	$(call expect_exit,decap_fill_bad,python3 scripts/measure_decap_fill.py --def tests/cases/decap_fill_bad/window.def --lef $(CELL_LEFS),1)
+	$(call expect_exit,spares_bad,python3 scripts/measure_spares.py --def tests/cases/spares_bad/window.def --lef $(CELL_LEFS) --map $(MEASURE)/spares_bad.txt,1)
+	$(call expect_exit,topmetal2_bad,python3 scripts/measure_topmetal2.py --def tests/cases/topmetal2_bad/ring_4um.def,1)
+	$(call expect_exit,clock_bad,python3 scripts/measure_clock.py --def tests/cases/clock_bad/small.def --lef $(CELL_LEFS) --slow-libs $(MEASURE_SLOW_LIBS) --fast-libs $(MEASURE_FAST_LIBS) --slow-spef tests/cases/clock_bad/small.spef --fast-spef tests/cases/clock_bad/small.spef --constraints tests/cases/clock_bad --modes func --work $(MEASURE)/clock_bad,1)
+	$(call expect_exit,ir_drop_bad,python3 scripts/measure_ir_drop.py --report tests/cases/ir_drop_bad/report_without_ir.json,2)
+
+# SIGN-OFF
+# The whole sign-off on the filled GDS, then the project's own simulations and measurements.
+# The own checks run even where the command fails, and any failure fails the target.
+signoff: layout
+	status=0; \
+	signoff run signoff/gavelo_bin.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k scan-sim xcheck measure || status=1; \
+	exit $$status

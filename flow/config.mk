@@ -17,6 +17,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_LIB_DIR ?= $(PLATFORM_DIR)/lib
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_LIB_DIR)/$(sram)_typ_1p20V_25C.lib)
@@ -44,3 +45,30 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pin_flops.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/repair_setup.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree's leaves too. Timing repair waits for the
+# hook after the tree, which first reads the constraints again so that port budgets
+# count from the tree's mean arrival.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Hold into the SRAMs is read from tables of 1 ns at the slow corner, so repair keeps
+# 0.1 ns in hand.
+export HOLD_SLACK_MARGIN = 0.1
+# An input that selects a clock ahead of its reference pin keeps the stock path
+# reports from ending.
+export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
+# Decap goes in before detailed routing, and plain fill cells take the rest after it.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# FINISHING
+# The grid's drop is left to the sign-off, which feeds it at the taps.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -6,6 +6,9 @@ set tech_layer [[ord::get_db_tech] findLayer TopMetal2]
 set core [$block getCoreArea]
 set tap_count 5
 set tap_length [ord::microns_to_dbu 10.0]
+# Tap centres fall on a 10 nm grid; at a fifth of the core width they would be off the
+# kit's 5 nm manufacturing grid.
+set tap_grid [ord::microns_to_dbu 0.01]
 set report [open $::env(RESULTS_DIR)/power_taps.txt w]
 
 foreach net_name {VDD VSS} {
@@ -39,6 +42,7 @@ foreach net_name {VDD VSS} {
   foreach {side wire} [list north $north south $south] {
     for {set tap 0} {$tap < $tap_count} {incr tap} {
       set x [expr {[$core xMin] + ([$core dx] * (2 * $tap + 1)) / (2 * $tap_count)}]
+      set x [expr {round(double($x) / $tap_grid) * $tap_grid}]
       set pin [odb::dbBPin_create $port]
       odb::dbBox_create $pin $tech_layer [expr {$x - $tap_length / 2}] [$wire yMin] \
         [expr {$x + $tap_length / 2}] [$wire yMax]

@@ -22,6 +22,35 @@ proc flop_output_net {block inst pin} {
   return $net
 }
 
+# The clock port that reaches a flop through clock gates and buffers, or the cell that
+# stands in the way (the APB clock mux).
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(slgcp|lgcp)_} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return ""
+}
+
 # Flops in a serpentine over horizontal strips, bottom to top.
 set flops {}
 foreach inst [$block getInsts] {
@@ -54,6 +83,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend members [lindex $entry 3]
   }
   set start [expr {$start + $length}]
+
+  # scan_in is timed on the pixel clock in every mode, so a chain that began at an
+  # APB-domain flop would make a crossing from the port. The first flop of the pixel
+  # domain in the chain moves to its head.
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    if {[clock_root [lindex $members $index]] eq "pix_clk"} {
+      break
+    }
+  }
+  if {$index > 0 && $index < [llength $members]} {
+    set head [lindex $members $index]
+    set members [linsert [lreplace $members $index $index] 0 $head]
+  }
 
   # A synchronizer's first stage may go metastable, so it never drives scan_out.
   set last [expr {[llength $members] - 1}]

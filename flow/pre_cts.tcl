@@ -1,0 +1,4 @@
+source [file join [file dirname [info script]] spare_cells.tcl]
+source [file join [file dirname [info script]] macro_clock_gates.tcl]
+detailed_placement
+check_placement

@@ -1,0 +1,26 @@
+# HOLD IN THE TEST MODES
+# The flow repairs against the functional constraints, where scan_en and test_mode are
+# held low and the resets' removal is not timed. Each test mode's constraints are read
+# in a session of their own after global routing, and hold is repaired there on the
+# global routes, since the sizing at global routing moves test paths by 0.1 ns.
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(STAGE_DB)
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's barred cells, as in the flow's own steps.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+check_placement
+write_db $::env(STAGE_DB)

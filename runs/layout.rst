@@ -1,0 +1,364 @@
+Layout runs
+===========
+
+The layout flow takes the placed design through the clock tree, routing and finishing to
+the filled GDS. ``make route`` runs the stock flow's tree, global routing, detailed routing,
+fill cell and final steps with our hooks, and ``make gds`` streams the routed DEF with the
+cells' and macros' GDS, adds metal and active fill, and checks the kit's density rules.
+``make layout`` does both and draws ``doc/layout.png``. Every step runs on four threads,
+except detailed routing on eight.
+
+Timing below is read after each stage in a session per mode and corner, with the committed
+constraints of the mode, propagated clocks and the stage's own parasitics: placement
+estimates after the tree, global route estimates after global routing, and extraction with
+the platform's rules on the final database. Slow is 1.08 V and 125 C, fast 1.32 V and
+-40 C. Figures are in ns.
+
+Summary
+-------
+
+Runs L1 to L4 used the netlist ``build/synth/gavelo_bin.synth.v`` of 14:44 (sha256
+``32f7a2b9dc859e46...``), 30,483 cells. The RTL then changed (reset behaviour of the
+register block and the macro clocks), and L5 to L7 used the netlist of 15:45 (sha256
+``6fe08663e8a3cc99...``), 30,384 cells. Both have 5,701 registers and 12 macros, and every
+run had the outline frozen at a core of 2,125.44 x 1,326.78 um.
+
+=====  ==============  ========  ======  ========  ========================  ============  ==============  ==========================================
+Run    Stage reached   WNS       TNS     Hold      Overflow                  DRC, router   Cell area       Decision
+=====  ==============  ========  ======  ========  ========================  ============  ==============  ==========================================
+L1     clock tree      +0.895    0.00    +0.100    not run                   not run       not read        macro gates too late on the tree's leaves
+L2     clock tree      +0.976    0.00    +0.100    not run                   not run       not read        feed them by buffer chains from the trunk
+L3     final           +0.870    0.00    -0.022    none, 3,664 edges tight   5,760         not read        narrower Metal5 straps, test-mode hold
+L4     filled GDS      +0.756    0.00    +0.052    none, 2,985 edges tight   0             672,451 um2     good for its netlist
+L5     final           -0.199    -0.20   -0.021    none                      0             not read        reset trees, chain heads, hold after GRT
+L6     filled GDS      +0.365    0.00    +0.021    none, 3,595 edges tight   0             671,990 um2     tap pins onto the manufacturing grid
+L7     filled GDS      +0.513    0.00    +0.029    none, 2,529 edges tight   0             671,791 um2     taken
+=====  ==============  ========  ======  ========  ========================  ============  ==============  ==========================================
+
+Run L1
+------
+
+The clock gates of the line-buffer pairs, the accumulator macros and the staging pair each
+drive their macros' ``A_CLK`` and ``A_BIST_CLK`` together with the 64 to 96 capture
+registers beside them. The registers must stay on time with the rest of the tree, so each
+of these seven gates gets a twin with the same enables that drives the macro pins alone.
+The twin's clock input is left open while the tree is built, so the macros are no sinks of
+it, and is joined to a tree net afterwards.
+
+In L1 each twin took the tree net nearest to it whose arrival came closest to the target.
+The tree starts from ``pix_clk`` at the middle of the south edge and reaches the macro
+stacks at the east and west edges late, so every net within 300 um of a twin arrived at
+1.4 ns or later against a register mean of 2.58 ns::
+
+    macro clock u_linebuf.g_lb[2].u_sram.u_macro/A_CLK: 2.182 ns, 0.400 ns ahead of the register mean 2.582 ns
+    macro clock u_linebuf.g_lb[5].u_sram.u_macro/A_CLK: 1.753 ns, 0.829 ns ahead of the register mean 2.582 ns
+
+The macros were 0.40 to 0.83 ns ahead, and hold repair after the tree put in 513 buffers.
+
+Run L2
+------
+
+Each twin is now fed from an earlier trunk net through a chain of ``sg13g2_buf_8``, one
+every 300 um, and the net is chosen so that its arrival plus 0.15 ns a buffer and 0.4 ns
+for the gate comes nearest 1 ns ahead of the mean. Two to six buffers were used. The
+macros came 0.97 to 1.08 ns ahead, and hold repair after the tree put in 267 buffers.
+
+Run L3
+------
+
+Global routing ended with 3,664 gcell edges over the adjusted capacity (the flow keeps 65%
+of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in reserve) and none over the real
+tracks. The tightest area is at the mouth of the channel between LB0 and LB1. Detailed
+routing finished its signal nets in 12 s, but left violations that it could not clear::
+
+    Violations left: 5760 Cut Short on TopVia1.
+    violation type: Cut Short  srcs: net:VSS  bbox = (48.7700, 166.4800) - (49.1900, 166.5300) on Layer TopVia1
+
+The Metal5 straps over the logic, 2.2 um wide, overlapped the Metal5 pads (1.26 um) of
+the rails' via stacks to TopMetal1, so at every crossing with a TopMetal1 strap two
+TopVia1 arrays of one net overlapped by 0.05 um. The straps are now 1.8 um wide and centred
+between two rails, 0.36 um clear of both pads.
+
+The test modes failed hold at the fast corner by 22 ps, on the removal of the APB reset
+synchronizer from ``apb_rst_n``. In ``shift`` and ``capture`` the reset comes straight
+from the pin with a minimum input delay of 0, while the flow repairs against ``func``,
+where the reset's hold is not timed::
+
+    Startpoint: apb_rst_n (input port clocked by pix_clk)
+    Endpoint: u_apb_reset_sync.stage1$_DFF_PN0_ (removal check against rising-edge clock pix_clk)
+      -0.022   slack (VIOLATED)
+
+A step after the tree now reads ``constraints/capture.sdc`` and then
+``constraints/shift.sdc``, each in a session of its own, and repairs hold there with a
+margin of 0.05 ns. It added one delay buffer.
+
+Run L4
+------
+
+Detailed routing closed with no violation, and every mode met setup and hold at both
+corners: +0.756 ns setup (``func``, slow) and +0.052 ns hold (``func``, fast) in our
+final report. On its DEF the sign-off's ``slack``, ``electrical``, ``clocks``,
+``placement``, ``macros``, ``grid``, ``routing`` and ``antenna`` checks passed, with a
+setup slack of +0.596 ns, a hold slack of +0.052 ns and a port register skew of 0.223 ns.
+
+Run L5
+------
+
+The netlist of 15:45 broke three things that L4 had met, in the flow as L4 left it.
+
+The pixel reset's recovery at the macro collars failed by 0.16 ns. Repair on the placement
+had strung the reset nets (661 and 311 pins behind the synchronizers' bypass muxes) into
+chains of up to 30 buffers across the die, 5 ns from the synchronizer to a collar flop::
+
+    Startpoint: u_pix_reset_sync.stage2$_DFF_PN0_
+    Endpoint: u_acc4.g_acc[1].u_collar.macro_bist_en$_DFF_PN0_ (recovery check against rising-edge clock pix_clk)
+       3.802 ^ _0951_/X (sg13g2_mux2_1)
+       4.096 ^ load_slew14622/X (sg13g2_buf_2)
+       ...
+      -0.199   slack (VIOLATED)
+
+Taking the buffers out and running ``repair_design`` again built the same kind of chain
+(-0.20 ns).
+The hook after the tree now takes out the buffers behind every driver of over 256 reset
+pins and has the tree builder buffer these nets as balanced trees of eight. In a trial on
+the L5 database the worst recovery slack went from -0.20 to +4.83 ns.
+
+Chain 1 began at ``u_regs.u_fail_map_sync.q[3]``, an APB-domain flop. ``scan_in`` is timed
+on the pixel clock in every mode, so in ``func`` the port made a crossing to ``apb_clk``
+bounded at 7.143 ns, which its input delay from the mean arrival alone (6.893 ns) nearly
+fills (-0.202 ns). The stitch now moves the first pixel-domain flop of a chain to its head.
+
+The test-mode hold that the step after the tree repaired moved again during the sizing at
+global routing (RSZ-9969), by 0.1 ns, and ``irq`` failed its output hold in ``shift`` and
+``capture`` by 14 to 20 ps. The test-mode step now runs after global routing, on the
+global routes, with incremental routing of the nets that it changes and a margin of
+0.1 ns. In L6 it added 117 hold buffers for ``capture`` and 8 for ``shift``.
+
+Run L6
+------
+
+Detailed routing closed with no violation, and every mode met setup and hold at both
+corners: +0.365 ns setup (``func``, slow) and +0.021 ns hold (test modes, fast) in our
+final report, +0.295 and +0.063 ns by the sign-off, which passed ``slack``,
+``electrical``, ``clocks``, ``placement``, ``macros``, ``grid``, ``routing`` and
+``antenna``. The kit's density deck found no marker.
+
+We ran the kit's DRC deck (``run_drc.py``, main rules, density left to the step above) on
+L6's filled GDS, in 20 minutes on four processes. Every table was clean except the
+off-grid one::
+
+    Violated rules are : {'metal1_pin_Offgrid', 'topmetal2_pin_Offgrid'}
+
+The 9,728 Metal1 markers all lie inside the SRAM macros. The kit's own macro GDS holds 513
+(256x48) and 667 (256x64) Metal1 pin shapes off the 5 nm grid, so these come with the
+macros. The 64 TopMetal2 markers are the power taps, whose centres at fifths of the core
+width fell on 1 nm (x = 237.784 um at a tap's edge). Tap centres are now put on a 10 nm
+grid. The decap cells broke no Metal1 rule.
+
+Run L7
+------
+
+L7 is the flow as committed, and differs from L6 only in the tap pins. Detailed routing
+closed with no violation, and every mode meets setup and hold at both corners. The
+results after global routing differ from L6's although the tree step gave the same
+figures, so global routing and its repairs on four threads do not repeat exactly.
+The sign-off's ``placement``, ``macros``, ``grid``, ``routing`` and ``antenna`` checks
+passed on its DEF (``build/f3/so_layout``), with no marker from the router's checker and
+no open or short. They note that the checker skips some LEF58_ENCLOSURE rules of the LEF
+and holds nets with a non-default rule to the LEF's spacing. The kit's off-grid table on
+the filled GDS now finds only the 9,728 Metal1 pin markers inside the macros, and the
+deck's other tables (main rules, 17 minutes on four processes, ``build/f3/drc``) found no
+marker.
+
+=====================  =======  ==============  ==============  ==============  ==============
+Stage                  Mode     Setup, slow     Hold, slow      Setup, fast     Hold, fast
+=====================  =======  ==============  ==============  ==============  ==============
+Clock tree             func     +0.975          +0.273          +1.777          +0.094
+Clock tree             shift    +12.487         +0.271          +16.180         +0.068
+Global route and hold  func     +0.583          +0.293          +1.575          +0.102
+Global route and hold  shift    +12.543         +0.293          +16.079         -0.000
+Final                  func     +0.513          +0.295          +1.553          +0.080
+Final                  bist     +0.513          +0.295          +1.553          +0.080
+Final                  shift    +12.625         +0.283          +16.146         +0.029
+Final                  capture  +12.625         +0.283          +16.146         +0.029
+=====================  =======  ==============  ==============  ==============  ==============
+
+``bist`` gave the ``func`` figures and ``capture`` the ``shift`` figures at every stage, and
+TNS is 0 everywhere (the test modes' -0.000 after global routing rounds a slack of under
+0.5 ps). With the test-mode hold step before global routing (a run between L5 and L6),
+``func`` setup stood at +0.871 ns after global routing, against +0.440 (L6) and +0.583 ns
+(L7) with the step after it. The test modes time setup at 40 ns, so their hold repair
+sees no reason to spare the paths that bind ``func``.
+
+We ran the sign-off's ``slack``, ``electrical`` and ``clocks`` checks on the routed DEF
+(``build/f3/so_timing``). All three passed. The sign-off reads slow with maximum and fast
+with minimum RC, where our reports use one set of rules, so its setup slack is 76 ps
+lower than ours (160 ps in L4, 70 ps in L6).
+
+==========================  ===========================  ===========================
+Figure                      Our final report             Sign-off
+==========================  ===========================  ===========================
+Setup, func, slow           +0.513                       +0.437
+Setup, func, fast           +1.553                       +1.529
+Hold, func, slow            +0.295                       +0.297
+Hold, func, fast            +0.080                       +0.066
+Hold, shift, fast           +0.029                       +0.066
+Clock latency, slow         2.63 to 2.71 (tree step)     2.87
+Register skew                                            0.410
+Port register skew                                       0.206 (0.300 allowed)
+Largest clock slew                                       57 ps
+==========================  ===========================  ===========================
+
+Clock tree
+~~~~~~~~~~
+
+The tree has leaves of eight sinks at most (the kit's fanout limit), and the tree builder
+holds its skew to 0.2 ns (``tools/tools.mk``). It reported a latency of 2.63 to 2.71 ns
+and a largest register slew of 84 ps. After the tree the constraints are read again, so
+that port budgets count from the mean arrival, and setup and hold are repaired at both
+corners with a hold margin of 0.1 ns.
+
+=====================  =======================  ==============================
+Macro                  A_CLK, slow              Ahead of the register mean
+=====================  =======================  ==============================
+ACC0, ACC1             1.795, 1.700             0.99, 1.09
+LB0, LB1               1.724                    1.06
+LB2, LB3               1.764                    1.02
+LB4, LB5               1.730                    1.06
+LB6, LB7               1.802                    0.99
+STG0, STG1             1.719                    1.07
+=====================  =======================  ==============================
+
+These are placement estimates at the tree step, against a register mean of 2.788 ns. The
+macro clocks were not read again on the routed layout.
+
+Hold cells
+~~~~~~~~~~
+
+The repair logs count 768 hold buffers: 388 after the tree, 268 at global routing and 112
+in the test-mode step (103 for ``capture``, 9 for ``shift``). The final database holds 772
+cells under hold repair's names, and 352 of them stand between a macro input and its
+launch flop, against the plan's budget of 1,400.
+
+Finishing
+~~~~~~~~~
+
+====================================  ============================================
+Item                                  Result
+====================================  ============================================
+Die                                   2,185.92 x 1,387.26 um
+Core                                  2,125.44 x 1,326.78 um
+Logic cells                           37,677 cells, 646,491 um2
+Spare cells                           84 groups, 1,344 cells, 25,300 um2
+Utilization                           55.6% (cells and macros over the core)
+Spare share of the cell area          3.77%
+Farthest cell from a spare group      127.3 um
+Decap                                 82,090 cells, 91.4% of the free area
+Fill cells                            33,850 cells in the rest
+Antenna violations                    0 (16 diodes at global route, 11 diodes and
+                                      157 metal jumpers in routing)
+Router violations                     0
+====================================  ============================================
+
+A spare group holds two ``sg13g2_sdfrbpq_1``, one ``sg13g2_slgcp_1``, eight gates (nand2,
+nor2, inv, buf, mux2, a21oi, xor2, and2) and five tie cells, about 301 um2. The groups
+stand on a grid of 163.5 x 165.8 um over the core, points on a macro or its halo move to
+the nearest free place, and a group is added wherever a cell stays more than 140 um from
+every group. The flops take ``pix_clk`` and every other input is tied. The map
+(``build/flow/final/spare_cells.txt``) gives each group where its cells stand in the final
+layout.
+
+Decap is placed before detailed routing in every gap of six sites or more, one site in
+from each neighbour, and plain fill cells take the rest after routing.
+
+Metal and active fill
+~~~~~~~~~~~~~~~~~~~~~
+
+Fill is added to the GDS in square tiles on regular grids, largest first. A tile is placed
+where no drawn shape of its layer, and no tile of an earlier pass, comes within its space,
+and Metal1 to Metal4 are left alone over the macros, whose own metal fills them. Activ
+fill never lies over a cell and keeps 1.1 um from every cell outline. Density is the kit's
+deck on the filled GDS, over the die, with its limits in brackets. The deck's windows of
+800 um found no marker either.
+
+=============  ==============================  =======  ========================  ===========  ==================
+Layer          Tiles at pitch (um)             Space    Tiles                     Fill share   Density, deck
+=============  ==============================  =======  ========================  ===========  ==================
+Activ          3.4 at 5.0                      1.1      7,300                     2.8%         37.9% (35 to 55)
+GatPoly        none                                                                            23.3% (15 or more)
+Metal1         2.5 at 3.1, 1.2 at 1.8, 1.0     0.6      16,884 + 9,071 + 8,240    4.2%         41.0% (35 to 60)
+               at 1.6
+Metal2         2.5 at 3.0, 1.2 at 1.7, 1.0     0.5      93,851 + 59,615 + 47,848  23.8%        38.6% (35 to 60)
+               at 1.5
+Metal3         as Metal1                       0.6      70,422 + 33,000 + 19,125  16.7%        36.2% (35 to 60)
+Metal4         as Metal1                       0.6      77,258 + 54,065 + 23,400  19.3%        38.7% (35 to 60)
+Metal5         as Metal1                       0.6      104,085 + 59,508 +        25.1%        40.8% (35 to 60)
+                                                        25,325
+TopMetal1      6.0 at 9.0                      3.0      21,794                    25.9%        40.1% (25 to 70)
+TopMetal2      6.0 at 9.0                      3.0      19,630                    23.3%        41.3% (25 to 70)
+=============  ==============================  =======  ========================  ===========  ==================
+
+Three tries decided the fill's settings:
+
+- One pass of 2.5 um tiles at 3.7 um with 1.0 um of space left Metal2 to Metal5 at 27.0 to
+  31.3% over the die, under the 35% minimum, and 16 windows of 800 um on Metal2 to Metal4
+  under the local minimum of 25% (20 markers, L4). The routed layers leave few gaps of
+  4.5 um, so the space came down to 0.6 um and passes of smaller tiles were added.
+- The kit's DRC deck then found 2,652 markers on the Activ fill of L4 (AFil.c and AFil.d),
+  tiles as close as 0.76 um to the cells' contacts and n-well. The keep-out had been drawn
+  by growing the raster pixels instead of the shapes, and KLayout's rasterizer clips a
+  pixel to its pitch, so the space held on two sides of a tile only. The shapes are now
+  grown instead, and a trial of the tiler against one box left no tile within the space.
+- On L6, one 800 um window of Metal2 stood at 24.95% (M2Fil.h), 304 um2 short, where the
+  cells' pin stubs crowd Metal2. Metal2 now keeps 0.5 um of space.
+
+
+Power taps
+~~~~~~~~~~
+
+The outline freeze leaves the taps where they were. Each rail has five TopMetal2 taps on
+the ring's north side and five on its south side, at x = 242.78, 667.87, 1,092.96,
+1,518.05 and 1,943.14 um.
+
+=====  ===========  ===========
+Rail   North, y     South, y
+=====  ===========  ===========
+VDD    1,378.02     9.24
+VSS    1,365.02     22.24
+=====  ===========  ===========
+
+Stage times
+~~~~~~~~~~~
+
+==========================  ==========
+Stage                       Time (s)
+==========================  ==========
+Floorplan                   5
+Placement                   18
+Clock tree                  23
+Global route                22
+Test-mode hold              8
+Detailed route (8 threads)  12
+Fill cells and final        6
+GDS merge                   11
+Metal and active fill       163
+Density deck                306
+Timing, 24 sessions         about 50
+==========================  ==========
+
+Not done or not checked
+-----------------------
+
+- The kit's DRC deck ran without its extra rules. Its off-grid table keeps 9,728 markers
+  on the SRAM macros' own Metal1 pins, which the layout cannot change.
+- The kit's LVS deck and the stricter antenna deck were not run on the GDS.
+- The static IR drop was not computed.
+- Macro clock arrivals and the hold cells at the macro inputs were read on the tree step
+  and the final database, not by the sign-off.
+- The repairs at global routing and after it read ``func`` only, apart from the test-mode
+  hold step. The test-mode hold buffers were placed without a look at ``func`` setup.
+- Our reports extract both corners with one set of rules, and read 70 to 160 ps more
+  setup slack than the sign-off.
+- The twin clock gates, the macro clock buffers and the rebuilt reset trees change the
+  netlist's structure. No equivalence check was run on the routed netlist.
+- Metal fill is in the GDS alone. Its coupling to the signal wires is not in the timing.
