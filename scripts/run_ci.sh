@@ -37,5 +37,12 @@ step constraints_check_bad_input make check-constraints-bad
 step equivalence make eq EQ_NETLIST=build/flow/def/3_3_place_gp.def
 step early signoff run signoff/gavelo_bin.toml --early build/flow/def/3_3_place_gp.def --out build/ci/signoff_early
 
+# OWN SIMULATIONS AND MEASUREMENT CHECKS
+step scan_shift make scan-sim SCAN_DEF=build/flow/def/3_3_place_gp.def
+step scan_shift_bad_input make scan-sim-bad SCAN_DEF=build/flow/def/3_3_place_gp.def
+step reset_xcheck make xcheck
+step reset_xcheck_bad_input make xcheck-bad
+step measurement_bad_inputs make measure-bad
+
 echo "ci: ${passed} passed, ${failed} failed${failed_steps:+ (${failed_steps# })}"
 [ "${failed}" -eq 0 ]

@@ -85,6 +85,8 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     // The datasheet allows no access at the clock edge before and after A_BIST_EN changes, so such an
     // access ends the run. A change between edges comes from a reset, which leaves no macro contents in use,
     // and is not checked. Checking starts after two quiet edges, so that reset has acted on the pins.
+    // A scan shift (+sram_scan_shift) toggles the macro pins at will and is not checked.
+    reg scan_shift;
     reg bist_en_q;
     reg access_q;
     reg changed_q;
@@ -98,6 +100,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
     wire quiet = (A_BIST_EN === 1'b0) && (A_MEN === 1'b0) && (A_BIST_MEN === 1'b0);
 
     initial begin
+        scan_shift = $test$plusargs("sram_scan_shift");
         bist_en_q = 1'b0;
         access_q = 1'b0;
         changed_q = 1'b0;
@@ -112,7 +115,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
     always @(posedge clock) begin
         changed = (A_BIST_EN !== bist_en_q) && (bist_en_time == edge_time || bist_en_time == $realtime);
-        if (armed && ((changed && (access || access_q)) || (changed_q && access))) begin
+        if (!scan_shift && armed && ((changed && (access || access_q)) || (changed_q && access))) begin
             $display("ERROR at %0t: %m accessed at the edge before or after A_BIST_EN changed", $realtime);
             $display("BENCH FAIL");
             $finish;

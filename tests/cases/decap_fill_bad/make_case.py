@@ -30,7 +30,7 @@ for statement in re.findall(r"^\s*- .*?;", components, re.S | re.M):
 FILL_FOR = {"sg13g2_decap_8": ["sg13g2_fill_4", "sg13g2_fill_2", "sg13g2_fill_1"], "sg13g2_decap_4": ["sg13g2_fill_4"]}
 lines = [f"# Written by make_case.py from {Path(args.good).name}: rows at {args.window[0]:g}, {args.window[1]:g} um, "
          "three fill cells removed and three decap cells of four turned into fill."]
-lines += re.search(r"\A(.*?DIEAREA[^;]*;)", text, re.S).group(1).splitlines()
+lines += [line for line in re.search(r"\A(.*?DIEAREA[^;]*;)", text, re.S).group(1).splitlines() if not line.startswith("# generated-by")]
 widths = {}
 for row in rows:
     step = int(row[6])

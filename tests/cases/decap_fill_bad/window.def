@@ -1,5 +1,4 @@
 # Written by make_case.py from gavelo_bin.def: rows at 1000, 600 um, three fill cells removed and three decap cells of four turned into fill.
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -67,7 +67,7 @@ for statement in re.findall(r"^\s*- .*?;", nets, re.S | re.M):
 
 lines = [f"# Written by make_case.py from {Path(args.good).name}: a strip from {kept_group} eastward, other groups deleted, "
          f"{kept_group}_gate deleted, {victim}/B moved to net {moved}."]
-lines += re.search(r"\A(.*?DIEAREA[^;]*;)", text, re.S).group(1).splitlines()
+lines += [line for line in re.search(r"\A(.*?DIEAREA[^;]*;)", text, re.S).group(1).splitlines() if not line.startswith("# generated-by")]
 lines.append(f"COMPONENTS {len(kept)} ;")
 lines += [f"    {statement}" for statement in kept.values()]
 lines += ["END COMPONENTS", f"NETS {len(net_lines)} ;", *net_lines, "END NETS", "END DESIGN"]
