@@ -126,7 +126,12 @@ The outline is a 1.6:1 rectangle at 53% utilization, counted as the standard-cel
     core area = (cell area + 894,860 um2) / 0.53
     core width = sqrt(1.6 * core area),  core height = core width / 1.6
 
-With 630,000 um2 of cells the core is about 2,146 x 1,341 um. The outline is fixed at RTL freeze from the measured area.
+With 630,000 um2 of cells the core is about 2,146 x 1,341 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit ``aaa9bd6`` on. Later RTL changes need a reason from a report, a review or a failing test. The outline was fixed from the measured area of run R10 (601,470 um2 of standard cells with the scan flops, ``runs/placement.rst``): a core of 2,125.44 x 1,326.78 um (1.602:1) and a die of 2,185.92 x 1,387.26 um, 3.03 mm2, with 30.24 um between the core and the die edge for the ring. The frozen RTL's netlist fills it to 53.07% at the floorplan (601,793 um2, layout run L7). The layout flow passes the core to the floorplan generator, so the outline no longer follows the netlist.
 
 Macros are placed at the east and west edges in back-to-back pairs whose pin edges face an 80 um channel. The channel holds the capture registers and collars. Elsewhere a 20 um halo keeps cells off the macros.
 

@@ -1,0 +1,31 @@
+Mutants
+=======
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and the testbench must catch 85% and 70% of them. The figures below come from the whole sign-off run of pass 2 (``runs/signoff_pass2.rst``), on commit ``c3ec3da``.
+
+=========  ===========  =============  =====================================
+Draw       Caught       Bar            Survivors
+=========  ===========  =============  =====================================
+all        24 of 30     26 (85%)       3, 9, 11, 14, 15, 31
+control    18 of 20     14 (70%)       98, 99
+=========  ===========  =============  =====================================
+
+Two mutants of the first draw were proved to change no output and were replaced. Survivor 10 (an unreset first stage of the frame-count synchronizer) became one of them once the register block waited for its synchronizers after a register reset, which the frame count run showed to be needed.
+
+The runs added for survivors are the frame count of 16,400 one-row frames with reads during the count (survivor 29), ``px_ready`` during padding (94), COMMIT with APPLY alone keeping ERROR (101), BIST started at a pixel-reset release (104), every macro faulty (106), and the SRAM models' datasheet rule against an access next to an A_BIST_EN change.
+
+Remaining survivors
+-------------------
+
+Each was read against the RTL and the specification. Survivors 3, 9, 11, 14 and 15 in the first draw and 98 and 99 in the control draw change no output under any input that the specification allows; the check did not prove it within its time-out on a design of this size.
+
+- **3** (``u_acc4.partial[30]`` inverted). ``partial[1]`` never exceeds 8,190, so its bit 14 is always 0. In the odd 4x4 pixel that bit adds 16,384 to the sum, 4,096 after the shift, which the 12-bit result drops. The bit also reaches the accumulator as A_DIN bit 30 and returns on the second 2x2 row, where the same inverted flop restores the true sum.
+- **9** (ACC1 A_MEN not blocked by ``bist.hold``). ``bist.hold`` rises with ``bist_active``, which already masks new requests, so the only extra access is the request left in ``men_q`` in the first hold cycle, four edges before A_BIST_EN rises and outside the datasheet's quiet window. It touches one accumulator word, and every frame after BIST writes each word before it reads it.
+- **11** (``u_window.frame_first`` loaded at word 0 of every row). The window's frame settings load from the ingress unit's frame registers, which change only at a frame's first beat. The extra loads at word 0 of later rows store the same values, since a new frame cannot start before the current row ends.
+- **14** (line buffer enabled with both binned planes off). The enable only gates the line buffer's macro accesses and its column stream. With both planes off every job carries no plane flag, so no 2x2 or 4x4 output is made, and the next binned frame writes every row before it reads it.
+- **15** (ACC1 clock gate's test enable inverted). The gate then runs on every edge in functional mode. Its enable already covers every edge where the macro acts and the capture after each read; the extra edges find A_MEN and A_BIST_MEN low and reload the capture register with unchanged data.
+- **98** (``stage1_word`` loaded a cycle early). The word changes only after a ``word_valid`` cycle, and ``word_valid`` is never high two cycles in a row, so the loaded value is the same.
+- **99** (full-resolution gate forced on). It only adds loads of beat and transport registers while they are not valid, and they are read only when valid.
+- **31** (``march_end`` inverted in ``gb_mbist``). Not yet analysed; a check of the BIST's length against the controller's schedule is the likely test. Listed as open.
+
+With at most one more catch possible (31), the first draw cannot reach 26 of 30 by tests. It stays in ``signoff/pending``.
