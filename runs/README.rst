@@ -1,0 +1,24 @@
+Runs
+====
+
+One line for each run that decided something, from the first synthesis to the second sign-off pass. WNS, TNS and hold are the worst of the func and bist modes at the slow corner for setup and the fast corner for hold (placement runs: slow corner with ideal clocks; hold unrepaired). Overflow is global routing's, on the real tracks. DRC counts router markers for layout runs and the kit's deck markers for sign-off passes. Cell area leaves out macros, decap and fill. Each record gives paths, causes, fixes and the run's inputs.
+
+======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
+Run     Stage reached     WNS (ns)   TNS (ns)  Hold (ns)  Overflow    DRC             Cell area (um2)  Record
+======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
+Synth   synthesis         met        0                                                                 runs/synthesis.rst
+R1      placement         -2.196     -54.91    -0.759                                 not read         runs/placement.rst
+R8      placement         -2.076     -55.13    -0.755                                 637,684          runs/placement.rst
+R9      placement         +0.951     0.00      -0.743                                 not read         runs/placement.rst
+R10     placement         +0.772     0.00      -0.743                                 not read         runs/placement.rst
+L1      clock tree        +0.895     0.00      +0.100                                 not read         runs/layout.rst
+L3      routed            +0.870     0.00      -0.022     none        5,760 router    not read         runs/layout.rst
+L4      filled GDS        +0.756     0.00      +0.052     none        0 router        672,451          runs/layout.rst
+L5      routed            -0.199     -0.20     -0.021     none        0 router        not read         runs/layout.rst
+L7      filled GDS        +0.513     0.00      +0.029     none        0 router        671,791          runs/layout.rst
+P1      sign-off          +0.596     0.00      +0.052                 14,525 deck     672,451          runs/signoff_pass1.rst
+P2      sign-off          +0.437     0.00      +0.066                 0 deck          671,791          runs/signoff_pass2.rst
+======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
+
+
+``runs/signoff.csv`` holds the main figures of the recorded sign-off run, which the sign-off's ``record`` check compares with later runs. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors.

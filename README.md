@@ -2,37 +2,50 @@
 
 Gavelo-BIN is the pixel binning and multi-resolution output engine of a stacked 3-megapixel machine-vision sensor's logic die. Four 12-bit Bayer pixels enter each cycle from the hybrid-bond field, and the full-resolution, 2x2-binned and 4x4-binned images leave on one 96-bit AXI4-Stream toward the CSI-2 packetizer. It is one flat hard block, `gavelo_bin`, in IHP SG13G2 at 140 MHz at the slow corner, with about 30,000 cells and twelve SRAM macros.
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design of run R10 (commit `3884faf`): line-buffer macros in stacks at the west and east edges, accumulator and staging macros in the north corners, logic in the centre column.
+The picture is the routed layout of run L7 (`runs/layout.rst`): line-buffer macros in stacks at the west and east edges, accumulator and staging macros in the north corners, logic in the centre column, Metal5 straps over the logic.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow through detailed placement are in place and meet their targets. Clock tree, routing, finishing, the filled GDS and the whole sign-off run are open.
+**Status: not signed off.** The whole sign-off run on the filled GDS of run L7 gives SIGNOFF OPEN at commit `56dc9a7`: 28 checks pass and the figures are recorded in `runs/signoff.csv`. Every check passes except the mutant score, which stays open in `signoff/pending`. Two of the project's own checks also fail: empty sites under the macro halos, and `scan_out` unknown after reset on the layout netlist.
 
 ## Targets and results
 
+Figures from the sign-off run of pass 2 (`runs/signoff_pass2.rst`, commit `c3ec3da`, layout L7 made from the frozen RTL of `aaa9bd6`) unless the row names another source.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Pixel clock, slow corner | 140 MHz, setup met in every mode | +0.772 ns setup in func and bist after placement, ideal clocks | run R10, `runs/placement.rst`, commit `3884faf` |
-| Cells at the first synthesis | 31,000 planned, 62,000 ceiling | 30,483 (`NUM_LANES` = 6) | `runs/synthesis.rst`, run R10 |
-| Outline | 1.6:1 at 53% utilization | core 2,125.44 x 1,326.78 um (1.602:1), 53.06% | run R10 |
-| Macro area | 894,000 to 896,000 um2 | 894,860 um2 | `doc/plan.rst` |
-| Row time, sustained workload | at most 512 cycles a row | 512 | `+test=workload`, sign-off bench at `3884faf` |
-| Full-resolution latency | at most 5 cycles | 5 | `+test=latency`, sign-off bench at `3884faf` |
-| RTL coverage | 90% lines and branches | 99.6% lines, 98.8% branches | sign-off coverage at `c7e8ddf` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), 70% (14 of 20) | sign-off mutants at `c7e8ddf`; open |
-| Equivalence, placed netlist to RTL | proved | proved | CI at `3884faf` |
-| Hold, both corners | met in every mode | not measured after the clock tree | open |
-| Static IR drop | 2% per rail at 1.25 times the workload power (1.6% at 1x) | not measured | open |
-| Antenna, DRC, LVS after fill | clean, no waivers | not run | open |
-| Metal and active fill | within the density rules | not run | open |
-| Decap and filler | every free site, decap in half the free area | not run | open |
-| Spare cells | 2% of cell area, 150 um reach | not run | open |
+| Setup, every mode, slow and fast corners | met at 140 MHz | +0.437 ns (func and bist, slow); shift and capture +12.3 ns | sign-off pass 2 |
+| Hold, every mode, both corners | met | +0.066 ns (fast corner) | sign-off pass 2 |
+| Cells at the first synthesis | 31,000 planned, 62,000 ceiling | 30,441 at `NUM_LANES` = 6; 30,372 at freeze | `runs/synthesis.rst`; pass 2 |
+| Outline | 1.6:1 at 53% | core 2,125.44 x 1,326.78 um (1.602:1), 53.07% at the floorplan | `make measure-outline`, layout L7 |
+| Macro area | 894,000 to 896,000 um2 | 894,860 um2 | sign-off goals |
+| Row time, sustained workload | at most 512 cycles a row | 512 | sign-off bench |
+| Full-resolution latency | at most 5 cycles | 5 | sign-off bench |
+| RTL coverage | 90% lines and branches | 99.6% lines, 98.8% branches | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) | sign-off mutants; open, `runs/mutants.rst` |
+| Static IR drop per rail | 2% at 1.25 times the workload power | 0.236% on VDD, 0.219% on VSS (0.189% and 0.175% at 52.3 mW) | sign-off ir, `make measure-ir-drop` |
+| Antenna, DRC and LVS after fill | clean, no waivers | 0 antenna, 0 DRC markers (862 rules, density), LVS clean | sign-off pass 2 |
+| Metal and active fill | within the density rules | Metal2 to Metal5 36 to 41%, Activ 38%; density deck clean | `runs/layout.rst`, sign-off drc |
+| Decap and filler | every free site; decap in half the free area | decap 83.8% of the free area; 55,184 sites under macro halos empty | `make measure-decap-fill`; open |
+| Spare cells | 2% of cell area, every cell within 150 um | 3.77%, farthest cell 98.2 um; map in `build/flow/final/gavelo_bin.spares.txt` | `make measure-spares` |
+| TopMetal2 spacing | 5 um between wide lines over 50 um | 5.000 um nearest | `make measure-topmetal2` |
+| Macro clock lead | about 1 ns ahead of the flops | 1.24 to 1.34 ns at the slow corner, routed | `make measure-clock` on the sign-off parasitics |
+| Clock skew and insertion delay | reported | pix_clk 2.87 ns mean latency, 0.41 ns skew (slow); 1.12 ns, 0.12 ns (fast) | `make measure-clock` |
+| Scan chains | eight, balanced to one flop | 5 x 713, 3 x 712; shift simulation passes | `runs/simulation.rst` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review table (`doc/design_review.rst`), the RTL of every unit, the reference model and the twelve-run testbench, constraints for the func, shift, capture and bist modes, synthesis with the cell count, the floorplan, power grid, scan chains and placement, and CI.
+RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a core of 2,125.44 x 1,326.78 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
 
-Open, each listed in `signoff/pending` where the sign-off command judges it: the mutant score (7 survivors, some of which change no output in normal use), and everything from the clock tree on (routing, finishing, GDS, the whole sign-off run and the project's own layout measurements).
+Closed: the specification (`doc/interface.rst`), the plan with its derived budgets and the RTL freeze (`doc/plan.rst`), the review table (`doc/design_review.rst`), the RTL, the reference model and the twelve-run testbench, constraints for the func, shift, capture and bist modes, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, and CI. Sign-off passes timing in every mode and corner, equivalence, gate-level simulation, crossings, power and drop, DRC with density, LVS and antennas.
+
+Open:
+
+- Mutants: 24 of 30 in the first draw against 26. Five survivors change no output under any input the specification allows, and the check did not prove them in its time-out (`runs/mutants.rst`, `signoff/pending`).
+- Decap and filler: rows under the hard placement blockages of the macro halos are left empty. The fix is to lift those blockages before decap and fill placement.
+- `scan_out` is unknown after reset on the layout netlist (`make xcheck-layout`), because most chains end on a flop without reset. The fix is a `test_mode` gate on each `scan_out` in the stitch script.
+- The kit's DRC deck run alone reports 9,728 off-grid Metal1 pin shapes inside the kit's SRAM layouts, which the sign-off treats as black boxes.
+- The hand-off views (abstract LEF, Liberty at both corners) are not generated yet; the GDS, netlist, SPEF (in the sign-off folder), SDC and spare-cell map are.
 
 ## Building
 
@@ -41,6 +54,8 @@ Open, each listed in `signoff/pending` where the sign-off command judges it: the
 | `make ci` | the CI checks: model tests, sign-off lock, design, bench, coverage and mutants, the flow through global placement with its checks, equivalence of the placed netlist, early sign-off |
 | `make synth` | `build/synth/gavelo_bin.synth.v` |
 | `make place` | the flow through detailed placement, with slow-corner timing of func and bist in `build/flow/reports/` |
+| `make layout` | the clock tree, routing, GDS with fill, and `doc/layout.png` |
+| `make signoff` | the layout, the whole sign-off run, then the scan shift, the reset X check and the measurements |
 | `make picture` | `doc/placed.png` |
 | `make eq EQ_NETLIST=...` | equivalence of a netlist or DEF to the RTL |
 
