@@ -7,12 +7,13 @@ import klayout.db as db
 # Tiles are square, within the kit's filler widths of 1 to 5 um. Metal tiles keep 0.6 um
 # to drawn metal and to each other, above the kit's 0.42 um. Later passes put smaller
 # tiles into the gaps between wires that the first leaves, which lifts the routed layers
-# over the 35% global minimum. Metal2 keeps 0.5 um, since the cells' pin stubs leave it
-# the least room, and at 0.6 um one window of 800 um stayed under the 25% local minimum.
+# over the 35% global minimum. Metal2 and Metal3 keep 0.5 um: the cells' pin stubs leave
+# Metal2 the least room, and at 0.6 um one window of 800 um stayed under the 25% local
+# minimum on each of them (Metal3 in layout run L10).
 METALS = [
     ("Metal1", 8, [(2.5, 3.1), (1.2, 1.8), (1.0, 1.6)], 0.6),
     ("Metal2", 10, [(2.5, 3.0), (1.2, 1.7), (1.0, 1.5)], 0.5),
-    ("Metal3", 30, [(2.5, 3.1), (1.2, 1.8), (1.0, 1.6)], 0.6),
+    ("Metal3", 30, [(2.5, 3.1), (1.2, 1.8), (1.0, 1.6)], 0.5),
     ("Metal4", 50, [(2.5, 3.1), (1.2, 1.8), (1.0, 1.6)], 0.6),
     ("Metal5", 67, [(2.5, 3.1), (1.2, 1.8), (1.0, 1.6)], 0.6),
     ("TopMetal1", 126, [(6.0, 9.0)], 3.0),

@@ -117,7 +117,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # STITCH
+set gate_master [$db findMaster sg13g2_and2_1]
 set buffer_master [$db findMaster sg13g2_buf_2]
+set test_mode_net [scan_port_net $block test_mode]
 set scan_enable [$block findNet scan_en]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
@@ -134,8 +136,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [flop_output_net $block $inst Q]
   }
 
-  # The port was tied low in the netlist; its driver goes, and a buffer keeps the
-  # pin load off the last flop.
+  # The port was tied low in the netlist; its driver goes. An AND gate with test_mode
+  # and a buffer drive it, so the port stays low in functional use whatever the last
+  # flop holds, and a buffer, not logic, meets the port.
   set out_net [scan_port_net $block "scan_out\[$chain\]"]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -159,12 +162,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   set last [lindex $members end]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $gated_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm X] connect $out_net
   lassign [$last getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  # Repair would take the buffer out as redundant, and the port must meet a buffer.
+  $buffer setDoNotTouch 1
   utl::info FLW 925 "scan stitch: chain $chain of [llength $members] flops, [[lindex $members 0] getName] to [$last getName]"
 }
 

@@ -264,7 +264,7 @@ def main():
             for inst, pin in loads[current]:
                 if pin == "SCD" and inst in scan_flops:
                     found.append(("flop", inst))
-                elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", placed["components"].get(inst, ("",))[0]):
+                elif pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate|and2)", placed["components"].get(inst, ("",))[0]):
                     driven = outputs.get((inst, "X")) or outputs.get((inst, "Y"))
                     if driven:
                         frontier.append(driven)

@@ -15,6 +15,7 @@ COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl])")
 BUFFER = re.compile(r"^sg13g2_(buf_|dlygate)")
+GATE = re.compile(r"^sg13g2_and2_")   # test_mode gate in front of each scan_out
 INVERTER = re.compile(r"^sg13g2_inv_")
 
 
@@ -151,6 +152,18 @@ def trace(netlist, outputs, scan_in="scan_in", scan_out="scan_out"):
                 drivers[net] = (name, pin)
     assigned = {left: right for left, right in assigns}
 
+    # The source of a net through assigns and buffers, for the test_mode input of the
+    # gate in front of each scan_out.
+    def source(net):
+        for _ in range(64):
+            if net in assigned:
+                net = assigned[net]
+            elif net in drivers and BUFFER.match(instances[drivers[net][0]][0]):
+                net = instances[drivers[net][0]][1].get("A")
+            else:
+                return net
+        return net
+
     inputs = bus_bits(ports, scan_in)
     chains = []
     chained = set()
@@ -185,6 +198,10 @@ def trace(netlist, outputs, scan_in="scan_in", scan_out="scan_out"):
                     raise ChainError(f"chain {chain}: {name} ({cell}) has no scan data input")
                 flops.append(name)
                 net = pins["SCD"]
+            elif GATE.match(cell) and source(pins.get("B")) == "test_mode":
+                net = pins.get("A")
+                if net is None:
+                    raise ChainError(f"chain {chain}: {name} ({cell}) has no input")
             elif BUFFER.match(cell) or INVERTER.match(cell):
                 if INVERTER.match(cell):
                     inversions += 1
