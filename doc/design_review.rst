@@ -34,16 +34,16 @@ R6    medium    A one-sided reset made status toggles     Sticky errors and the 
 R7    high      A_BIST_EN changed with accesses in the    mbist_en synchronized, A_BIST_EN from a       +test=bist, +test=bist_fault;
                 next cycle, and BIST patterns left        collar flop, quiet cycles, the frame aborted  wrapper assertions and the SRAM
                 through staging as pixels.                on entry and cleared on exit.                 models' quiet-cycle rule
-R8    high      Macro input hold (up to 1.08 ns at the    Macro clock branch about 1 ns ahead of the    sign-off pass 2: hold +0.066 ns in
-                slow corner) failed by 0.31 to 0.59 ns.   flops (1.24 to 1.34 ns routed, slow corner),  every mode; 352 hold cells at the
+R8    high      Macro input hold (up to 1.08 ns at the    Macro clock branch about 1 ns ahead of the    sign-off pass 3: hold +0.068 ns in
+                slow corner) failed by 0.31 to 0.59 ns.   flops (1.03 to 1.36 ns routed, slow corner),  every mode; 161 hold cells at the
                                                           and delay cells for the rest.                 macro inputs
 R9    medium    Pin spans did not fit the centre columns  Spans centred on their columns and sized      scripts/check_floorplan.py in CI
                 once the outline was fixed.               from the outline.
 R10   medium    The locked ceiling of 62,000 cells lets   None. The ceiling is kept against synthesis   runs/synthesis.rst
                 synthesis reach 93,000.                   variation, and the size is the count at the
                                                           first synthesis.
-R11   medium    Spare groups on a 200 um grid reach only  A 175 um grid or larger groups, sized         scripts/measure_spares.py: 3.77%,
-                1.76% of the planned cell area.           against the routed cell area.                 farthest cell 98.2 um
+R11   medium    Spare groups on a 200 um grid reach only  A 175 um grid or larger groups, sized         scripts/measure_spares.py: 3.76%,
+                1.76% of the planned cell area.           against the routed cell area.                 farthest cell 99.9 um
 ====  ========  ========================================  ============================================  ====================================
 
 Second review
@@ -54,8 +54,8 @@ A second reading of the plan found six more cases. Each was settled in the speci
 ====  ========  ========================================  ============================================  ====================================
 Id    Severity  Failing case                              Fix, or reason for none                       Covered by
 ====  ========  ========================================  ============================================  ====================================
-S1    high      No mode timed the scan capture cycle, so  A capture mode (test_mode 1, scan_en 0, 40    sign-off pass 2: capture setup +12.3
-                a hold race between the two domains on    ns) with no cut between the domains, listed   ns, hold +0.066 ns
+S1    high      No mode timed the scan capture cycle, so  A capture mode (test_mode 1, scan_en 0, 40    sign-off pass 3: capture setup +10.9
+                a hold race between the two domains on    ns) with no cut between the domains, listed   ns, hold +0.068 ns
                 pix_clk passed every report.              in the sign-off configuration.
 S2    high      An APB reset just before the pixel side   The pixel side captures the snapshot into a   +test=resets, +test=reset_sweep
                 sampled the snapshot gave a mixed         holding register and adopts it only if the
@@ -72,8 +72,8 @@ S5    medium    A misplaced px_eol had two readings, one  An early px_eol pads t
                 of which shifted the rest of the frame.   low; a late one closes the row at WIDTH and
                                                           discards through px_eol. The last slot
                                                           starts from the ingress row end.
-S6    medium    The px_ready budget seemed to leave out   No change: port delays count from the mean    sign-off pass 2 clocks check: port
-                the tree's insertion delay, made worse    clock arrival at the registers, so insertion  registers within 0.21 ns of the mean
+S6    medium    The px_ready budget seemed to leave out   No change: port delays count from the mean    sign-off pass 3 clocks check: port
+                the tree's insertion delay, made worse    clock arrival at the registers, so insertion  registers within 0.15 ns of the mean
                 by the macro clock lead.                  delay cancels. The port flops must sit
                                                           within 300 ps of the mean.
 ====  ========  ========================================  ============================================  ====================================
@@ -100,10 +100,10 @@ L4    medium    Spare tie cells carried the names of      Tie nets get names of 
                 their nets, so the final netlist could
                 not be read for gatesim, equivalence,
                 crossings and power.
-L5    low       After stitching, most chains end on a     Open: gate each scan_out with test_mode in    make xcheck-layout (fails)
-                flop without reset, so scan_out is        the stitch script.
+L5    low       After stitching, most chains end on a     Each scan_out is driven through an AND gate   make xcheck-layout, layout run L10
+                flop without reset, so scan_out is        with test_mode and a kept buffer.
                 unknown after reset in functional use.
-L6    low       Rows under the hard placement blockages   Open: lift the blockages before decap and     make measure-decap-fill (fails)
-                of the macro halos hold neither decap     fill placement, or cut those rows.
-                nor fill.
+L6    low       Rows under the hard placement blockages   Open: filling them next to the macros breaks  make measure-decap-fill (fails)
+                of the macro halos hold neither decap     NW.b1 (run L8); cut the rows nearest each
+                nor fill.                                 macro edge, then fill the rest.
 ====  ========  ========================================  ============================================  ====================================

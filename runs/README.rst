@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something, from the first synthesis to the second sign-off pass. WNS, TNS and hold are the worst of the func and bist modes at the slow corner for setup and the fast corner for hold (placement runs: slow corner with ideal clocks; hold unrepaired). Overflow is global routing's, on the real tracks. DRC counts router markers for layout runs and the kit's deck markers for sign-off passes. Cell area leaves out macros, decap and fill. Each record gives paths, causes, fixes and the run's inputs.
+One line for each run that decided something, from the first synthesis to the third sign-off pass. WNS, TNS and hold are the worst of the func and bist modes at the slow corner for setup and the fast corner for hold (placement runs: slow corner with ideal clocks, hold unrepaired). Overflow is global routing's, on the real tracks. DRC counts router markers for layout runs and the kit's deck markers for sign-off passes. Cell area leaves out macros, decap and fill. Each record gives paths, causes, fixes and the run's inputs. The whole sign-off attempts on L8 and L9 are described with those runs.
 
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 Run     Stage reached     WNS (ns)   TNS (ns)  Hold (ns)  Overflow    DRC             Cell area (um2)  Record
@@ -18,7 +18,10 @@ L5      routed            -0.199     -0.20     -0.021     none        0 router  
 L7      filled GDS        +0.513     0.00      +0.029     none        0 router        671,791          runs/layout.rst
 P1      sign-off          +0.596     0.00      +0.052                 14,525 deck     672,451          runs/signoff_pass1.rst
 P2      sign-off          +0.437     0.00      +0.066                 0 deck          671,791          runs/signoff_pass2.rst
+L8      filled GDS        +0.833     0.00      +0.002     none        0 router        671,450          runs/layout.rst
+L9      filled GDS        +0.885     0.00      +0.087     none        0 router        not read         runs/layout.rst
+L10     filled GDS        +0.864     0.00      +0.083     none        0 router        not read         runs/layout.rst
+P3      sign-off          +0.818     0.00      +0.080                 0 deck          672,901          runs/signoff_pass3.rst
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 
-
-``runs/signoff.csv`` holds the main figures of the recorded sign-off run, which the sign-off's ``record`` check compares with later runs. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors.
+``runs/signoff.csv`` holds the main figures of the recorded sign-off run (pass 3), which the sign-off's ``record`` check compares with later runs. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors.

@@ -32,7 +32,10 @@ L3     final           +0.870    0.00    -0.022    none, 3,664 edges tight   5,7
 L4     filled GDS      +0.756    0.00    +0.052    none, 2,985 edges tight   0             672,451 um2     good for its netlist
 L5     final           -0.199    -0.20   -0.021    none                      0             not read        reset trees, chain heads, hold after GRT
 L6     filled GDS      +0.365    0.00    +0.021    none, 3,595 edges tight   0             671,990 um2     tap pins onto the manufacturing grid
-L7     filled GDS      +0.513    0.00    +0.029    none, 2,529 edges tight   0             671,791 um2     taken
+L7     filled GDS      +0.513    0.00    +0.029    none, 2,529 edges tight   0             671,791 um2     sign-off pass 2
+L8     filled GDS      +0.833    0.00    +0.002    none                      0             671,450 um2     halo rows filled: NW.b1 at sign-off
+L9     filled GDS      +0.885    0.00    +0.087    none                      0             not read        repair took the port buffers out
+L10    filled GDS      +0.864    0.00    +0.083    none                      0             not read        buffers kept; Metal3 fill at 0.5 um
 =====  ==============  ========  ======  ========  ========================  ============  ==============  ==========================================
 
 Run L1
@@ -345,6 +348,99 @@ Metal and active fill       163
 Density deck                306
 Timing, 24 sessions         about 50
 ==========================  ==========
+
+Run L8
+------
+
+L8 answers the two findings of the project's own checks on L7. After stitching, most chains
+ended on a flop without reset, so ``scan_out`` was unknown after reset in functional use
+(``make xcheck-layout``). Each ``scan_out`` is now driven by an AND gate with ``test_mode``
+in place of the buffer, and the chain tracers of the floorplan check and the shift
+simulation pass through it. The decap and fill check found 55,184 sites under the hard
+placement blockages of the macro halos with neither decap nor fill. The decap step now
+removes those blockages, which have served placement and repair, before it places decap, and
+fill after routing covers the rest.
+
+``make layout`` took 8 min 40 s. The netlist is the frozen one (sha256
+``6fe08663e8a3cc99``); routed DEF ``8443b6ee68d947ed``, filled GDS ``b93fc6bbdd30c2f3``.
+
+==========================  =================  =================
+Item                        L7                 L8
+==========================  =================  =================
+Setup, func, slow           +0.513 ns          +0.833 ns
+Hold, func, fast            +0.080 ns          +0.002 ns
+Hold, shift, fast           +0.029 ns          +0.031 ns
+Empty sites                 55,184             0
+Decap share of free area    83.8%              92.0%
+scan_out after reset        unknown            0
+Hold cells                  429                448
+==========================  =================  =================
+
+The worst fast-corner hold end is now ``scan_in[2]`` into the first flop of chain 2 in
+``func``, with the scan input's minimum input delay of 0 ns. The density deck finds no
+marker, and the scan shift simulation, the reset X check on the layout netlist and every
+layout measurement pass on L8.
+
+The whole sign-off on L8 (pass 3 attempt, ``build/lead/so_full4.log``) failed two checks
+that had passed on L7::
+
+    FAIL  electrical   36 of 37 items passed, 98 s
+            fail port_buffers: 7 ports meet logic with no buffer or pad between: scan_out[1],
+            scan_out[2], scan_out[3], scan_out[4], scan_out[5] and 2 more
+    FAIL  drc          3 of 4 items passed, 1384 s
+            fail rule/NW.b1: 784 of '5.1.NW.b1 : Min. PWell width between NWell regions
+            (different net) is 1.8 um' at (1623.88, 690.45) in gavelo_bin, ...
+
+The AND gates met the ports directly, and the decap and fill in the rows against the macro
+edges put their NWell closer than 1.8 um to the macros' own NWell. The halo change was
+taken back: filling those rows needs the rows nearest each macro edge cut first, which is
+left for the next run. L9 keeps the ``scan_out`` gates, each with a buffer at the port.
+
+Run L9
+------
+
+L9 is L7's flow with the ``scan_out`` gates of L8, each followed by a ``sg13g2_buf_2`` at the
+port, and without L8's halo change. ``make layout`` took about 10 minutes. Routed DEF
+``49b908376c4bb956``, filled GDS ``6eafe19e811e757a``, from the frozen netlist
+``6fe08663e8a3cc99``.
+
+==========================  =================  =================
+Item                        L7                 L9
+==========================  =================  =================
+Setup, func, slow           +0.513 ns          +0.885 ns
+Hold, func, fast            +0.080 ns          +0.087 ns
+Hold, shift, fast           +0.029 ns          +0.090 ns
+scan_out after reset        unknown            0
+Empty sites under halos     55,184             55,184
+Hold cells, macro inputs    352                245
+==========================  =================  =================
+
+The scan shift simulation, the reset X check on the layout netlist, the floorplan check, and
+the outline, spare-cell and TopMetal2 measurements pass on L9; the decap and fill check
+still fails on the halo rows. The whole sign-off on L9 failed ``electrical`` again
+(``port_buffers``: seven ``scan_out`` ports meet logic), because a later repair took the new
+buffers out as redundant and left each AND gate at its port.
+
+Run L10
+-------
+
+The ``scan_out`` buffers are now marked do-not-touch, and the final netlist keeps them. The
+density deck then found one window of 800 um with Metal3 and its fill under the 25% local
+minimum (``M3Fil.h``), since routing had moved. Metal3 fill tiles now keep 0.5 um to drawn
+metal, as Metal2's already did, and the deck finds no marker. ``make layout`` took about 10
+minutes and the fill and density steps 7. Routed DEF ``495fb99323b4c0be``, filled GDS
+``e588d6333a69ec44``.
+
+================================  ==============  ==============  ==============  ==============
+Mode                              Setup, slow     Hold, slow      Setup, fast     Hold, fast
+================================  ==============  ==============  ==============  ==============
+func and bist (our reports)       +0.864          +0.263          +1.702          +0.083
+shift and capture (our reports)   +11.165         +0.284          +15.608         +0.078
+================================  ==============  ==============  ==============  ==============
+
+Hold cells at the macro inputs: 161, of 311 hold cells in all. The scan shift simulation,
+the reset X check on the layout netlist and every layout measurement but decap and fill pass
+on L10.
 
 Not done or not checked
 -----------------------

@@ -4,47 +4,48 @@ Gavelo-BIN is the pixel binning and multi-resolution output engine of a stacked 
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout of run L7 (`runs/layout.rst`): line-buffer macros in stacks at the west and east edges, accumulator and staging macros in the north corners, logic in the centre column, Metal5 straps over the logic.
+The picture is the routed layout of run L10 (`runs/layout.rst`): line-buffer macros in stacks at the west and east edges, accumulator and staging macros in the north corners, logic in the centre column, Metal5 straps over the logic.
 
-**Status: not signed off.** The whole sign-off run on the filled GDS of run L7 gives SIGNOFF OPEN at commit `56dc9a7`: 28 checks pass and the figures are recorded in `runs/signoff.csv`. Every check passes except the mutant score, which stays open in `signoff/pending`. Two of the project's own checks also fail: empty sites under the macro halos, and `scan_out` unknown after reset on the layout netlist.
+**Status: not signed off.** The whole sign-off run on the filled GDS of run L10 gives SIGNOFF OPEN: 28 checks pass, and the mutant score stays open in `signoff/pending`. The figures are recorded in `runs/signoff.csv` (`runs/signoff_pass3.rst`). One of the project's own checks also fails: empty sites under the macro halos.
 
 ## Targets and results
 
-Figures from the sign-off run of pass 2 (`runs/signoff_pass2.rst`, commit `c3ec3da`, layout L7 made from the frozen RTL of `aaa9bd6`) unless the row names another source.
+Figures from sign-off pass 3 (`runs/signoff_pass3.rst`, layout L10 made from the frozen RTL of `aaa9bd6`, run on the tree of the commit that adds this README text) unless the row names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, every mode, slow and fast corners | met at 140 MHz | +0.437 ns (func and bist, slow); shift and capture +12.3 ns | sign-off pass 2 |
-| Hold, every mode, both corners | met | +0.066 ns (fast corner) | sign-off pass 2 |
-| Cells at the first synthesis | 31,000 planned, 62,000 ceiling | 30,441 at `NUM_LANES` = 6; 30,372 at freeze | `runs/synthesis.rst`; pass 2 |
-| Outline | 1.6:1 at 53% | core 2,125.44 x 1,326.78 um (1.602:1), 53.07% at the floorplan | `make measure-outline`, layout L7 |
+| Setup, every mode, slow and fast corners | met at 140 MHz | +0.818 ns (func and bist, slow); shift and capture +10.9 ns | sign-off slack |
+| Hold, every mode, both corners | met | +0.068 ns (shift and capture, fast); func and bist +0.080 ns | sign-off slack |
+| Cells at the first synthesis | 31,000 planned, 62,000 ceiling | 30,441 at `NUM_LANES` = 6; 30,372 at freeze | `runs/synthesis.rst`; sign-off size |
+| Outline | 1.6:1 at 53% | core 2,125.44 x 1,326.78 um (1.602:1), 53.07% at the floorplan | `make measure-outline` |
 | Macro area | 894,000 to 896,000 um2 | 894,860 um2 | sign-off goals |
 | Row time, sustained workload | at most 512 cycles a row | 512 | sign-off bench |
 | Full-resolution latency | at most 5 cycles | 5 | sign-off bench |
 | RTL coverage | 90% lines and branches | 99.6% lines, 98.8% branches | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) | sign-off mutants; open, `runs/mutants.rst` |
-| Static IR drop per rail | 2% at 1.25 times the workload power | 0.236% on VDD, 0.219% on VSS (0.189% and 0.175% at 52.3 mW) | sign-off ir, `make measure-ir-drop` |
-| Antenna, DRC and LVS after fill | clean, no waivers | 0 antenna, 0 DRC markers (862 rules, density), LVS clean | sign-off pass 2 |
-| Metal and active fill | within the density rules | Metal2 to Metal5 36 to 41%, Activ 38%; density deck clean | `runs/layout.rst`, sign-off drc |
-| Decap and filler | every free site; decap in half the free area | decap 83.8% of the free area; 55,184 sites under macro halos empty | `make measure-decap-fill`; open |
-| Spare cells | 2% of cell area, every cell within 150 um | 3.77%, farthest cell 98.2 um; map in `build/flow/final/gavelo_bin.spares.txt` | `make measure-spares` |
+| Static IR drop per rail | 2% at 1.25 times the workload power | 0.271% on VDD, 0.221% on VSS (0.216% and 0.177% at 53.4 mW) | sign-off ir, `make measure-ir-drop` |
+| Antenna, DRC and LVS after fill | clean, no waivers | 0 antenna, 0 DRC markers (862 rules, density), LVS clean | sign-off antenna, drc, lvs |
+| Metal and active fill | within the density rules | density deck clean | sign-off drc; `runs/layout.rst` |
+| Decap and filler | every free site; decap in half the free area | decap 83.7% of the free area; 55,184 sites under macro halos empty | `make measure-decap-fill`; open |
+| Spare cells | 2% of cell area, every cell within 150 um | 3.76%, farthest cell 99.9 um; map `build/flow/final/gavelo_bin.spares.txt` | `make measure-spares` |
 | TopMetal2 spacing | 5 um between wide lines over 50 um | 5.000 um nearest | `make measure-topmetal2` |
-| Macro clock lead | about 1 ns ahead of the flops | 1.24 to 1.34 ns at the slow corner, routed | `make measure-clock` on the sign-off parasitics |
-| Clock skew and insertion delay | reported | pix_clk 2.87 ns mean latency, 0.41 ns skew (slow); 1.12 ns, 0.12 ns (fast) | `make measure-clock` |
-| Scan chains | eight, balanced to one flop | 5 x 713, 3 x 712; shift simulation passes | `runs/simulation.rst` |
+| Macro clock lead | about 1 ns ahead of the flops | 1.03 to 1.36 ns at the slow corner | `make measure-clock` on the sign-off parasitics |
+| Clock skew and insertion delay | reported | pix_clk 2.44 ns mean latency, 0.31 ns skew (slow); 1.03 ns, 0.12 ns (fast) | `make measure-clock` |
+| Scan chains | eight, balanced to one flop | 5 x 713, 3 x 712; shift simulation passes | `make scan-sim`, `runs/simulation.rst` |
+| No control output unknown after reset | four-state simulation | passes on RTL, synthesized and layout netlists | `make xcheck`, `make xcheck-layout` |
 
 ## What is closed and what is open
 
-RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a core of 2,125.44 x 1,326.78 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
+RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a core of 2,125.44 x 1,326.78 um and a die of 2,185.92 x 1,387.26 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived budgets and the RTL freeze (`doc/plan.rst`), the review table (`doc/design_review.rst`), the RTL, the reference model and the twelve-run testbench, constraints for the func, shift, capture and bist modes, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, and CI. Sign-off passes timing in every mode and corner, equivalence, gate-level simulation, crossings, power and drop, DRC with density, LVS and antennas.
+Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review table (`doc/design_review.rst`), the RTL, the reference model and the twelve-run testbench, constraints for the func, shift, capture and bist modes, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, and CI. Sign-off passes timing in every mode and corner, electrical rules, equivalence, gate-level simulation, crossings, power and drop, DRC with density, LVS and antennas.
 
 Open:
 
 - Mutants: 24 of 30 in the first draw against 26. Five survivors change no output under any input the specification allows, and the check did not prove them in its time-out (`runs/mutants.rst`, `signoff/pending`).
-- Decap and filler: rows under the hard placement blockages of the macro halos are left empty. The fix is to lift those blockages before decap and fill placement.
-- `scan_out` is unknown after reset on the layout netlist (`make xcheck-layout`), because most chains end on a flop without reset. The fix is a `test_mode` gate on each `scan_out` in the stitch script.
+- Decap and filler: rows under the hard placement blockages of the macro halos are left empty. Filling them against the macro edges broke NW.b1 (run L8); the rows nearest each macro edge must be cut first.
 - The kit's DRC deck run alone reports 9,728 off-grid Metal1 pin shapes inside the kit's SRAM layouts, which the sign-off treats as black boxes.
+- `make signoff` has not been run end to end from a clean checkout; its parts were run one by one (`make layout`, the whole sign-off, the simulations and measurements).
 - The hand-off views (abstract LEF, Liberty at both corners) are not generated yet; the GDS, netlist, SPEF (in the sign-off folder), SDC and spare-cell map are.
 
 ## Building
