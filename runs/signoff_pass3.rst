@@ -1,7 +1,7 @@
 Sign-off, third full pass
 =========================
 
-The third whole ``signoff run`` was made in the project tree with ``--record`` on the layout of run L10 (``runs/layout.rst``): frozen netlist sha256 ``6fe08663e8a3cc99``, routed DEF ``495fb99323b4c0be``, filled GDS ``e588d6333a69ec44``. It took 23 minutes. Its figures are in ``runs/signoff.csv``.
+The third whole ``signoff run`` was made in the project tree, with the RTL, testbench, constraints and configuration of commit ``4e8f1fa``, with ``--record`` on the layout of run L10 (``runs/layout.rst``): frozen netlist sha256 ``6fe08663e8a3cc99``, routed DEF ``495fb99323b4c0be``, filled GDS ``e588d6333a69ec44``. It took 23 minutes. Its figures are in ``runs/signoff.csv``.
 
 Verdict: SIGNOFF OPEN, 28 checks passed; open: mutants (``signoff/pending``). Not signed off.
 

@@ -10,7 +10,7 @@ The picture is the routed layout of run L10 (`runs/layout.rst`): line-buffer mac
 
 ## Targets and results
 
-Figures from sign-off pass 3 (`runs/signoff_pass3.rst`, layout L10 made from the frozen RTL of `aaa9bd6`, run on the tree of the commit that adds this README text) unless the row names another source.
+Figures from sign-off pass 3 (`runs/signoff_pass3.rst`, layout L10 made from the frozen RTL of `aaa9bd6`, with the RTL, testbench, constraints and sign-off configuration of commit `4e8f1fa`) unless the row names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
