@@ -180,6 +180,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   utl::info FLW 925 "scan stitch: chain $chain of [llength $members] flops, [[lindex $members 0] getName] to [$last getName]"
 }
 
+# The gates and buffers at the scan ports need their supplies before the placement check.
+global_connect
+
 # Chains for the checks and the shift simulation, scan_in to scan_out.
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {

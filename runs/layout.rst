@@ -442,6 +442,11 @@ Hold cells at the macro inputs: 161, of 311 hold cells in all. The scan shift si
 the reset X check on the layout netlist and every layout measurement but decap and fill pass
 on L10.
 
+After L10, CI's placement check at global placement found the new gates' and buffers'
+supply pins unconnected, since the flow joined them to the grid only at later stages. The
+stitch script now runs ``global_connect`` itself. L10 was made before that line; its final
+database has every supply pin connected, as the sign-off's grid check shows.
+
 Not done or not checked
 -----------------------
 
