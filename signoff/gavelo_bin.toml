@@ -1,10 +1,13 @@
 include = "signoff/gavelo_bin.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/gavelo_bin.synth.v"
-def = "build/flow/final/gavelo_bin.def"
-gds = "build/flow/final/gavelo_bin.gds"
+def = "$layout/final/gavelo_bin.def"
+gds = "$layout/final/gavelo_bin.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
