@@ -70,7 +70,7 @@
       "+test=reset_sweep +seed=5",
       "+test=apb",
       "+test=bist +seed=6",
-      "+test=bist_fault +sram_fault=all"
+      "+test=bist_fault +sram_fault=mixed"
     ]
   },
   "spec": "doc/interface.rst",

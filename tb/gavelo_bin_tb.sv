@@ -1586,12 +1586,19 @@ module gavelo_bin_tb;
 
   task automatic check_bist_result(input logic [31:0] fail_map, input string what);
     if (mbist_fail !== 1'b1)
-      fail({"mbist_fail low with a stuck bit in a macro, ", what});
+      fail({"mbist_fail low with a faulty bit in a macro, ", what});
     apb_idle(3);
     apb_expect(REG_BIST_FAIL_MAP, fail_map);
     apb_expect(REG_STATUS, STATUS_BIST_ACTIVE | STATUS_BIST_DONE | STATUS_BIST_FAIL, 32'h1C);
   endtask
 
+  // March C- makes ten accesses to every word in each background, and a single-port macro takes one a cycle.
+  localparam int MARCH_EDGES = 2 * 10 * 256;
+
+  // With +sram_fault=mixed the line-buffer and staging macros have a stuck-at-1 bit and the accumulators a
+  // bridge. Only the checkerboard background finds the bridge, while a stuck-at bit is found in either
+  // background, so a test without the solid background shows only in its length. The frame after BIST has the
+  // full-resolution plane alone, which uses no macro.
   task automatic test_bist_fault();
     string fault;
     logic [31:0] fail_map;
@@ -1604,27 +1611,54 @@ module gavelo_bin_tb;
       "48": fail_map = 32'hCFF;
       "64": fail_map = 32'h300;
       "all": fail_map = 32'hFFF;
+      "bridge": fail_map = 32'hFFF;
+      "mixed": fail_map = 32'hFFF;
       default: begin
-        fail("test bist_fault needs +sram_fault=48, 64 or all");
+        fail("test bist_fault needs +sram_fault=48, 64, all, bridge or mixed");
         return;
       end
     endcase
+    load_case("latency");
+    if (configs[segment_config(0)*CONFIG_WORDS] != 32'h1) begin
+      fail("case latency no longer has the full-resolution plane alone");
+      return;
+    end
     tready_percent = 100;
     initial_reset(1'b0);
+    apply_config(segment_config(0));
     apb_write(REG_IRQ_EN, 32'h8);
 
     // requested by mbist_en
+    quiet_allowed = 0;
+    quiet_beats = 0;
+    bist_quiet = 1'b1;
     at_random_phase(pix_period);
     mbist_en = 1'b1;
     time_bist(enable_edges);
+    if (enable_edges < MARCH_EDGES)
+      fail($sformatf("BIST done %0d edges after mbist_en, March C- in two backgrounds needs %0d", enable_edges,
+                     MARCH_EDGES));
     check_bist_result(fail_map, "after mbist_en");
     apb_expect(REG_STATUS, STATUS_LOADED, STATUS_LOADED);
     check_irq(1'b1, "BIST_DONE with IRQ_EN[3]");
+
+    // exit after done and a frame without a new commit
+    at_random_phase(pix_period);
     mbist_en = 1'b0;
     wait (px_ready === 1'b1);
+    @(posedge pix_clk);
+    bist_quiet = 1'b0;
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b1)
       fail("mbist_done and mbist_fail did not hold after BIST exit");
+    apb_idle(3);
+    apb_expect(REG_STATUS, STATUS_LOADED | STATUS_BIST_DONE | STATUS_BIST_FAIL, 32'h1F);
     apb_expect(REG_BIST_FAIL_MAP, fail_map);
+    check_irq(1'b1, "BIST_DONE after exit");
+    expect_segment(0);
+    drive_segment(0);
+    stop_driving();
+    wait_drained(2000, "frame after BIST");
+    check_status(0);
 
     // A pixel reset clears the result. With mbist_en already high at its release, the test starts once the
     // two-flop reset synchronizer has let go, so it ends at least two edges later than one started by mbist_en.

@@ -20,9 +20,10 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
 );
     parameter WORDS = 256;
     parameter BITS = 48;
-    parameter FAULT_ADDRESS = 8'h5A;   // +sram_fault=48 or +sram_fault=all puts a stuck-at-1 bit here
+    parameter FAULT_ADDRESS = 8'h5A;   // word of the injected stuck-at-1 bit or bridge
     parameter FAULT_BIT = 29;
     parameter FAULT_NAME = "48";
+    parameter MIXED_FAULT = "stuck";   // what +sram_fault=mixed puts here
 
     input A_CLK;
     input A_MEN;
@@ -45,15 +46,24 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     reg [BITS-1:0] memory [0:WORDS-1];
     reg [BITS-1:0] read_data;
     reg [BITS-1:0] stuck_high;
+    reg [BITS-1:0] bridge_bits;
     reg [BITS-1:0] next_word;
     reg [63:0] fault_text;
 
     // FAULT INJECTION
     initial begin
         stuck_high = {BITS{1'b0}};
+        bridge_bits = {BITS{1'b0}};
         fault_text = 0;
-        if ($value$plusargs("sram_fault=%s", fault_text) && (fault_text == "all" || fault_text == FAULT_NAME))
+        if ($value$plusargs("sram_fault=%s", fault_text) && (fault_text == "all" || fault_text == FAULT_NAME
+                || (fault_text == "mixed" && MIXED_FAULT == "stuck")))
             stuck_high[FAULT_BIT] = 1'b1;
+        // A bridge is a wired AND between FAULT_BIT and its even/odd neighbour, which only the checkerboard
+        // background sets to different values.
+        if (fault_text == "bridge" || (fault_text == "mixed" && MIXED_FAULT == "bridge")) begin
+            bridge_bits[FAULT_BIT] = 1'b1;
+            bridge_bits[FAULT_BIT ^ 1] = 1'b1;
+        end
     end
 
     // PORT SELECT
@@ -65,12 +75,15 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     wire [BITS-1:0] data = A_BIST_EN ? A_BIST_DIN : A_DIN;
     wire [BITS-1:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
     wire [BITS-1:0] stuck = (address == FAULT_ADDRESS) ? stuck_high : {BITS{1'b0}};
+    wire [BITS-1:0] bridge = (address == FAULT_ADDRESS) ? bridge_bits : {BITS{1'b0}};
 
     // ACCESS
     // A write with read enable also set is a write-through: DOUT shows the new word.
     always @(posedge clock) begin
         if (enable && write) begin
             next_word = (memory[address] & ~mask) | (data & mask) | stuck;
+            if ((next_word & bridge) != bridge)
+                next_word = next_word & ~bridge;
             memory[address] <= next_word;
             if (read)
                 read_data <= next_word;
