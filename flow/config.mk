@@ -35,6 +35,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(GENERATED_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/channel_regions.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/macro_rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/power_taps.tcl
 

@@ -4,6 +4,15 @@
 # before the routes, the cells' Metal1 keeps its spacing (M1.b).
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# The hard blockages of the macro halos have kept logic and repair buffers away from the
+# macros' other sides. The rows under them, already cut clear of the macros' NWell, take
+# decap and fill like any other.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set decaps [list [$db findMaster sg13g2_decap_8] [$db findMaster sg13g2_decap_4]]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set margin 1
