@@ -103,7 +103,14 @@ L4    medium    Spare tie cells carried the names of      Tie nets get names of 
 L5    low       After stitching, most chains end on a     Each scan_out is driven through an AND gate   make xcheck-layout, layout run L10
                 flop without reset, so scan_out is        with test_mode and a kept buffer.
                 unknown after reset in functional use.
-L6    low       Rows under the hard placement blockages   Open: filling them next to the macros breaks  make measure-decap-fill (fails)
-                of the macro halos hold neither decap     NW.b1 (run L8); cut the rows nearest each
-                nor fill.                                 macro edge, then fill the rest.
+L6    low       Rows under the hard placement blockages   Rows are cut where a cell's NWell would       make measure-decap-fill, layout runs
+                of the macro halos hold neither decap     stand under 1.8 um from a macro's NWell       L11 and L12, DRC at sign-off
+                nor fill, and filling them next to the    without joining it, and the halo blockages
+                macros broke NW.b1 (run L8).              are lifted before decap goes in.
+L7    high      The VSS taps lay on the inner TopMetal2   Each VSS tap runs to the die edge through an  layout run L12, sign-off grid, ir and
+                ring, so no chip wire could reach them    opening in the VDD ring, and each VDD tap     drc checks, make handoff
+                without crossing the VDD ring.            also reaches the die edge.
+L8    medium    No BIST run would notice a test that      The bist_fault run puts a bridge between two  +test=bist_fault +sram_fault=mixed;
+                skips the checkerboard or the solid       neighbouring bits into the accumulators and   mutant 31
+                background (mutant 31).                   bounds BIST's length from below.
 ====  ========  ========================================  ============================================  ====================================

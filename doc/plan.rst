@@ -133,7 +133,7 @@ RTL freeze
 
 The RTL is frozen from commit ``aaa9bd6`` on. Later RTL changes need a reason from a report, a review or a failing test. The outline was fixed from the measured area of run R10 (601,470 um2 of standard cells with the scan flops, ``runs/placement.rst``): a core of 2,125.44 x 1,326.78 um (1.602:1) and a die of 2,185.92 x 1,387.26 um, 3.03 mm2, with 30.24 um between the core and the die edge for the ring. The frozen RTL's netlist fills it to 53.07% at the floorplan (601,793 um2, layout run L7). The layout flow passes the core to the floorplan generator, so the outline no longer follows the netlist.
 
-Macros are placed at the east and west edges in back-to-back pairs whose pin edges face an 80 um channel. The channel holds the capture registers and collars. Elsewhere a 20 um halo keeps cells off the macros.
+Macros are placed at the east and west edges in back-to-back pairs whose pin edges face an 80 um channel. The channel holds the capture registers and collars. Elsewhere a 20 um halo keeps logic off the macros until decap goes in, when the halo's rows take decap and fill. Rows are cut wherever a cell's NWell would stand closer than 1.8 um to a macro's own NWell without joining it (NW.b1).
 
 ==============  ===========================  ==============================================================
 Group           Place                        Stack, bottom to top
@@ -151,7 +151,7 @@ Ingress sits at the south pins with the lanes above it. The packer sits under th
 Power grid
 ----------
 
-The grid has Metal1 rails, horizontal Metal5 straps that also cross the macros' Metal4 supply pins, vertical TopMetal1 straps and horizontal TopMetal2 straps, with a TopMetal1 and TopMetal2 ring. The chip grid feeds each rail at five TopMetal2 taps on the north edge and five on the south edge, and these are the sign-off's power sources. The Metal5 strap pitch leaves most Metal5 tracks to signals. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
+The grid has Metal1 rails, horizontal Metal5 straps that also cross the macros' Metal4 supply pins, vertical TopMetal1 straps and horizontal TopMetal2 straps, with a TopMetal1 and TopMetal2 ring. The chip grid feeds each rail at five TopMetal2 taps on the north edge and five on the south edge, and these are the sign-off's power sources. Each tap is a 10 um TopMetal2 wire from the die edge across its rail's ring. The VDD ring is the outer one, so each VSS tap passes through an opening in it, placed clear of the vias of the VDD straps, and each VDD tap stands 20 um west of its VSS tap. The Metal5 strap pitch leaves most Metal5 tracks to signals. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
 
 Static drop scales with current, so the requirement of 2% at 1.25 times the workload power is 1.6% at the workload power, the figure that the sign-off computes.
 

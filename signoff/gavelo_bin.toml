@@ -91,5 +91,5 @@ reason = "the snapshot is held while the request is raised and is captured only 
 # The chip grid feeds each rail at five TopMetal2 taps on the north edge and five on the south edge.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 242.78, 1378.02], ["TopMetal2", 667.87, 1378.02], ["TopMetal2", 1092.96, 1378.02], ["TopMetal2", 1518.05, 1378.02], ["TopMetal2", 1943.14, 1378.02], ["TopMetal2", 242.78, 9.24], ["TopMetal2", 667.87, 9.24], ["TopMetal2", 1092.96, 9.24], ["TopMetal2", 1518.05, 9.24], ["TopMetal2", 1943.14, 9.24]]
-sources.VSS = [["TopMetal2", 242.78, 1365.02], ["TopMetal2", 667.87, 1365.02], ["TopMetal2", 1092.96, 1365.02], ["TopMetal2", 1518.05, 1365.02], ["TopMetal2", 1943.14, 1365.02], ["TopMetal2", 242.78, 22.24], ["TopMetal2", 667.87, 22.24], ["TopMetal2", 1092.96, 22.24], ["TopMetal2", 1518.05, 22.24], ["TopMetal2", 1943.14, 22.24]]
+sources.VDD = [["TopMetal2", 230.24, 1378.02], ["TopMetal2", 650.24, 1378.02], ["TopMetal2", 1072.96, 1378.02], ["TopMetal2", 1498.05, 1378.02], ["TopMetal2", 1923.14, 1378.02], ["TopMetal2", 230.24, 9.24], ["TopMetal2", 650.24, 9.24], ["TopMetal2", 1072.96, 9.24], ["TopMetal2", 1498.05, 9.24], ["TopMetal2", 1923.14, 9.24]]
+sources.VSS = [["TopMetal2", 250.24, 1365.02], ["TopMetal2", 670.24, 1365.02], ["TopMetal2", 1092.96, 1365.02], ["TopMetal2", 1518.05, 1365.02], ["TopMetal2", 1943.14, 1365.02], ["TopMetal2", 250.24, 22.24], ["TopMetal2", 670.24, 22.24], ["TopMetal2", 1092.96, 22.24], ["TopMetal2", 1518.05, 22.24], ["TopMetal2", 1943.14, 22.24]]
