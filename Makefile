@@ -380,10 +380,89 @@ measure-bad:
 	$(call expect_exit,ir_drop_bad,python3 scripts/measure_ir_drop.py --report tests/cases/ir_drop_bad/report_without_ir.json,2)
 
 # SIGN-OFF
-# The whole sign-off on the filled GDS, then the project's own simulations and measurements.
-# The own checks run even where the command fails, and any failure fails the target.
+# The whole sign-off on the filled GDS, then the project's own simulations and measurements
+# and the hand-off views. The own checks run even where the command fails, and any failure
+# fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: layout
 	status=0; \
-	signoff run signoff/gavelo_bin.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k scan-sim xcheck measure || status=1; \
+	signoff run signoff/gavelo_bin.toml -D layout=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k scan-sim xcheck xcheck-layout measure SCAN_DEF=$(FINAL)/gavelo_bin.def || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# HAND-OFF
+# Views of the block for chip integration, from the final database and the sign-off run's
+# extraction and drop report. Nothing here remakes the layout or the sign-off, so each input
+# must be there already, and the sign-off run must have read the layout as it stands. Each
+# mode's constraints are written on the slow extraction and read back on the handed-off
+# netlist, where every warning fails.
+HANDOFF := build/handoff
+HANDOFF_LOGS := build/handoff_logs
+HANDOFF_DB := $(RESULTS)/6_final.odb
+HANDOFF_MODES := func shift bist capture
+HANDOFF_LIBS_slow := $(SLOW_LIBS)
+HANDOFF_LIBS_fast := $(FAST_LIBS)
+HANDOFF_SPEF_slow := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+HANDOFF_SPEF_fast := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+HANDOFF_INPUTS := $(HANDOFF_DB) $(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.gds $(FINAL)/gavelo_bin.v \
+    $(FINAL)/gavelo_bin.spares.txt $(FINAL)/spare_cells.txt $(SIGNOFF_OUT)/report.json \
+    $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) $(SLOW_LIBS) $(FAST_LIBS) $(CELL_LEFS)
+view_session = VIEW_DB=$(HANDOFF_DB) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" VIEW_SPEF=$(HANDOFF_SPEF_$(1))
+final_db := $(HANDOFF_DB:$(CURDIR)/%=%)
+
+.PHONY: handoff check-views-bad
+
+handoff:
+	@for input in $(HANDOFF_INPUTS); do [ -f $$input ] || { echo "handoff: missing $$input"; exit 1; }; done
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+
+	cp $(FINAL)/gavelo_bin.gds $(FINAL)/gavelo_bin.v $(HANDOFF)/
+	cp $(HANDOFF_SPEF_slow) $(HANDOFF)/gavelo_bin_slow.spef
+	cp $(HANDOFF_SPEF_fast) $(HANDOFF)/gavelo_bin_fast.spef
+	cp $(FINAL)/gavelo_bin.spares.txt $(HANDOFF)/gavelo_bin_spares.txt
+	cp $(FINAL)/spare_cells.txt $(HANDOFF)/gavelo_bin_spare_groups.txt
+	python3 scripts/measure_ir_drop.py --report $(SIGNOFF_OUT)/report.json > $(HANDOFF)/gavelo_bin_ir_drop.txt \
+	    || { cat $(HANDOFF)/gavelo_bin_ir_drop.txt; exit 1; }
+
+	VIEW_DB=$(HANDOFF_DB) VIEW_LEF=$(HANDOFF)/gavelo_bin.lef $(PNR) flow/write_abstract.tcl \
+	    > $(HANDOFF_LOGS)/abstract.log 2>&1 || { tail -10 $(HANDOFF_LOGS)/abstract.log; exit 1; }
+
+	$(foreach corner,slow fast,$(call view_session,$(corner)) VIEW_SDC=constraints/func.sdc \
+	    VIEW_LIBRARY=gavelo_bin_$(corner) VIEW_LIBERTY=$(HANDOFF)/gavelo_bin_$(corner).lib \
+	    $(PNR) flow/write_timing_view.tcl > $(HANDOFF_LOGS)/timing_view_$(corner).log 2>&1 \
+	    || { tail -10 $(HANDOFF_LOGS)/timing_view_$(corner).log; exit 1; };)
+
+	for mode in $(HANDOFF_MODES); do \
+	    $(call view_session,slow) VIEW_SDC=constraints/$$mode.sdc VIEW_SDC_OUT=$(HANDOFF)/gavelo_bin_$$mode.sdc \
+	        $(PNR) flow/write_mode_sdc.tcl > $(HANDOFF_LOGS)/sdc_$$mode.log 2>&1 \
+	        || { tail -10 $(HANDOFF_LOGS)/sdc_$$mode.log; exit 1; }; \
+	    CHECK_DESIGN=$(HANDOFF)/gavelo_bin.v CHECK_SDC=$(HANDOFF)/gavelo_bin_$$mode.sdc $(PNR) scripts/check_constraints.tcl \
+	        > $(HANDOFF_LOGS)/sdc_$${mode}_read_back.log 2>&1; status=$$?; \
+	    tail -1 $(HANDOFF_LOGS)/sdc_$${mode}_read_back.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+	python3 scripts/write_manifest.py --folder $(HANDOFF) --out gavelo_bin_manifest.txt \
+	    --signoff-report $(SIGNOFF_OUT)/report.json --layout $(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.gds \
+	    --entry gavelo_bin.gds "copy of $(FINAL)/gavelo_bin.gds, the GDS with metal and active fill" \
+	    --entry gavelo_bin.lef "write_abstract_lef on $(final_db) (flow/write_abstract.tcl)" \
+	    $(foreach corner,slow fast,--entry gavelo_bin_$(corner).lib "write_timing_model, func mode, $(notdir $(HANDOFF_SPEF_$(corner):.spef=)) Liberty and extraction, on $(final_db) (flow/write_timing_view.tcl)") \
+	    --entry gavelo_bin.v "copy of $(FINAL)/gavelo_bin.v, the final netlist" \
+	    $(foreach corner,slow fast,--entry gavelo_bin_$(corner).spef "copy of $(HANDOFF_SPEF_$(corner)), the sign-off extraction") \
+	    $(foreach mode,$(HANDOFF_MODES),--entry gavelo_bin_$(mode).sdc "write_sdc after constraints/$(mode).sdc on $(final_db) (flow/write_mode_sdc.tcl)") \
+	    --entry gavelo_bin_spares.txt "copy of $(FINAL)/gavelo_bin.spares.txt, one line a spare cell (scripts/measure_spares.py)" \
+	    --entry gavelo_bin_spare_groups.txt "copy of $(FINAL)/spare_cells.txt, one line a spare group (flow/report_layout.tcl)" \
+	    --entry gavelo_bin_ir_drop.txt "scripts/measure_ir_drop.py on $(SIGNOFF_OUT)/report.json"
+
+	python3 scripts/check_views.py --lef $(HANDOFF)/gavelo_bin.lef --netlist $(HANDOFF)/gavelo_bin.v \
+	    --slow-lib $(HANDOFF)/gavelo_bin_slow.lib --fast-lib $(HANDOFF)/gavelo_bin_fast.lib
+
+# The view check must fail on a fast view with the slow view's delays (exit 1) and on a view
+# cut off inside its cell (exit 2).
+check-views-bad:
+	@mkdir -p $(MEASURE)
+	$(call expect_exit,views_bad,python3 scripts/check_views.py --lef tests/cases/views_bad/block.lef --netlist tests/cases/views_bad/netlist.v --slow-lib tests/cases/views_bad/slow.lib --fast-lib tests/cases/views_bad/fast.lib,1)
+	$(call expect_exit,views_unreadable,python3 scripts/check_views.py --lef tests/cases/views_bad/block.lef --netlist tests/cases/views_bad/netlist.v --slow-lib tests/cases/views_bad/slow.lib --fast-lib tests/cases/views_bad/broken.lib,2)

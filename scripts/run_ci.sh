@@ -43,6 +43,7 @@ step scan_shift_bad_input make scan-sim-bad SCAN_DEF=build/flow/def/3_3_place_gp
 step reset_xcheck make xcheck
 step reset_xcheck_bad_input make xcheck-bad
 step measurement_bad_inputs make measure-bad
+step views_check_bad_input make check-views-bad
 
 echo "ci: ${passed} passed, ${failed} failed${failed_steps:+ (${failed_steps# })}"
 [ "${failed}" -eq 0 ]

@@ -1,0 +1,136 @@
+Hand-off views, run H1
+======================
+
+``make handoff`` wrote the hand-off views of layout L10 (``runs/layout.rst``) into
+``build/handoff/``, from the final database ``6_final.odb`` and from the folder of sign-off pass
+3 (``runs/signoff_pass3.rst``), whose extraction and drop report it copies. The manifest shows
+that the sign-off run read the routed DEF ``495fb99323b4c0be`` and the filled GDS
+``e588d6333a69ec44`` that are handed off. The run took 14 s on four threads. Neither the layout
+nor the sign-off was run again.
+
+Files
+-----
+
+===============================  ===========  =====================================================
+File                             Size         Made by
+===============================  ===========  =====================================================
+``gavelo_bin.gds``               105,931,002  copy of the filled GDS
+``gavelo_bin.lef``               149,808      ``write_abstract_lef -bloat_occupied_layers``
+``gavelo_bin_slow.lib``          801,162      ``write_timing_model``, func mode, slow corner alone
+``gavelo_bin_fast.lib``          798,983      ``write_timing_model``, func mode, fast corner alone
+``gavelo_bin.v``                 6,686,640    copy of the final netlist
+``gavelo_bin_slow.spef``         46,811,626   copy of the sign-off extraction at the slow corner
+``gavelo_bin_fast.spef``         46,811,626   copy of the sign-off extraction at the fast corner
+``gavelo_bin_MODE.sdc``          109,857 to   ``write_sdc`` after each mode's constraints
+                                 111,286
+``gavelo_bin_spares.txt``        99,258       spare-cell map, one line a cell
+``gavelo_bin_spare_groups.txt``  2,263        spare groups and their centres
+``gavelo_bin_ir_drop.txt``       306          ``scripts/measure_ir_drop.py`` on the sign-off report
+``gavelo_bin_manifest.txt``      3,469        sha256 and source of each file
+===============================  ===========  =====================================================
+
+Abstract
+--------
+
+The LEF has 263 pins: the 261 ports of the netlist, each with its antenna areas, and VDD and
+VSS with ten TopMetal2 taps each. Every layer from Metal1 to TopMetal2 is obstructed over the
+whole die. The macro is 2,185.92 x 1,387.26 um, equal to the bounding box of the GDS top cell
+``gavelo_bin``. The pin spans, read from the LEF, are these:
+
+=====  =============  ======  ========================
+Edge   Pins           Layer   Span (um)
+=====  =============  ======  ========================
+South  54             Metal2  x = 942.24 to 1,293.60
+North  102            Metal2  x = 1,241.76 to 1,486.56
+West   105            Metal3  y = 730.38 to 994.98
+=====  =============  ======  ========================
+
+Timing views
+------------
+
+Each view was written in a session of its own, with that corner's Liberty (the standard cells
+at 1.32 V and -40 C and the SRAMs at 1.32 V and -55 C for the fast view) and that corner's
+sign-off SPEF, from ``constraints/func.sdc`` with ``timing_view`` set, so that no input has a
+driving cell. Both views have the 261 ports with their directions and the supplies as pg pins.
+139 outputs have a clock-to-output arc; the eight ``scan_out`` ports are held at 0 by
+``test_mode`` in func mode and have none. The fast view's clock-to-output is 0.40 to 0.41 times
+the slow one's at every output. The figures are the first table entry (no input slew, the
+least load), the later of rise and fall:
+
+=====================  ==========  ==========
+Output                 Slow (ns)   Fast (ns)
+=====================  ==========  ==========
+``px_ready``           3.221       1.324
+``m_axis_tvalid``      3.313       1.338
+``m_axis_tdata[0]``    3.284       1.326
+``apb_prdata[0]``      1.743       0.697
+``irq``                1.578       0.640
+``mbist_done``         3.660       1.462
+=====================  ==========  ==========
+
+The models' clock tree arcs, from the port to the registers, rising edge without input slew:
+
+===========  ===========  ===========  ===========  ===========
+Clock        Slow, min    Slow, max    Fast, min    Fast, max
+===========  ===========  ===========  ===========  ===========
+``pix_clk``  1.024        2.548        0.437        1.066
+``apb_clk``  0.829        0.888        0.356        0.371
+===========  ===========  ===========  ===========  ===========
+
+The minimum of ``pix_clk`` is the earliest SRAM clock pin, which the slow session times at 0.973
+to 1.075 ns (early and late), since the macro branch is planned about 1 ns ahead of the registers.
+For comparison, the mean register arrivals that sign-off pass 3 measured in func mode (the
+``clock_arrival`` figures of its report) are these:
+
+===========  ===========  ===========  ===========
+Clock        Slow (ns)    Typical      Fast
+===========  ===========  ===========  ===========
+``pix_clk``  2.443        1.525        1.025
+``apb_clk``  0.899        0.565        0.380
+===========  ===========  ===========  ===========
+
+Both sessions warned once::
+
+    [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
+
+The exceptions with ``-to`` are the bounds and hold cuts between ``pix_clk`` and ``apb_clk``.
+In func mode no path from an input or to an output runs between the two clocks (``report_checks``
+from the inputs of each clock to the other clock, and from each clock to the outputs of the
+other, found none), so the models lose nothing by them.
+
+Constraints
+-----------
+
+Each mode's SDC was written after reading its constraints on the final database with the slow
+Liberty and SPEF, and read back on the handed-off netlist by ``scripts/check_constraints.tcl``,
+which fails on any warning, an unconstrained endpoint or an input that no constraint bounds.
+All four passed. The port delays keep their reference registers (``-reference_pin``); func and
+bist count from ``u_packer.bin4_parts[64]`` on ``pix_clk`` and ``u_regs.u_frame_count_sync.q[8]``
+on ``apb_clk``, shift and capture from ``u_packer.fifo_data[586]``. func and bist carry the six
+exceptions of ``constraints/crossings.sdc``, shift and capture none.
+
+Checks
+------
+
+``scripts/check_views.py`` passed: the LEF pins equal the netlist's ports plus VDD and VSS, with
+the directions of the netlist and every signal pin within Metal1 to Metal5, and both views
+have every port with its direction. ``make check-views-bad`` failed the case
+``tests/cases/views_bad`` (a fast view with the slow view's delays) with exit 1, and its view cut
+off inside the cell with exit 2, as it must.
+
+The spare-cell map was measured again on the routed DEF, into a separate file, and equals the
+handed-off one: 84 groups, 1,344 cells, 3.76% of the cell area, farthest cell 99.9 um from a group.
+
+Not done or not checked
+-----------------------
+
+- The views were not compared with flat timing of the block, and no chip-level placement or
+  routing has read the abstract.
+- No typical-corner view was written.
+- The written SDCs hold the constraints without their comments. The reasons of the exceptions
+  stand in ``constraints/crossings.sdc``.
+- The VSS taps lie on the inner ring, 5 um inside the VDD ring, and cannot be reached from
+  outside the die. In the GDS, TopMetal1 fill tiles stand under the VDD ring and under the taps
+  (at the first south tap, 6 um tiles at x = 244 to 250 um and y = 1 to 7, 10 to 16 and 19 to
+  25 um), and the VDD ring blocks TopMetal2. The VDD taps can be reached on TopMetal2 across the
+  5.24 um between the die edge and the ring, which holds no fill.

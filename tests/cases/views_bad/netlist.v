@@ -1,0 +1,7 @@
+// Written by make_case.py: the ports of a small block.
+module gavelo_bin (pix_clk, px_valid, px_data, px_ready);
+ input pix_clk;
+ input px_valid;
+ input [1:0] px_data;
+ output px_ready;
+endmodule
