@@ -22,6 +22,8 @@ L8      filled GDS        +0.833     0.00      +0.002     none        0 router  
 L9      filled GDS        +0.885     0.00      +0.087     none        0 router        not read         runs/layout.rst
 L10     filled GDS        +0.864     0.00      +0.083     none        0 router        not read         runs/layout.rst
 P3      sign-off          +0.818     0.00      +0.080                 0 deck          672,901          runs/signoff_pass3.rst
+L11     filled GDS        +0.865     0.00      +0.087     none        0 router        673,251          runs/layout.rst
+L12     filled GDS        +0.862     0.00      +0.078     none        0 router        672,823          runs/layout.rst
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 
-``runs/signoff.csv`` holds the main figures of the recorded sign-off run (pass 3), which the sign-off's ``record`` check compares with later runs. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors.
+``runs/signoff.csv`` holds the main figures of the recorded sign-off run (pass 3), which the sign-off's ``record`` check compares with later runs. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors, and ``runs/handoff.rst`` the hand-off views of L10 (run H1).

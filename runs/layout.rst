@@ -36,6 +36,8 @@ L7     filled GDS      +0.513    0.00    +0.029    none, 2,529 edges tight   0  
 L8     filled GDS      +0.833    0.00    +0.002    none                      0             671,450 um2     halo rows filled: NW.b1 at sign-off
 L9     filled GDS      +0.885    0.00    +0.087    none                      0             not read        repair took the port buffers out
 L10    filled GDS      +0.864    0.00    +0.083    none                      0             not read        buffers kept; Metal3 fill at 0.5 um
+L11    filled GDS      +0.865    0.00    +0.087    none, 2,747 edges tight   0             673,251 um2     halo rows cut clear of the macro NWell
+L12    filled GDS      +0.862    0.00    +0.078    none, 2,590 edges tight   0             672,823 um2     taps reach the die edge
 =====  ==============  ========  ======  ========  ========================  ============  ==============  ==========================================
 
 Run L1
@@ -447,13 +449,57 @@ supply pins unconnected, since the flow joined them to the grid only at later st
 stitch script now runs ``global_connect`` itself. L10 was made before that line; its final
 database has every supply pin connected, as the sign-off's grid check shows.
 
+Run L11
+-------
+
+L11 fills the rows under the macro halos without breaking NW.b1. The SRAMs draw NWell up to
+their outline (0.225 um past it at one end), and a standard cell's NWell reaches 0.24 um past
+its sides and 0.39 um past its row edge. L8's markers all lay in the FS rows whose lower edge
+is 2.18 um above a macro: their NWell stood 1.79 um from the macro's, 10 nm short of the rule.
+A new step after the macros are placed (``flow/macro_rows.tcl``) cuts each row where a cell's
+NWell would stand under 1.82 um from a macro's NWell without joining it. On this floorplan
+that cuts 4,984 sites from the two FS rows above LB1, LB5, LB3 and LB7; the rows beside the
+macros already start 2.08 um from them. The decap step then lifts the halo blockages, so
+decap and fill cover those rows too.
+
+``make layout`` took 8 min 45 s from the frozen netlist (``6fe08663e8a3cc99``). Routed DEF
+``c459ea4323bb64d6``, filled GDS ``a2f51b82e1360030``.
+
+==========================  =================  =================
+Item                        L10                L11
+==========================  =================  =================
+Setup, func, slow           +0.864 ns          +0.865 ns
+Hold, func, fast            +0.083 ns          +0.087 ns
+Hold, shift, fast           +0.078 ns          +0.081 ns
+Empty sites                 55,184             0
+Decap share of free area    83.7%              91.9%
+Hold cells, macro inputs    161                169
+==========================  =================  =================
+
+The whole sign-off on L11 (``build/so_L11``) found no NWell marker (the deck's wells group is
+empty) and passed every layout check.
+
+Run L12
+-------
+
+The hand-off run H1 (``runs/handoff.rst``) found that no chip wire could reach the VSS taps:
+they lay on the inner TopMetal2 ring, behind the VDD ring. Each tap is now a 10 um TopMetal2
+wire from the die edge across its own ring. Each VSS tap passes through a 16 um opening in
+the VDD ring, which the tap script places clear of the VDD ring's vias to the TopMetal1
+straps, as near its fifth of the core width as those allow. Each VDD tap stands 20 um west
+of its VSS tap. The sign-off's power sources moved with the taps.
+
+``make layout`` took 9 min 7 s. Routed DEF ``c4fefd10819a800a``, filled GDS
+``fb6f7eb85ed065d1``. Timing moved by under 10 ps from L11, and every layout measurement
+passes (decap 91.86% of the free area, spares 3.76% with the farthest cell 97.3 um away).
+
 Not done or not checked
 -----------------------
 
 - The kit's DRC deck ran without its extra rules. Its off-grid table keeps 9,728 markers
   on the SRAM macros' own Metal1 pins, which the layout cannot change.
 - The kit's LVS deck and the stricter antenna deck were not run on the GDS.
-- The static IR drop was not computed.
+- The layout runs compute no static IR drop; the sign-off passes do.
 - Macro clock arrivals and the hold cells at the macro inputs were read on the tree step
   and the final database, not by the sign-off.
 - The repairs at global routing and after it read ``func`` only, apart from the test-mode
@@ -461,5 +507,6 @@ Not done or not checked
 - Our reports extract both corners with one set of rules, and read 70 to 160 ps more
   setup slack than the sign-off.
 - The twin clock gates, the macro clock buffers and the rebuilt reset trees change the
-  netlist's structure. No equivalence check was run on the routed netlist.
+  netlist's structure. The layout runs check no equivalence; the sign-off passes prove
+  the final netlist equal to the RTL.
 - Metal fill is in the GDS alone. Its coupling to the signal wires is not in the timing.

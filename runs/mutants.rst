@@ -1,12 +1,12 @@
 Mutants
 =======
 
-The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and the testbench must catch 85% and 70% of them. The figures below come from the whole sign-off run of pass 2 (``runs/signoff_pass2.rst``), on commit ``c3ec3da``.
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and the testbench must catch 85% and 70% of them. The figures below come from the whole sign-off run on layout L12 (``runs/layout.rst``), with the testbench of commit ``ba0a1f8``.
 
 =========  ===========  =============  =====================================
 Draw       Caught       Bar            Survivors
 =========  ===========  =============  =====================================
-all        24 of 30     26 (85%)       3, 9, 11, 14, 15, 31
+all        25 of 30     26 (85%)       3, 9, 11, 14, 15
 control    18 of 20     14 (70%)       98, 99
 =========  ===========  =============  =====================================
 
@@ -26,6 +26,6 @@ Each was read against the RTL and the specification. Survivors 3, 9, 11, 14 and 
 - **15** (ACC1 clock gate's test enable inverted). The gate then runs on every edge in functional mode. Its enable already covers every edge where the macro acts and the capture after each read; the extra edges find A_MEN and A_BIST_MEN low and reload the capture register with unchanged data.
 - **98** (``stage1_word`` loaded a cycle early). The word changes only after a ``word_valid`` cycle, and ``word_valid`` is never high two cycles in a row, so the loaded value is the same.
 - **99** (full-resolution gate forced on). It only adds loads of beat and transport registers while they are not valid, and they are read only when valid.
-- **31** (``march_end`` inverted in ``gb_mbist``). Not yet analysed; a check of the BIST's length against the controller's schedule is the likely test. Listed as open.
+Survivor 31 of the earlier passes (``march_end`` in ``gb_mbist`` inverted) ended March C- as soon as the checkerboard background began. No run noticed, since a stuck-at bit is found under either background. The ``bist_fault`` run now puts a stuck-at-1 bit into the line-buffer and staging macros and a bridge into the accumulators, a wired AND of two neighbouring bits of one word, which only the checkerboard background finds. It also holds BIST to at least 5,120 edges, ten accesses to each of 256 words in each background, since a test that skipped the solid background would still find every stuck-at bit. Mutant 31 now fails that run (BIST_FAIL_MAP 0xCFF after 2,586 edges).
 
-With at most one more catch possible (31), the first draw cannot reach 26 of 30 by tests. It stays in ``signoff/pending``.
+With survivors 3, 9, 11, 14 and 15 out of reach of any test, the first draw cannot reach 26 of 30. It stays in ``signoff/pending``.
