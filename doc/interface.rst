@@ -214,7 +214,7 @@ Both                   Both sides return to their reset state. After release the
 Memory BIST
 -----------
 
-Raising ``mbist_en`` starts a March C- test of all twelve macros in parallel at the pixel clock, with a solid and a checkerboard background. ``mbist_en`` is synchronized, so it may change at any time, and it is meant to stay high until ``mbist_done`` rises.
+Raising ``mbist_en`` starts a March C- test of all twelve macros in parallel at the pixel clock, with a solid and a checkerboard background. The test makes ten accesses to each of the 256 words in each background, one a cycle, so ``mbist_done`` rises no sooner than 5,120 ``pix_clk`` cycles after ``mbist_en``. ``mbist_en`` is synchronized, so it may change at any time, and it is meant to stay high until ``mbist_done`` rises.
 
 On entry ``px_ready`` falls, and the frame in progress is aborted: a beat already presented on the stream stays until it is accepted, and no further beat of the aborted frame is sent. ``mbist_done`` and ``mbist_fail`` fall, STATUS.BIST_ACTIVE rises, and the test starts. When it is complete, ``mbist_done`` rises and ``mbist_fail`` shows whether any macro failed; BIST_FAIL_MAP gives the macros. Both outputs hold until the next entry or a pixel reset.
 
