@@ -3,7 +3,7 @@ Gavelo-BIN integration notes
 
 Gavelo-BIN is one hard block, ``gavelo_bin``, on the logic die of the stacked sensor. Its pixel input faces the hybrid-bond field on the south edge and its 96-bit stream leaves toward the CSI-2 packetizer on the north edge. The chip sees a macro of 2,185.92 x 1,387.26 um with its own power grid, clock trees, scan chains and memory BIST. The ports and registers are specified in ``interface.rst``, and the floorplan and clocking in ``plan.rst``.
 
-The views below come from layout L10 (``runs/layout.rst``) and sign-off pass 3 on it, P3 (``runs/signoff_pass3.rst``). The hand-off run that wrote them is H1 (``runs/handoff.rst``). The block is not signed off, and what is open is listed at the end.
+The views below come from layout L12 (``runs/layout.rst``) and sign-off pass 4 on it, P4 (``runs/signoff_pass4.rst``), the first ``make signoff`` from a clean checkout. Its hand-off step is run H2 (``runs/handoff.rst``), and figures marked H1 come from the same step on layout L10. The block is not signed off, and what is open is listed at the end.
 
 Views
 -----
@@ -35,18 +35,18 @@ Each timing model was written in a session with only its own corner's Liberty an
 Outline and pins
 ----------------
 
-The macro's origin is its lower left corner, and the GDS top cell has the same outline. The core is 2,125.44 x 1,326.78 um, with 30.24 um between the core and the die edge for the power ring. Every layer from Metal1 to TopMetal2 is obstructed over the whole die, so no chip wire crosses the block. Signal pins are 0.2 x 0.72 um shapes at the die edge (H1):
+The macro's origin is its lower left corner, and the GDS top cell has the same outline. The core is 2,125.44 x 1,326.78 um, with 30.24 um between the core and the die edge for the power ring. Every layer from Metal1 to TopMetal2 is obstructed over the whole die, so no chip wire crosses the block. Signal pins are 0.2 x 0.72 um shapes at the die edge, with these centres on L12:
 
 =====  ====================================================  ======  ========================
 Edge   Ports                                                 Layer   Span (um)
 =====  ====================================================  ======  ========================
-South  ``pix_clk``, ``pix_rst_n``, ``px_*``                  Metal2  x = 942.24 to 1,293.60
-North  ``m_axis_*``                                          Metal2  x = 1,241.76 to 1,486.56
+South  ``pix_clk``, ``pix_rst_n``, ``px_*``                  Metal2  x = 947.04 to 1,299.36
+North  ``m_axis_*``                                          Metal2  x = 1,240.80 to 1,486.56
 West   ``apb_*``, ``irq``, ``test_mode``, ``scan_*``,        Metal3  y = 730.38 to 994.98
        ``mbist_*``
 =====  ====================================================  ======  ========================
 
-``pix_clk`` is at x = 1,129.44 um on the south edge and ``apb_clk`` at y = 994.14 um on the west edge. The LEF gives every signal pin its antenna areas, which the chip's antenna repair must read.
+``pix_clk`` is at x = 1,129.44 um on the south edge and ``apb_clk`` at y = 993.30 um on the west edge. The LEF gives every signal pin its antenna areas, which the chip's antenna repair must read.
 
 Supplies
 --------
@@ -69,17 +69,16 @@ The ring sides are 8 um wide, so TM2.bR applies to chip lines beside them. A chi
 Clocks
 ------
 
-``pix_clk`` runs at 7.1429 ns (140 MHz) in func and bist and at 40 ns in shift and capture. ``apb_clk`` runs at 20 ns, asynchronous to ``pix_clk``, in func and bist, and is held low in the test modes, where the register domain runs on ``pix_clk`` through the clock mux. Insertion delay is the mean arrival at the registers measured by P3, and the models' clock tree arcs from H1 give the latest register at no input slew:
+``pix_clk`` runs at 7.1429 ns (140 MHz) in func and bist and at 40 ns in shift and capture. ``apb_clk`` runs at 20 ns, asynchronous to ``pix_clk``, in func and bist, and is held low in the test modes, where the register domain runs on ``pix_clk`` through the clock mux. Insertion delay is the mean arrival at the registers in func mode, as P4 measured it:
 
-===========  ==================  ==================  ==================  =====================
-Clock        Mean, slow (ns)     Mean, typical       Mean, fast          Model latest, slow
-                                                                         and fast
-===========  ==================  ==================  ==================  =====================
-``pix_clk``  2.443               1.525               1.025               2.548, 1.066
-``apb_clk``  0.899               0.565               0.380               0.888, 0.371
-===========  ==================  ==================  ==================  =====================
+===========  ==================  ==================  ==================
+Clock        Mean, slow (ns)     Mean, typical       Mean, fast
+===========  ==================  ==================  ==================
+``pix_clk``  2.761               1.720               1.127
+``apb_clk``  0.782               0.489               0.326
+===========  ==================  ==================  ==================
 
-The SRAM clock pins lead the registers by 1.03 to 1.36 ns at the slow corner (P3, ``make measure-clock``). They are the earliest sinks of ``pix_clk``, which is why the models' shortest tree arc (1.024 ns slow, 0.437 ns fast) lies far below the mean.
+The SRAM clock pins lead the mean register by 1.25 to 1.34 ns at the slow corner and 0.47 to 0.53 ns at the fast corner (P4, ``make measure-clock``). They are the earliest sinks of ``pix_clk``, so the models' shortest clock tree arc lies far below the mean.
 
 The port budgets count from the block's mean register arrival, not from its clock pin. A chip register that launches into the block, or captures from it, must therefore be clocked about one insertion delay after the block's ``pix_clk`` pin, and the chip's tree must allow for the latency that the views give. The mode SDCs name a register clock pin near the mean as ``-reference_pin`` of every port delay.
 
@@ -114,7 +113,7 @@ The SDCs were written by the timer from ``constraints/`` and read back on ``gave
 Scan test
 ---------
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 713 flops and three of 712 (P3). They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low at the same clock. ``apb_clk`` must be held low in both test modes. The reset synchronizers pass their pins straight through in test mode, so the tester drives both resets as data, timed at 50% of the period. Each ``scan_out`` is gated by ``test_mode`` and stays 0 in functional use. The SRAMs and the spare flops are not in the chains.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 713 flops and three of 712 (P4). They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low at the same clock. ``apb_clk`` must be held low in both test modes. The reset synchronizers pass their pins straight through in test mode, so the tester drives both resets as data, timed at 50% of the period. Each ``scan_out`` is gated by ``test_mode`` and stays 0 in functional use. The SRAMs and the spare flops are not in the chains.
 
 Memory BIST
 -----------
@@ -129,13 +128,11 @@ Resets
 Spare cells
 -----------
 
-84 spare groups are spread over the standard-cell area. Each holds two scan flops (``sg13g2_sdfrbpq_1``) on ``pix_clk``, one clock gate (``sg13g2_slgcp_1``), eight gates (nand2, nor2, inv, buf, mux2, a21oi, xor2 and and2) and five tie cells. Every input other than a clock pin is tied. They take 3.76% of the cell area, and no cell is farther than 99.9 um from a group (H1). ``gavelo_bin_spares.txt`` gives each of the 1,344 cells its group, the group's centre, instance name, master and place in um, and ``gavelo_bin_spare_groups.txt`` each group's centre. Metal-only changes that use them are made on the block's own database. New views are then written with ``make handoff`` once the sign-off has been run on the changed layout.
+84 spare groups are spread over the standard-cell area. Each holds two scan flops (``sg13g2_sdfrbpq_1``) on ``pix_clk``, one clock gate (``sg13g2_slgcp_1``), eight gates (nand2, nor2, inv, buf, mux2, a21oi, xor2 and and2) and five tie cells. Every input other than a clock pin is tied. They take 3.76% of the cell area, and no cell is farther than 97.3 um from a group (P4). ``gavelo_bin_spares.txt`` gives each of the 1,344 cells its group, the group's centre, instance name, master and place in um, and ``gavelo_bin_spare_groups.txt`` each group's centre. Metal-only changes that use them are made on the block's own database. New views are then written with ``make handoff`` once the sign-off has been run on the changed layout.
 
 Open items
 ----------
 
-- P3 gives SIGNOFF OPEN, with a mutant score of 24 of 30 against a bar of 26 (``signoff/pending``).
-- 55,184 sites under the macro halos hold neither decap nor fill.
+- P4 gives SIGNOFF OPEN, with a mutant score of 25 of 30 against a bar of 26 (``signoff/pending``).
 - The kit's DRC deck, run alone, reports 9,728 off-grid Metal1 pin shapes inside the SRAM layouts. DRC and LVS at sign-off treat the SRAMs as black boxes.
-- ``make signoff`` has not been run end to end from a clean checkout.
 - The timing models were not compared with flat timing of the block, and no chip-level placement or route has read the abstract. There is no typical-corner model, and the sign-off does not judge the models against the layout.

@@ -1,5 +1,5 @@
-Hand-off views, run H1
-======================
+Hand-off views, runs H1 and H2
+==============================
 
 ``make handoff`` wrote the hand-off views of layout L10 (``runs/layout.rst``) into
 ``build/handoff/``, from the final database ``6_final.odb`` and from the folder of sign-off pass
@@ -121,6 +121,27 @@ off inside the cell with exit 2, as it must.
 The spare-cell map was measured again on the routed DEF, into a separate file, and equals the
 handed-off one: 84 groups, 1,344 cells, 3.76% of the cell area, farthest cell 99.9 um from a group.
 
+Run H2
+------
+
+H2 is the hand-off step of sign-off pass 4 (``runs/signoff_pass4.rst``), the first ``make
+signoff`` from a clean checkout, on layout L12. Its manifest names the routed DEF
+``c4fefd10819a800a`` and the filled GDS ``d54fe5a88f8c8d50`` that the sign-off read. The view
+check passed::
+
+    netlist: 261 ports (114 inputs, 147 outputs)
+    LEF: 263 pins, 2 of them supplies
+    slow view gavelo_bin_slow: 261 pins, 139 outputs with clock-to-output arcs
+    fast view gavelo_bin_fast: 261 pins, 139 outputs with clock-to-output arcs
+    clock-to-output of m_axis_tvalid: 4.141 ns slow, 1.616 ns fast; 139 of 139 outputs at most 0.8 times slow
+    VIEWS PASS
+
+The LEF is 146,187 bytes, the slow and fast Liberty 790,885 and 807,252, each SPEF
+47,071,009 and the GDS 105,892,660. The supply pins are now the L12 taps, TopMetal2 wires from
+the die edge across each ring, so both rails can be reached from outside the die
+(``doc/integration.rst``). The drop report gives 0.284% on VDD and 0.215% on VSS at 1.25 times
+the workload power.
+
 Not done or not checked
 -----------------------
 
@@ -129,8 +150,5 @@ Not done or not checked
 - No typical-corner view was written.
 - The written SDCs hold the constraints without their comments. The reasons of the exceptions
   stand in ``constraints/crossings.sdc``.
-- The VSS taps lie on the inner ring, 5 um inside the VDD ring, and cannot be reached from
-  outside the die. In the GDS, TopMetal1 fill tiles stand under the VDD ring and under the taps
-  (at the first south tap, 6 um tiles at x = 244 to 250 um and y = 1 to 7, 10 to 16 and 19 to
-  25 um), and the VDD ring blocks TopMetal2. The VDD taps can be reached on TopMetal2 across the
-  5.24 um between the die edge and the ring, which holds no fill.
+- In H1 the VSS taps lay on the inner ring, 5 um inside the VDD ring, and could not be reached
+  from outside the die. Layout L12 runs every tap out to the die edge (``runs/layout.rst``).

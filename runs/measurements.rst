@@ -9,22 +9,26 @@ that power. Each of these has a short script in ``scripts/``. A script prints it
 ``PASS`` or ``FAIL`` line, exits 1 on a miss, and exits 2 when it cannot measure (a missing file,
 an unparsed line, no objects found).
 
-The figures below are from the routed layout of 14:58 (``build/flow/final/gavelo_bin.def``, sha256
-``7d770aefd59e13ed...``), its floorplan (``2_4_floorplan_pdn.def``, sha256
-``23f9a19e6d30c7ff...``) and the filled GDS of 15:08 made from it (``gavelo_bin.gds``, sha256
-``d3455ca2931c040b...``). Clock figures use the parasitics that
-``signoff run --only slack,electrical,clocks`` extracted from that DEF at each corner.
+The figures below come from sign-off pass 4 (``runs/signoff_pass4.rst``), the first ``make
+signoff`` from a clean checkout, on layout L12: routed DEF ``c4fefd10819a800a``, filled GDS
+``d54fe5a88f8c8d50``, and the parasitics that the sign-off extracted from that DEF at each corner.
+Earlier figures, from the routed layout of 14:58 before layout L4, are kept in the repository's
+history.
 
-======================  =========================  =================================================  ==============
-Target                  Script                     Result on the routed layout of 14:58               Verdict
-======================  =========================  =================================================  ==============
-Outline 1.6:1, 53%      ``measure_outline.py``     core 1.6020:1, 53.06% at the floorplan             PASS
-Decap and filler        ``measure_decap_fill.py``  55,184 empty sites, decap 83.70% of the free area  FAIL
-Spare cells             ``measure_spares.py``      3.76% of the cell area, farthest cell 98.3 um      PASS
-TopMetal2 spacing       ``measure_topmetal2.py``   nearest wide run 5.000 um apart (GDS and DEF)      PASS
-Clock latency and lead  ``measure_clock.py``       macro lead 1.128 to 1.341 ns (slow corner)         PASS
-IR drop per rail        ``measure_ir_drop.py``     no sign-off report with the ir check               cannot measure
-======================  =========================  =================================================  ==============
+The constraints set no slew limit on clock paths (no ``set_max_transition -clock_path``), so no
+own clock-slew measurement is made. The sign-off's electrical check holds every pin to the
+Liberty slew limits.
+
+======================  =========================  =================================================  =======
+Target                  Script                     Result, pass 4                                     Verdict
+======================  =========================  =================================================  =======
+Outline 1.6:1, 53%      ``measure_outline.py``     core 1.6020:1, 53.07% at the floorplan             PASS
+Decap and filler        ``measure_decap_fill.py``  0 empty sites, decap 91.86% of the free area       PASS
+Spare cells             ``measure_spares.py``      3.76% of the cell area, farthest cell 97.3 um      PASS
+TopMetal2 spacing       ``measure_topmetal2.py``   nearest wide run 5.000 um apart                    PASS
+Clock latency and lead  ``measure_clock.py``       macro lead 1.251 to 1.344 ns (slow corner)         PASS
+IR drop per rail        ``measure_ir_drop.py``     0.284% VDD, 0.215% VSS at 1.25 times the power     PASS
+======================  =========================  =================================================  =======
 
 Outline and utilization
 -----------------------
@@ -37,8 +41,8 @@ with decap and fill left out.
 =============  ===================  ===================  ======================  ===========
 Stage          Core (um)            Aspect               Cells and macros (um2)  Utilization
 =============  ===================  ===================  ======================  ===========
-Floorplan      2,125.44 x 1,326.78  1.6020 (die 1.5757)  601,379 and 894,860     53.06%
-Routed, 14:58  2,125.44 x 1,326.78  1.6020               672,451 and 894,860     55.58%
+Floorplan      2,125.44 x 1,326.78  1.6020 (die 1.5757)  601,724 and 894,860     53.07%
+Routed         2,125.44 x 1,326.78  1.6020               672,823 and 894,860     55.59%
 =============  ===================  ===================  ======================  ===========
 
 Note that the die, with 30.24 um round the core, is 1.5757:1. The plan derives the 1.6:1 for
@@ -51,16 +55,16 @@ Each row is walked site by site. Cells of LEF class ``CORE SPACER`` are decap (`
 or fill (``sg13g2_fill_*``), and the free area is the row area less the other standard cells.
 Every free site must hold one of them, and decap must cover at least half of the free area.
 
-On the routed layout decap covers 83.70% of the free area (81,939 cells) and fill 8.01%, but
-55,184 sites in 482 gaps hold nothing::
+The rows where a cell's NWell would stand under 1.8 um from a macro's NWell are cut after
+macro placement (``flow/macro_rows.tcl``), and the decap step lifts the halo blockages, so the
+rows under the halos are filled like the rest. On L12 decap covers 91.86% of the free area
+(89,106 cells) and fill 8.14% (34,779 cells)::
 
-    empty sites 55184 in 482 gaps (55184 of them under hard placement blockages)
-      gap of 804.48 um at (30.24, 1013.04)
+    rows 351, row area 1872201 um2 outside macros
+    standard cells 39253 (672823 um2), free area 1199378 um2
+    empty sites 0 in 0 gaps (0 of them under hard placement blockages)
 
-Every empty site lies under the 20 um hard placement blockages that keep cells off the macros.
-The decap step skips them, and so does the filler placement after routing. The gaps close if
-the halo blockages are removed before decap and filler placement, or if the rows under the halos
-are cut, so that those sites no longer exist.
+Before that change, 55,184 sites under the 20 um halo blockages held nothing (layout L10).
 
 Spare cells
 -----------
@@ -74,17 +78,16 @@ tie cells included, against all standard cells without decap and fill. The reach
 straight-line distance from each cell's centre to the nearest group's outline.
 
 ============================  ===================================
-Item                          Routed layout of 14:58
+Item                          Pass 4
 ============================  ===================================
 Groups                        84 (168 scan flops, 84 clock gates,
                               672 gates, 420 tie cells)
-Spare area                    25,300 of 672,451 um2, 3.76%
-Farthest cell from a group    98.3 um (``rebuffer7593``)
+Spare area                    25,300 of 672,823 um2, 3.76%
+Farthest cell from a group    97.3 um (``rebuffer7422``)
 Unconnected or untied inputs  none
 ============================  ===================================
 
-Measured along the axes instead of in a straight line, the farthest cell lies 125.0 um from a
-group, so the target holds either way. The script writes the spare-cell map for hand-off, one
+The script writes the spare-cell map for hand-off, one
 line per cell: group, group centre, instance, master and place in um.
 
 TopMetal2 spacing
@@ -97,11 +100,11 @@ edges lies on a wide part for more than 50 um. The script reads layer 134/0 of t
 134/22 can be added), or the special wires and pins of a DEF. The same check out to 20 um gives
 the nearest approach.
 
-The GDS and the DEF give the same result. TopMetal2 holds 44 straps of 5.0 um and four ring
-sides of 8 um, with the ten supply taps of each rail on the rings. The north and south VDD and
-VSS rings run side by side over 2,149.4 um exactly 5.000 um apart, which meets the rule with no
-margin. The straps are not wide, so their 5 um gaps do not count. With the 21,352 fill shapes
-of 134/22 added, the nearest approach stays 5.000 um.
+On L12 TopMetal2 holds 58 merged shapes, 14 of them with parts wider than 5 um: the four ring
+sides of 8 um, with the ring openings for the VSS taps, and the 10 um taps. The nearest approach
+of a wide line over more than 50 um is 5.000 um, over 216.5 um at (1951.14, 13.24), where the
+VDD and VSS rings run side by side from the last tap opening towards the corner. The straps are 5.0 um and not wide, so
+their 5 um gaps do not count.
 
 Clock latency and macro lead
 ----------------------------
@@ -121,33 +124,37 @@ parasitics stops the measurement.
 =======  ======  =======  =========  =====  =====  =====  =====  ==============
 Mode     Corner  Clock    Registers  Min    Max    Mean   Skew   Macro lead
 =======  ======  =======  =========  =====  =====  =====  =====  ==============
-func     slow    pix_clk  5,556      2.380  2.777  2.521  0.396  1.128 to 1.341
-func     slow    apb_clk  313        0.742  0.788  0.765  0.046
-func     fast    pix_clk  5,556      0.956  1.093  1.017  0.136  0.435 to 0.519
-func     fast    apb_clk  313        0.309  0.327  0.319  0.018
-bist     slow    pix_clk  5,556      2.380  2.777  2.521  0.396  1.128 to 1.341
-bist     fast    pix_clk  5,556      0.956  1.093  1.017  0.136  0.435 to 0.519
-shift    slow    pix_clk  5,869      2.380  2.777  2.522  0.396  1.129 to 1.342
-shift    fast    pix_clk  5,869      0.956  1.093  1.018  0.136  0.436 to 0.520
-capture  slow    pix_clk  5,869      2.380  2.777  2.522  0.396  1.129 to 1.342
-capture  fast    pix_clk  5,869      0.956  1.093  1.018  0.136  0.436 to 0.520
+func     slow    pix_clk  5,556      2.645  2.996  2.761  0.351  1.251 to 1.343
+func     slow    apb_clk  313        0.763  0.808  0.782  0.045
+func     fast    pix_clk  5,556      1.080  1.190  1.127  0.110  0.474 to 0.531
+func     fast    apb_clk  313        0.319  0.332  0.326  0.013
+bist     slow    pix_clk  5,556      2.645  2.996  2.761  0.351  1.251 to 1.343
+bist     fast    pix_clk  5,556      1.080  1.190  1.127  0.110  0.474 to 0.531
+shift    slow    pix_clk  5,869      2.645  2.996  2.761  0.351  1.251 to 1.344
+shift    fast    pix_clk  5,869      1.080  1.190  1.127  0.110  0.474 to 0.531
+capture  slow    pix_clk  5,869      2.645  2.996  2.761  0.351  1.251 to 1.344
+capture  fast    pix_clk  5,869      1.080  1.190  1.127  0.110  0.474 to 0.531
 =======  ======  =======  =========  =====  =====  =====  =====  ==============
 
 Times are in ns. ``bist`` gives the same ``apb_clk`` figures as ``func``. In ``shift`` and
 ``capture`` the APB domain runs on ``pix_clk``, so its 313 registers join that clock. The
-earliest macro clock pin is on ``u_linebuf.g_lb[4]``, and the latest register is
-``u_linebuf.din_q[3][95]``.
+macro lead is smallest at ``u_acc4.g_acc[0]`` (``A_BIST_CLK``) and largest at ``u_linebuf.g_lb[3]``
+(``A_CLK``), and the latest register is ``u_linebuf.g_lb[6].u_sram.dout_q[39]``.
 
 IR drop per rail
 ----------------
 
 The script reads the ``ir`` check of the sign-off's ``report.json``, takes the drop of each rail
 (VDD and VSS) in percent, and multiplies it by 1.25. Each must stay within 2%. A report without
-the ``ir`` check, a check that did not pass or fail, or a rail without a figure stops it. No
-sign-off run with the ``ir`` check has been made on this layout, so the drop is not measured.
-The names under which the report gives a rail's figure were not seen either. The script takes
-a figure ``ir_drop_pct_RAIL`` or an item named after the rail whose text holds a percentage,
-and must be checked against the first real report.
+the ``ir`` check, a check that did not pass or fail, or a rail without a figure stops it. On
+pass 4::
+
+    VDD: 0.227% (2.72 mV) at the workload power, 0.284% at 1.25 times, limit 2.0%
+    VSS: 0.172% (2.06 mV) at the workload power, 0.215% at 1.25 times, limit 2.0%
+    IR DROP PASS: every rail within 2.0% at 1.25 times the workload power
+
+The drop analysis sees each SRAM as its abstract and draws its current at the macro's supply
+pins, so these figures are estimates.
 
 Bad inputs
 ----------
@@ -171,6 +178,5 @@ Case                Made from                                    Fault          
 Not measured or not checked
 ---------------------------
 
-- The IR drop is not measured, as above.
-- The decap and filler target fails on the sites under the macro halos.
-- The figures rest on the layout of 14:58, which is not the final one.
+- The bad inputs were made from layouts before L11; the scripts have not changed since.
+- Clock slew is left to the sign-off's electrical check, as above.
