@@ -28,4 +28,4 @@ Each was read against the RTL and the specification. Survivors 3, 9, 11, 14 and 
 - **99** (full-resolution gate forced on). It only adds loads of beat and transport registers while they are not valid, and they are read only when valid.
 Survivor 31 of the earlier passes (``march_end`` in ``gb_mbist`` inverted) ended March C- as soon as the checkerboard background began. No run noticed, since a stuck-at bit is found under either background. The ``bist_fault`` run now puts a stuck-at-1 bit into the line-buffer and staging macros and a bridge into the accumulators, a wired AND of two neighbouring bits of one word, which only the checkerboard background finds. It also holds BIST to at least 5,120 edges, ten accesses to each of 256 words in each background, since a test that skipped the solid background would still find every stuck-at bit. Mutant 31 now fails that run (BIST_FAIL_MAP 0xCFF after 2,586 edges).
 
-With survivors 3, 9, 11, 14 and 15 out of reach of any test, the first draw cannot reach 26 of 30. It stays in ``signoff/pending``.
+A mutant run with every tool time-out four times as long (``patience = 4`` in a scratch configuration) left the same survivors undecided. With survivors 3, 9, 11, 14 and 15 out of reach of any test, the first draw cannot reach 26 of 30. It stays in ``signoff/pending``.
