@@ -21,7 +21,7 @@ capture  +10.901 ns    +15.618 ns    +0.293 ns     +0.068 ns
 
 - Power on the sustained workload: 53.4 mW at the typical corner (clock 13.6 mW, macros 3.9 mW).
 - Static drop: 0.216% (2.60 mV) on VDD and 0.177% on VSS at that power, 0.271% and 0.221% at 1.25 times, against 2% (``make measure-ir-drop``).
-- Clocks: latency 2.44 ns, register skew 0.31 ns, port-register skew 0.15 ns, clock-pin slew 54 ps at the typical corner. ``make measure-clock`` puts the SRAM clock pins 1.03 to 1.36 ns ahead of the mean register at the slow corner.
+- Clocks: latency 2.44 ns at the slow corner, register skew 0.31 ns, port-register skew 0.15 ns, clock-pin slew 54 ps (the sign-off's clocks figures). ``make measure-clock`` puts the SRAM clock pins 1.03 to 1.36 ns ahead of the mean register at the slow corner.
 - Layout: cell area 672,901 um2 without decap and fill, 55.6% utilization, 3.44 m of wire on Metal2 to Metal5, 313,280 vias, 0 router markers, 0 antenna violations, 0 DRC markers from 862 rules with density, LVS clean with the SRAMs as black boxes.
 - Function: bench and gate-level simulation pass on the synthesized and the final netlist; coverage 99.6% of lines and 98.8% of branches; mutants 24 of 30 (bar 26) and 18 of 20 (bar 14).
 
