@@ -21,8 +21,8 @@ uncertainty_ns = [0.05, 0.2142]
 
 [[timing.clock]]
 name = "pix_clk"
-modes = ["shift"]
-period_ns = 40.0   # 25 MHz scan shift
+modes = ["shift", "capture"]
+period_ns = 40.0   # 25 MHz scan shift and stuck-at capture
 uncertainty_ns = [0.05, 1.2]
 
 [[timing.clock]]
@@ -33,7 +33,7 @@ uncertainty_ns = [0.05, 0.6]
 
 [[timing.clock]]
 name = "apb_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 optional = true   # the APB domain runs on pix_clk in test mode
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
@@ -58,8 +58,8 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
 [[timing.port]]
-name = ["*"]   # every port against the shift clock
-modes = ["shift"]
+name = ["*"]   # every port against the test clock
+modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
@@ -81,3 +81,17 @@ max = 512
 [[goal]]
 figure = "bench_fullres_latency"   # full-resolution pixel, acceptance to output beat
 max = 5
+
+# OUTLINE
+# Fixed at RTL freeze: the block's outline (the die) is a 1.6:1 rectangle, sized for 53%
+# starting utilization of the frozen netlist's cells and the macros over the core.
+[[goal]]
+figure = "die_area_um2"
+min = 3025000
+max = 3045000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.592
+max = 1.608

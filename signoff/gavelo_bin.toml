@@ -40,20 +40,6 @@ sdc = ["constraints/bist.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# The capture mode times the scan capture cycle with both domains on pix_clk; it has the shift
-# mode's clock and the test ports' budget.
-[[timing.clock]]
-name = "pix_clk"
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 1.2]
-
-[[timing.port]]
-name = ["*"]
-modes = ["capture"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-
 # CROSSINGS
 # In the capture mode both reset synchronizers pass their pins straight through, so the resets reach
 # every flop of their domain; the tester holds them static around the capture edge.
