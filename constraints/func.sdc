@@ -13,8 +13,8 @@ source $constraints_dir/clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 # No scan shift, so every clock gate follows its functional enable.
 set_case_analysis 0 [get_ports scan_en]
-# The memory BIST controller is idle.
-set_case_analysis 0 [get_ports mbist_en]
+# mbist_en is not held: it rises and falls while the block runs, and its wire to the BIST
+# controller's synchronizer is bounded in constraints/crossings.sdc.
 
 source $constraints_dir/boundary.sdc
 source /opt/signoff/sdc.tcl

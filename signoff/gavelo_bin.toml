@@ -69,6 +69,13 @@ from = ["u_mbist.bist_active", "u_mbist.fail_map", "u_mbist.mbist_done", "u_mbis
 reason = "levels, the commit handshake and the Gray-coded frame count, each bit into its own two-flop synchronizer; the register domain's reset is read as a level by the pixel side"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_mbist.u_enable_sync.stage1"]
+modes = ["func"]
+reason = "outside level that starts and stops the memory BIST while the block runs, read only through the BIST controller's two-flop synchronizer; held at 1 in the bist mode and at 0 in the test modes"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.snapshot", "u_regs.snapshot_apply", "u_regs.snapshot_clear"]
 reason = "the snapshot is held while the request is raised and is captured only behind the synchronized request"
