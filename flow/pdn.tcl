@@ -21,16 +21,10 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -spacing 5.0 -pitch 60.48 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# METAL5 STRAPS OVER THE LOGIC
-# These stand in a grid of their own. In the core grid pdngen takes Metal5 for the layer
-# above the rails, which it cannot be since both run across, and stops (PDN-0179). Each
-# strap is centred between two rails, clear of the Metal5 pads (1.26 um) of the rails'
-# via stacks to TopMetal1 by 0.36 um; a wider strap overlaps a pad, and its TopVia1
-# cuts then overlap the stack's. A pair every twelve rows leaves most Metal5 tracks to
-# signals.
-define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 1.8 -spacing 1.98 -pitch 45.36 -offset 2.09 -extend_to_core_ring
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+# NO METAL5 OVER THE LOGIC
+# The Metal1 rails reach TopMetal1 through via stacks at every TopMetal1 strap, so no cell
+# needs Metal5. Straps there could join TopMetal1 alone (both Metal5 and the rails run
+# across), fed no cell, and took Metal5 tracks in the band where the macros' read buses run.
 
 # SRAM GRID
 # The macros' supply pins run upright on Metal4, and Metal5 straps cross them.
