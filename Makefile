@@ -28,9 +28,10 @@ KEYS := $(FLOW_BUILD)/keys
 DEFS := $(FLOW_BUILD)/def
 REPORTS := $(FLOW_BUILD)/reports
 FINAL := $(FLOW_BUILD)/final
-# The outline is frozen at the figures of the first complete netlist, so it no longer
-# follows the netlist's area.
-FLOORPLAN_OPTIONS ?= --core 2125.44,1326.78
+# The outline is frozen: a die of 1.6:1 at 53% of the frozen netlist's cells and the
+# macros over the core, as flow/floorplan.py derives it without --core (doc/plan.rst). It
+# no longer follows the netlist's area.
+FLOORPLAN_OPTIONS ?= --core 2140.80,1315.44
 
 export CONSTRAINTS_DIR := $(CURDIR)/constraints
 
@@ -287,6 +288,7 @@ check-floorplan-bad:
 	    > $(REPORTS)/floorplan_bad.log 2>&1; then \
 	    cat $(REPORTS)/floorplan_bad.log; echo "check_floorplan.py passed a bad layout"; exit 1; \
 	else grep -A20 "FLOORPLAN CHECK FAIL: [0-9]* problems" $(REPORTS)/floorplan_bad.log \
+	    && grep -q "die aspect" $(REPORTS)/floorplan_bad.log && grep -q "floorplan utilization" $(REPORTS)/floorplan_bad.log \
 	    && echo "check_floorplan.py failed the bad layout, as it must"; fi
 
 check-placement-bad: $(RESULTS)/3_3_place_gp.odb
@@ -335,13 +337,17 @@ MEASURE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(fo
 MEASURE_SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 MEASURE_FAST_SPEF ?= $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
-.PHONY: measure measure-layout measure-outline measure-decap-fill measure-spares measure-topmetal2 measure-clock measure-ir-drop measure-bad signoff
+.PHONY: measure measure-layout measure-power-sources measure-outline measure-decap-fill measure-spares measure-topmetal2 measure-clock measure-ir-drop measure-bad signoff
 
-measure-layout: measure-outline measure-decap-fill measure-spares measure-topmetal2
+measure-layout: measure-outline measure-decap-fill measure-spares measure-topmetal2 measure-power-sources
 measure: measure-layout measure-clock measure-ir-drop
 
 measure-outline:
 	python3 scripts/measure_outline.py --floorplan $(DEFS)/2_4_floorplan_pdn.def --final $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS)
+
+# The drop analysis must feed the grid at the layout's own taps.
+measure-power-sources:
+	python3 scripts/check_power_sources.py --def $(FINAL)/gavelo_bin.def --config signoff/gavelo_bin.toml
 
 measure-decap-fill:
 	python3 scripts/measure_decap_fill.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS)
@@ -373,6 +379,9 @@ endef
 measure-bad:
 	@mkdir -p $(MEASURE)
 	$(call expect_exit,outline_bad,python3 scripts/measure_outline.py --floorplan tests/cases/outline_bad/floorplan.def --lef $(CELL_LEFS),1)
+	grep -q "die aspect" $(MEASURE)/outline_bad.log && grep -q "floorplan utilization" $(MEASURE)/outline_bad.log \
+	    && echo "outline_bad: the die aspect and the utilization both failed"
+	$(call expect_exit,power_sources_bad,python3 scripts/check_power_sources.py --def tests/cases/power_sources_bad/taps.def --config tests/cases/power_sources_bad/sources.toml,1)
 	$(call expect_exit,decap_fill_bad,python3 scripts/measure_decap_fill.py --def tests/cases/decap_fill_bad/window.def --lef $(CELL_LEFS),1)
 	$(call expect_exit,spares_bad,python3 scripts/measure_spares.py --def tests/cases/spares_bad/window.def --lef $(CELL_LEFS) --map $(MEASURE)/spares_bad.txt,1)
 	$(call expect_exit,topmetal2_bad,python3 scripts/measure_topmetal2.py --def tests/cases/topmetal2_bad/ring_4um.def,1)

@@ -121,17 +121,26 @@ Input hold binds at the slow corner: up to 1.08 ns on DIN and 0.94 ns on ADDR. A
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle at 53% utilization, counted as the standard-cell area of the floorplanned netlist (scan flops included) plus the macro area, over the core::
+The block's outline is its die, which the chip sees as the abstract's size, so the die is the 1.6:1 rectangle. Utilization is 53%, counted as the standard-cell area of the floorplanned netlist (scan flops included) plus the macro area, over the core. The ring takes the same margin m = 30.24 um (63 sites, 8 rows) on every side, so for a core of W x H::
 
-    core area = (cell area + 894,860 um2) / 0.53
-    core width = sqrt(1.6 * core area),  core height = core width / 1.6
+    W x H = (cell area + 894,860 um2) / 0.53
+    W + 2m = 1.6 x (H + 2m)
 
-With 630,000 um2 of cells the core is about 2,146 x 1,341 um.
+H is snapped to whole rows of 3.78 um and W then to the 0.48 um site nearest the aspect.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen from commit ``aaa9bd6`` on. Later RTL changes need a reason from a report, a review or a failing test. The outline was fixed from the measured area of run R10 (601,470 um2 of standard cells with the scan flops, ``runs/placement.rst``): a core of 2,125.44 x 1,326.78 um (1.602:1) and a die of 2,185.92 x 1,387.26 um, 3.03 mm2, with 30.24 um between the core and the die edge for the ring. The frozen RTL's netlist fills it to 53.07% at the floorplan (601,793 um2, layout run L7). The layout flow passes the core to the floorplan generator, so the outline no longer follows the netlist.
+The RTL is frozen from commit ``aaa9bd6`` on. Later RTL changes need a reason from a report, a review or a failing test. The frozen RTL's netlist has 601,793 um2 of standard cells with the scan flops, so the core area must be 2,823,900 um2. That gives H = 1,317.2 um, which snaps down to 348 rows (1,315.44 um), and W = 2,140.80 um (4,460 sites):
+
+==========  ======================  ===========  ==========
+Outline     Size (um)               Area (mm2)   Aspect
+==========  ======================  ===========  ==========
+Core        2,140.80 x 1,315.44     2.816        1.627:1
+Die         2,201.28 x 1,375.92     3.029        1.600:1
+==========  ======================  ===========  ==========
+
+The netlist fills the core to 53.14% at the floorplan (layout L13, ``runs/layout.rst``). With 349 rows the die would be 2,207.52 x 1,379.70 um, 3.046 mm2, above the 3.045 mm2 that the outline allows. Up to layout L12 the aspect was applied to the core, and the die was 2,185.92 x 1,387.26 um, 1.576:1. The layout flow passes the core to the floorplan generator, so the outline no longer follows the netlist.
 
 Macros are placed at the east and west edges in back-to-back pairs whose pin edges face an 80 um channel. The channel holds the capture registers and collars. Elsewhere a 20 um halo keeps logic off the macros until decap goes in, when the halo's rows take decap and fill. Rows are cut wherever a cell's NWell would stand closer than 1.8 um to a macro's own NWell without joining it (NW.b1).
 
@@ -144,14 +153,14 @@ ACC0, ACC1      north-west corner            ACC0 (MX), channel, ACC1 (R0)
 STG0, STG1      north-east corner            STG0 (MX), channel, STG1 (R0)
 ==============  ===========================  ==============================================================
 
-A line-buffer stack is 4 x 118.78 + 2 x 80 + 20 = 655 um tall and an accumulator or staging stack 2 x 118.78 + 80 = 318 um. The centre column is about 2,146 - 2 x (596.5 + 20) = 913 um wide between the line-buffer stacks and 2,146 - 784.5 - 596.5 - 2 x 20 = 725 um between the accumulator and staging stacks. The channels open toward the centre column, so the read buses run along them.
+A line-buffer stack is 4 x 118.78 + 2 x 80 + 20 = 655 um tall and an accumulator or staging stack 2 x 118.78 + 80 = 318 um. The centre column is 2,140.8 - 2 x (596.5 + 20) = 908 um wide between the line-buffer stacks and 2,140.8 - 784.5 - 596.5 - 2 x 20 = 720 um between the accumulator and staging stacks. The channels open toward the centre column, so the read buses run along them.
 
 Ingress sits at the south pins with the lanes above it. The packer sits under the north pins, with the accumulator on its west and staging on its east. The band between the stacks holds the registers and the BIST controller on the west side, next to the west pins. Each pin span is centred on its column and sized from the final outline, clear of the macro halos: the south pins on Metal2 within about 500 um, the north pins on Metal2 within about 600 um, and the west pins on Metal3 in the middle band. Soft placement blockages keep the channel mouths from filling with logic.
 
 Power grid
 ----------
 
-The grid has Metal1 rails, horizontal Metal5 straps that also cross the macros' Metal4 supply pins, vertical TopMetal1 straps and horizontal TopMetal2 straps, with a TopMetal1 and TopMetal2 ring. The chip grid feeds each rail at five TopMetal2 taps on the north edge and five on the south edge, and these are the sign-off's power sources. Each tap is a 10 um TopMetal2 wire from the die edge across its rail's ring. The VDD ring is the outer one, so each VSS tap passes through an opening in it, placed clear of the vias of the VDD straps, and each VDD tap stands 20 um west of its VSS tap. The Metal5 strap pitch leaves most Metal5 tracks to signals. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
+The grid has Metal1 rails, vertical TopMetal1 straps and horizontal TopMetal2 straps, with a TopMetal1 and TopMetal2 ring. The rails reach TopMetal1 through via stacks at every TopMetal1 strap. Horizontal Metal5 straps lie over the macros alone, where they cross the macros' Metal4 supply pins, so Metal5 over the logic is left to signals and to the four read buses in particular. The chip grid feeds each rail at five TopMetal2 taps on the north edge and five on the south edge, and these are the sign-off's power sources. Each tap is a 10 um TopMetal2 wire from the die edge across its rail's ring. The VDD ring is the outer one, so each VSS tap passes through an opening in it, placed clear of the vias of the VDD straps, and each VDD tap stands 20 um west of its VSS tap. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
 
 Static drop scales with current, so the requirement of 2% at 1.25 times the workload power is 1.6% at the workload power, the figure that the sign-off computes.
 

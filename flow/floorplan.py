@@ -166,12 +166,18 @@ def main():
             sys.exit(f"floorplan: {role} matches {len(hits)} instances of {master} by {regex}")
 
     # OUTLINE
+    # The block's outline is the die, so the aspect holds for the die: with the same ring
+    # margin M on every side, W + 2M = ASPECT * (H + 2M) for a core of W x H, and
+    # W * H = (cells + macros) / UTILIZATION. The core's height is snapped to rows and its
+    # width then to the site nearest that aspect.
     if args.core:
         core_width, core_height = map(float, args.core.split(","))
     else:
         core_area = (cell_area + macro_area) / UTILIZATION
-        core_width = math.sqrt(core_area * ASPECT)
-        core_height = core_width / ASPECT
+        offset = (ASPECT - 1.0) * 2 * CORE_MARGIN
+        core_height = (-offset + math.sqrt(offset * offset + 4 * ASPECT * core_area)) / (2 * ASPECT)
+        core_height = snap(core_height, ROW_HEIGHT)
+        core_width = ASPECT * (core_height + 2 * CORE_MARGIN) - 2 * CORE_MARGIN
     core_width = snap(core_width, SITE_WIDTH)
     core_height = snap(core_height, ROW_HEIGHT)
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
@@ -300,7 +306,9 @@ def main():
         "die": list(die),
         "core": list(core),
         "core_size": [core_width, core_height],
-        "aspect": round(core_width / core_height, 4),
+        "aspect": round(die[2] / die[3], 4),
+        "core_aspect": round(core_width / core_height, 4),
+        "die_area_um2": round(die[2] * die[3], 1),
         "cell_area_um2": round(cell_area, 1),
         "scan_flops": scan_flops,
         "macro_area_um2": round(macro_area, 1),
@@ -320,7 +328,8 @@ def main():
         + "export CORE_AREA = {:.2f} {:.2f} {:.2f} {:.2f}\n".format(*core))
     (out / "macros.tcl").write_text(macro_tcl(placements, channels, halos))
     (out / "pins.tcl").write_text(pin_tcl(pins, die))
-    print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um, "
+    print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um "
+          f"({die[2] * die[3]:.0f} um2, aspect {die[2] / die[3]:.4f}), "
           f"cells {cell_area:.0f} um2 ({scan_flops} flops as scan flops), macros {macro_area:.0f} um2, "
           f"utilization {100 * utilization:.2f}%")
 

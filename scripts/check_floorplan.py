@@ -5,8 +5,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+# The block's outline is the die: its aspect and area are the specification's outline goals.
+DIE_ASPECT = (1.592, 1.608)
+DIE_AREA = (3025000.0, 3045000.0)
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.01   # the floorplanned netlist, before placement adds buffers
 HALO = 20.0
@@ -135,8 +136,14 @@ def main():
             max(r[2] for r in floorplan["rows"]), max(r[3] for r in floorplan["rows"]))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     aspect = core_width / core_height
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        failures.append(f"core aspect {aspect:.3f}, target {ASPECT} +- {ASPECT_TOLERANCE}")
+    die = floorplan["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    die_aspect = die_width / die_height
+    if not DIE_ASPECT[0] <= die_aspect <= DIE_ASPECT[1]:
+        failures.append(f"die aspect {die_aspect:.4f} ({die_width:.2f} x {die_height:.2f} um), "
+                        f"goal {DIE_ASPECT[0]} to {DIE_ASPECT[1]}")
+    if not DIE_AREA[0] <= die_width * die_height <= DIE_AREA[1]:
+        failures.append(f"die area {die_width * die_height:.0f} um2, goal {DIE_AREA[0]:.0f} to {DIE_AREA[1]:.0f}")
 
     def utilization(design):
         cells = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design["components"].values() if not sizes[c[0]][2])
@@ -151,7 +158,8 @@ def main():
     if plain_in_floorplan:
         failures.append(f"{plain_in_floorplan} flops of the floorplan are not scan flops")
     placed_util = utilization(placed)[0]
-    notes.append(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}; utilization {100 * planned:.2f}% "
+    notes.append(f"die {die_width:.2f} x {die_height:.2f} um, aspect {die_aspect:.4f}; "
+                 f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f}; utilization {100 * planned:.2f}% "
                  f"at the floorplan ({cell_area:.0f} um2 of cells with {scan_in_floorplan} scan flops, {macro_area:.0f} um2 of macros), "
                  f"{100 * placed_util:.2f}% placed")
 

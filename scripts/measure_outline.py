@@ -6,8 +6,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from measure_common import MeasureError, core_box, fail_to_measure, is_macro, read_def, read_lef, spacer_kind
 
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01        # relative, so 1.584 to 1.616
+# The block's outline is the die: its aspect and area are the specification's outline goals.
+DIE_ASPECT = (1.592, 1.608)
+DIE_AREA = (3025000.0, 3045000.0)
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0    # percentage points, at the floorplan only
 
@@ -59,13 +60,18 @@ def main():
     failures = []
     for stage, path, width, height, die_width, die_height, totals, utilization in results:
         aspect = width / height
+        die_aspect = die_width / die_height
+        die_area = die_width * die_height
         print(f"{stage}: {path}")
-        print(f"  core {width:.2f} x {height:.2f} um, aspect {aspect:.4f}:1 (die {die_width:.2f} x {die_height:.2f} um, {die_width / die_height:.4f}:1)")
+        print(f"  die {die_width:.2f} x {die_height:.2f} um, {die_area:.0f} um2, aspect {die_aspect:.4f}:1 "
+              f"(core {width:.2f} x {height:.2f} um, {aspect:.4f}:1)")
         print(f"  standard cells {totals['cells']:.0f} um2 ({totals['scan_flops']} scan flops), macros {totals['macros']:.0f} um2, "
               f"decap and fill {totals['spacers']:.0f} um2")
         print(f"  utilization {utilization:.2f}% (standard cells and macros over the core, decap and fill left out)")
-        if abs(aspect / ASPECT - 1) > ASPECT_TOLERANCE:
-            failures.append(f"{stage} core aspect {aspect:.4f}, target {ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%")
+        if not DIE_ASPECT[0] <= die_aspect <= DIE_ASPECT[1]:
+            failures.append(f"{stage} die aspect {die_aspect:.4f}, goal {DIE_ASPECT[0]} to {DIE_ASPECT[1]}")
+        if not DIE_AREA[0] <= die_area <= DIE_AREA[1]:
+            failures.append(f"{stage} die area {die_area:.0f} um2, goal {DIE_AREA[0]:.0f} to {DIE_AREA[1]:.0f}")
         if stage == "floorplan":
             if totals["scan_flops"] == 0:
                 failures.append("floorplan has no scan flops; the utilization target counts them")
@@ -77,8 +83,8 @@ def main():
             print(f"  {failure}")
         print("OUTLINE FAIL")
         sys.exit(1)
-    print(f"OUTLINE PASS: aspect {ASPECT}:1 within {100 * ASPECT_TOLERANCE:.0f}%, floorplan utilization {UTILIZATION:.0f}% "
-          f"within {UTILIZATION_TOLERANCE:.0f} point")
+    print(f"OUTLINE PASS: die aspect {DIE_ASPECT[0]} to {DIE_ASPECT[1]}, die area {DIE_AREA[0]:.0f} to {DIE_AREA[1]:.0f} um2, "
+          f"floorplan utilization {UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} point")
 
 
 if __name__ == "__main__":

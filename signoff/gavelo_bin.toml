@@ -82,7 +82,9 @@ reason = "the snapshot is held while the request is raised and is captured only 
 
 # POWER
 # The chip grid feeds each rail at five TopMetal2 taps on the north edge and five on the south edge.
+# The points are the layout's own (power_taps.txt of the floorplan stage), and make measure-power-sources
+# holds them to the routed DEF's taps.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 230.24, 1378.02], ["TopMetal2", 650.24, 1378.02], ["TopMetal2", 1072.96, 1378.02], ["TopMetal2", 1498.05, 1378.02], ["TopMetal2", 1923.14, 1378.02], ["TopMetal2", 230.24, 9.24], ["TopMetal2", 650.24, 9.24], ["TopMetal2", 1072.96, 9.24], ["TopMetal2", 1498.05, 9.24], ["TopMetal2", 1923.14, 9.24]]
-sources.VSS = [["TopMetal2", 250.24, 1365.02], ["TopMetal2", 670.24, 1365.02], ["TopMetal2", 1092.96, 1365.02], ["TopMetal2", 1518.05, 1365.02], ["TopMetal2", 1943.14, 1365.02], ["TopMetal2", 250.24, 22.24], ["TopMetal2", 670.24, 22.24], ["TopMetal2", 1092.96, 22.24], ["TopMetal2", 1518.05, 22.24], ["TopMetal2", 1943.14, 22.24]]
+sources.VDD = [["TopMetal2", 230.24, 1366.68], ["TopMetal2", 652.48, 1366.68], ["TopMetal2", 1080.64, 1366.68], ["TopMetal2", 1508.80, 1366.68], ["TopMetal2", 1936.96, 1366.68], ["TopMetal2", 230.24, 9.24], ["TopMetal2", 652.48, 9.24], ["TopMetal2", 1080.64, 9.24], ["TopMetal2", 1508.80, 9.24], ["TopMetal2", 1936.96, 9.24]]
+sources.VSS = [["TopMetal2", 250.24, 1353.68], ["TopMetal2", 672.48, 1353.68], ["TopMetal2", 1100.64, 1353.68], ["TopMetal2", 1528.80, 1353.68], ["TopMetal2", 1956.96, 1353.68], ["TopMetal2", 250.24, 22.24], ["TopMetal2", 672.48, 22.24], ["TopMetal2", 1100.64, 22.24], ["TopMetal2", 1528.80, 22.24], ["TopMetal2", 1956.96, 22.24]]
