@@ -48,10 +48,40 @@ tee -quiet -variable setup_log {
     check_setup -verbose -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
 }
 puts $setup_log
-foreach line [split $setup_log "\n"] {
-    if {[string trim $line] ne ""} {
-        lappend problems "check_setup: [string trim $line]"
+
+# A register input that only an asynchronous pin reaches, bounded by set_max_delay alone (the
+# BIST request in func), is listed among the unconstrained endpoints though the bound times it.
+# Such an endpoint passes when its worst path is that bound.
+proc bounded_by_max_delay {pin_name} {
+    set pins [get_pins -quiet $pin_name]
+    if {[llength $pins] != 1} {
+        return 0
     }
+    set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    return [expr {[llength $paths] == 1 && [[lindex $paths 0] is_path_delay]}]
+}
+
+set section ""
+foreach line [split $setup_log "\n"] {
+    set text [string trim $line]
+    if {$text eq ""} {
+        continue
+    }
+    if {[regexp {unconstrained endpoint} $text]} {
+        set section unconstrained
+        set header $text
+        continue
+    }
+    if {$section eq "unconstrained" && ![regexp {^Warning} $text] && [bounded_by_max_delay $text]} {
+        puts "bounded by set_max_delay alone: $text"
+        continue
+    }
+    if {$section eq "unconstrained" && ![regexp {^Warning} $text]} {
+        lappend problems "check_setup: $header $text"
+        continue
+    }
+    set section ""
+    lappend problems "check_setup: $text"
 }
 
 # UNCONSTRAINED PATHS
