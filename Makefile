@@ -412,6 +412,15 @@ HANDOFF := build/handoff
 HANDOFF_LOGS := build/handoff_logs
 HANDOFF_DB := $(RESULTS)/6_final.odb
 HANDOFF_MODES := func shift bist capture
+# Timing models: func, and shift for the test modes. capture gives the same arcs as shift to
+# 0.2 ps on L12 (the scan flops' data and scan inputs are both checked whatever scan_en holds,
+# and both test modes clock everything on pix_clk at 40 ns), so the shift models stand for it,
+# and compare-models holds them to capture's flat timing too.
+HANDOFF_MODELS := func shift
+FLAT_MODES := func shift capture
+model_of_shift := shift
+model_of_capture := shift
+model_of_func := func
 HANDOFF_LIBS_slow := $(SLOW_LIBS)
 HANDOFF_LIBS_fast := $(FAST_LIBS)
 HANDOFF_SPEF_slow := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
@@ -422,7 +431,7 @@ HANDOFF_INPUTS := $(HANDOFF_DB) $(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.gds 
 view_session = VIEW_DB=$(HANDOFF_DB) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" VIEW_SPEF=$(HANDOFF_SPEF_$(1))
 final_db := $(HANDOFF_DB:$(CURDIR)/%=%)
 
-.PHONY: handoff check-views-bad
+.PHONY: handoff check-views-bad compare-models check-models-bad host-read check-host-bad
 
 handoff:
 	@for input in $(HANDOFF_INPUTS); do [ -f $$input ] || { echo "handoff: missing $$input"; exit 1; }; done
@@ -440,10 +449,10 @@ handoff:
 	VIEW_DB=$(HANDOFF_DB) VIEW_LEF=$(HANDOFF)/gavelo_bin.lef $(PNR) flow/write_abstract.tcl \
 	    > $(HANDOFF_LOGS)/abstract.log 2>&1 || { tail -10 $(HANDOFF_LOGS)/abstract.log; exit 1; }
 
-	$(foreach corner,slow fast,$(call view_session,$(corner)) VIEW_SDC=constraints/func.sdc \
-	    VIEW_LIBRARY=gavelo_bin_$(corner) VIEW_LIBERTY=$(HANDOFF)/gavelo_bin_$(corner).lib \
-	    $(PNR) flow/write_timing_view.tcl > $(HANDOFF_LOGS)/timing_view_$(corner).log 2>&1 \
-	    || { tail -10 $(HANDOFF_LOGS)/timing_view_$(corner).log; exit 1; };)
+	$(foreach mode,$(HANDOFF_MODELS),$(foreach corner,slow fast,$(call view_session,$(corner)) VIEW_SDC=constraints/$(mode).sdc \
+	    VIEW_LIBRARY=gavelo_bin_$(mode)_$(corner) VIEW_LIBERTY=$(HANDOFF)/gavelo_bin_$(mode)_$(corner).lib \
+	    $(PNR) flow/write_timing_view.tcl > $(HANDOFF_LOGS)/timing_view_$(mode)_$(corner).log 2>&1 \
+	    || { tail -10 $(HANDOFF_LOGS)/timing_view_$(mode)_$(corner).log; exit 1; };))
 
 	for mode in $(HANDOFF_MODES); do \
 	    $(call view_session,slow) VIEW_SDC=constraints/$$mode.sdc VIEW_SDC_OUT=$(HANDOFF)/gavelo_bin_$$mode.sdc \
@@ -458,7 +467,7 @@ handoff:
 	    --signoff-report $(SIGNOFF_OUT)/report.json --layout $(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.gds \
 	    --entry gavelo_bin.gds "copy of $(FINAL)/gavelo_bin.gds, the GDS with metal and active fill" \
 	    --entry gavelo_bin.lef "write_abstract_lef on $(final_db) (flow/write_abstract.tcl)" \
-	    $(foreach corner,slow fast,--entry gavelo_bin_$(corner).lib "write_timing_model, func mode, $(notdir $(HANDOFF_SPEF_$(corner):.spef=)) Liberty and extraction, on $(final_db) (flow/write_timing_view.tcl)") \
+	    $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,slow fast,--entry gavelo_bin_$(mode)_$(corner).lib "write_timing_model, $(mode) mode$(if $(filter shift,$(mode)), (stands for capture too)), $(notdir $(HANDOFF_SPEF_$(corner):.spef=)) Liberty and extraction, on $(final_db), derates and pulse width credit by flow/model_fixes.tcl (flow/write_timing_view.tcl)")) \
 	    --entry gavelo_bin.v "copy of $(FINAL)/gavelo_bin.v, the final netlist" \
 	    $(foreach corner,slow fast,--entry gavelo_bin_$(corner).spef "copy of $(HANDOFF_SPEF_$(corner)), the sign-off extraction") \
 	    $(foreach mode,$(HANDOFF_MODES),--entry gavelo_bin_$(mode).sdc "write_sdc after constraints/$(mode).sdc on $(final_db) (flow/write_mode_sdc.tcl)") \
@@ -467,11 +476,102 @@ handoff:
 	    --entry gavelo_bin_ir_drop.txt "scripts/measure_ir_drop.py on $(SIGNOFF_OUT)/report.json"
 
 	python3 scripts/check_views.py --lef $(HANDOFF)/gavelo_bin.lef --netlist $(HANDOFF)/gavelo_bin.v \
-	    --slow-lib $(HANDOFF)/gavelo_bin_slow.lib --fast-lib $(HANDOFF)/gavelo_bin_fast.lib
+	    $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,slow fast,--model $(mode) $(corner) $(HANDOFF)/gavelo_bin_$(mode)_$(corner).lib)) \
+	    --slow-spef $(HANDOFF)/gavelo_bin_slow.spef --fast-spef $(HANDOFF)/gavelo_bin_fast.spef
 
-# The view check must fail on a fast view with the slow view's delays (exit 1) and on a view
-# cut off inside its cell (exit 2).
+	$(MAKE) --no-print-directory compare-models
+	$(MAKE) --no-print-directory host-read
+
+# MODELS AGAINST FLAT TIMING
+# Each model's arcs against flat timing of the same paths on the final database, with the same
+# corner's Liberty and sign-off extraction and the same mode's constraints, read as the models
+# are written. The shift models are held to capture's flat timing as well. Tables and logs go
+# to HANDOFF_LOGS.
+compare-models:
+	@for input in $(HANDOFF_DB) $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) $(foreach mode,$(HANDOFF_MODELS),$(foreach corner,slow fast,$(HANDOFF)/gavelo_bin_$(mode)_$(corner).lib)); do \
+	    [ -f $$input ] || { echo "compare-models: missing $$input"; exit 1; }; done
+	@mkdir -p $(HANDOFF_LOGS)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,FLAT_DB=$(HANDOFF_DB) FLAT_LIBS="$(HANDOFF_LIBS_$(corner))" \
+	    FLAT_SPEF=$(HANDOFF_SPEF_$(corner)) FLAT_SDC=constraints/$(mode).sdc FLAT_MODE=$(mode) FLAT_CORNER=$(corner) \
+	    FLAT_TABLE=$(HANDOFF_LOGS)/flat_$(mode)_$(corner).txt $(PNR) flow/flat_arcs.tcl > $(HANDOFF_LOGS)/flat_$(mode)_$(corner).log 2>&1 \
+	    || { tail -10 $(HANDOFF_LOGS)/flat_$(mode)_$(corner).log; exit 1; };))
+	python3 scripts/compare_models.py \
+	    $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,--pair $(HANDOFF)/gavelo_bin_$(model_of_$(mode))_$(corner).lib $(HANDOFF_LOGS)/flat_$(mode)_$(corner).txt)) \
+	    > $(HANDOFF_LOGS)/compare_models.log 2>&1; status=$$?; grep -v "^  not held" $(HANDOFF_LOGS)/compare_models.log; exit $$status
+
+# The view check must fail on a fast view with the slow view's delays (exit 1), on a view cut
+# off inside its cell (exit 2), on SPEF copies of the same content (exit 1) and on shift models
+# without scan arcs (exit 1), and pass the case's good views. The models check must fail on a
+# model arc 8% off flat (exit 1), on a model without one of its arcs and on a flat table that
+# does not parse (exit 2), and pass the case's good model. Neither needs a layout.
+VIEWS_BAD := tests/cases/views_bad
+views_args = --lef $(VIEWS_BAD)/block.lef --netlist $(VIEWS_BAD)/netlist.v --slow-spef $(VIEWS_BAD)/slow.spef
+MODELS_BAD := tests/cases/models_bad
+
 check-views-bad:
 	@mkdir -p $(MEASURE)
-	$(call expect_exit,views_bad,python3 scripts/check_views.py --lef tests/cases/views_bad/block.lef --netlist tests/cases/views_bad/netlist.v --slow-lib tests/cases/views_bad/slow.lib --fast-lib tests/cases/views_bad/fast.lib,1)
-	$(call expect_exit,views_unreadable,python3 scripts/check_views.py --lef tests/cases/views_bad/block.lef --netlist tests/cases/views_bad/netlist.v --slow-lib tests/cases/views_bad/slow.lib --fast-lib tests/cases/views_bad/broken.lib,2)
+	python3 scripts/check_views.py $(views_args) --fast-spef $(VIEWS_BAD)/fast.spef --model func slow $(VIEWS_BAD)/slow.lib --model func fast $(VIEWS_BAD)/good_fast.lib \
+	    --model shift slow $(VIEWS_BAD)/shift_slow.lib --model shift fast $(VIEWS_BAD)/shift_fast.lib > $(MEASURE)/views_good.log 2>&1 \
+	    || { cat $(MEASURE)/views_good.log; echo "views_good: the good views failed"; exit 1; }
+	@echo "views_good: the good views pass, as they must"
+	$(call expect_exit,views_bad,python3 scripts/check_views.py $(views_args) --fast-spef $(VIEWS_BAD)/fast.spef --model func slow $(VIEWS_BAD)/slow.lib --model func fast $(VIEWS_BAD)/fast.lib --model shift slow $(VIEWS_BAD)/shift_slow.lib --model shift fast $(VIEWS_BAD)/shift_fast.lib,1)
+	grep -q "func: no output's fast clock-to-output" $(MEASURE)/views_bad.log
+	$(call expect_exit,views_unreadable,python3 scripts/check_views.py $(views_args) --fast-spef $(VIEWS_BAD)/fast.spef --model func slow $(VIEWS_BAD)/slow.lib --model func fast $(VIEWS_BAD)/broken.lib,2)
+	$(call expect_exit,views_same_spef,python3 scripts/check_views.py $(views_args) --fast-spef $(VIEWS_BAD)/fast_copy.spef --model func slow $(VIEWS_BAD)/slow.lib --model func fast $(VIEWS_BAD)/good_fast.lib --model shift slow $(VIEWS_BAD)/shift_slow.lib --model shift fast $(VIEWS_BAD)/shift_fast.lib,1)
+	grep -q "SPEF copies have the same content" $(MEASURE)/views_same_spef.log
+	$(call expect_exit,views_no_scan_arcs,python3 scripts/check_views.py $(views_args) --fast-spef $(VIEWS_BAD)/fast.spef --model func slow $(VIEWS_BAD)/slow.lib --model func fast $(VIEWS_BAD)/good_fast.lib --model shift slow $(VIEWS_BAD)/shift_slow.lib --model shift fast $(VIEWS_BAD)/shift_fast_no_scan.lib,1)
+	grep -q "shift fast view gives scan_out\[0\] no clock-to-output arc" $(MEASURE)/views_no_scan_arcs.log
+
+check-models-bad:
+	@mkdir -p $(MEASURE)
+	python3 scripts/compare_models.py --pair $(MODELS_BAD)/model.lib $(MODELS_BAD)/flat.txt > $(MEASURE)/models_good.log 2>&1 \
+	    || { cat $(MEASURE)/models_good.log; echo "models_good: the good model failed"; exit 1; }
+	@echo "models_good: the good model passes, as it must"
+	$(call expect_exit,models_bad,python3 scripts/compare_models.py --pair $(MODELS_BAD)/model_scaled.lib $(MODELS_BAD)/flat.txt,1)
+	grep -q "OUTSIDE clock_to_output_max px_ready" $(MEASURE)/models_bad.log
+	$(call expect_exit,models_arc_missing,python3 scripts/compare_models.py --pair $(MODELS_BAD)/model_no_hold.lib $(MODELS_BAD)/flat.txt,2)
+	grep -q "MISSING flat arc hold px_valid" $(MEASURE)/models_arc_missing.log
+	$(call expect_exit,models_unreadable,python3 scripts/compare_models.py --pair $(MODELS_BAD)/model.lib $(MODELS_BAD)/flat_broken.txt,2)
+
+# CHIP-LEVEL READ
+# The chip reads the abstract and the timing models into a host die a margin larger than
+# the block, one session a model. Every signal pin must route to the host edge, every
+# supply tap must meet a TopMetal2 strap of its own net, and one path into and one out of
+# the block must be timed through the model's arcs.
+HOST_OUT := $(HANDOFF_LOGS)/host
+HOST_FUNC_LIBS ?= $(HANDOFF)/gavelo_bin_func_slow.lib $(HANDOFF)/gavelo_bin_func_fast.lib
+HOST_SHIFT_LIBS ?= $(HANDOFF)/gavelo_bin_shift_slow.lib $(HANDOFF)/gavelo_bin_shift_fast.lib
+host_env = HOST_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef HOST_RC=$(PLATFORM_DIR)/setRC.tcl \
+    HOST_LEF=$(1) HOST_LIBERTY=$(2) HOST_SDC=$(3) HOST_INPUT='$(4)' HOST_OUTPUT='$(5)' HOST_DIR=$(6)
+# Mode, model, input port and output port of one session.
+host_session = name=$(1)_$$(basename $(2) .lib); \
+    $(call host_env,$(HANDOFF)/gavelo_bin.lef,$(2),$(HANDOFF)/gavelo_bin_$(1).sdc,$(3),$(4),$(HOST_OUT)/$$name) \
+    $(PNR) flow/host_read.tcl > $(HOST_OUT)/$$name.log 2>&1; status=$$?; \
+    grep -e "^HOST" -e "] host: " $(HOST_OUT)/$$name.log; echo "host-read: $$name exit $$status"; [ $$status -eq 0 ]
+
+host-read:
+	@mkdir -p $(HOST_OUT)
+	@for lib in $(HOST_FUNC_LIBS); do $(call host_session,func,$$lib,px_valid,m_axis_tvalid) || exit 1; done
+	@for lib in $(HOST_SHIFT_LIBS); do $(call host_session,shift,$$lib,scan_in[0],scan_out[0]) || exit 1; done
+
+# The read must pass on the good case, fail on a pin under the obstruction, a tap that no
+# strap meets and a model without a setup or a clock-to-output arc (exit 1), and stop on
+# a model cut off inside its cell (exit 2).
+HOST_CASES := tests/cases/host_bad
+host_case = $(call host_env,$(HOST_CASES)/$(1),$(HOST_CASES)/$(2),$(HOST_CASES)/func.sdc,px_valid,m_axis_tvalid,$(MEASURE)/$(3)) \
+    $(PNR) flow/host_read.tcl
+
+check-host-bad:
+	@mkdir -p $(MEASURE)
+	@$(call host_case,block.lef,slow.lib,host_good) > $(MEASURE)/host_good.log 2>&1 || { tail -5 $(MEASURE)/host_good.log; exit 1; }
+	@echo "host_good: $$(tail -1 $(MEASURE)/host_good.log)"
+	$(call expect_exit,host_pin_buried,$(call host_case,pin_buried.lef,slow.lib,host_pin_buried),1)
+	@grep -q "HOST FAULT: routing violation left.*px_valid" $(MEASURE)/host_pin_buried.log || { echo "host_pin_buried: no fault at px_valid"; exit 1; }
+	$(call expect_exit,host_tap_shifted,$(call host_case,tap_shifted.lef,slow.lib,host_tap_shifted),1)
+	@grep -q "HOST FAULT: VSS tap .*no VSS strap" $(MEASURE)/host_tap_shifted.log || { echo "host_tap_shifted: no fault at the VSS tap"; exit 1; }
+	$(call expect_exit,host_no_setup_arc,$(call host_case,block.lef,no_setup_arc.lib,host_no_setup_arc),1)
+	@grep -q "HOST FAULT: px_valid: no setup arc" $(MEASURE)/host_no_setup_arc.log || { echo "host_no_setup_arc: no fault at px_valid"; exit 1; }
+	$(call expect_exit,host_no_output_arc,$(call host_case,block.lef,no_output_arc.lib,host_no_output_arc),1)
+	@grep -q "HOST FAULT: m_axis_tvalid: no clock-to-output arc" $(MEASURE)/host_no_output_arc.log || { echo "host_no_output_arc: no fault at m_axis_tvalid"; exit 1; }
+	$(call expect_exit,host_cut_off,$(call host_case,block.lef,cut_off.lib,host_cut_off),2)
+	@echo "check-host-bad: every bad case failed for its own fault"

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -10,6 +11,10 @@ FAST_RATIO = 0.8
 SUPPLIES = ["VDD", "VSS"]
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 CLOCK_ARCS = {"rising_edge", "falling_edge"}
+CHECK_ARCS = {"setup_rising", "setup_falling", "hold_rising", "hold_falling"}
+# The models of the test modes must let a chip time its scan chains through the block.
+TEST_MODES = {"shift", "capture"}
+CORNERS = ("slow", "fast")
 
 
 class CannotRead(Exception):
@@ -166,7 +171,8 @@ def first_value(table):
 
 
 def liberty_cell(path, top):
-    """The library's name, {pin: direction}, {output: clock-to-output in ns} and the pg pins."""
+    """The library's name, {pin: direction}, {output: clock-to-output in ns}, the pg pins and
+    {input: {"setup", "hold"}} of its constraint arcs."""
     root = parse_liberty(path)
     libraries = root.children("library")
     if len(libraries) != 1:
@@ -184,12 +190,15 @@ def liberty_cell(path, top):
 
     pins = {}
     clock_to_output = {}
+    checks = {}
 
     def add_pin(group, name, inherited):
         direction = group.attributes.get("direction", inherited)
         pins[name] = direction
         times = []
         for arc in group.children("timing"):
+            if arc.attributes.get("timing_type") in CHECK_ARCS:
+                checks.setdefault(name, set()).add(arc.attributes["timing_type"].split("_")[0])
             if arc.attributes.get("timing_type") not in CLOCK_ARCS:
                 continue
             for table in arc.groups:
@@ -217,7 +226,7 @@ def liberty_cell(path, top):
             for bit in range(low, high + step, step):
                 add_pin(bus, f"{name}[{bit}]", direction)
     supplies = [pin.args[0] for pin in cell.children("pg_pin") if pin.args]
-    return library.args[0] if library.args else "", pins, clock_to_output, supplies
+    return library.args[0] if library.args else "", pins, clock_to_output, supplies, checks
 
 
 # CHECKS
@@ -282,12 +291,62 @@ def check_corners(slow, fast):
     return problems, (example, slow[example], fast[example], len(clear), len(common))
 
 
+def check_scan(label, ports, clock_to_output, checks):
+    """A test-mode model must time every scan_out bit from its clock and every scan_in bit against it."""
+    problems = []
+    scan_outs = sorted(name for name in ports if re.fullmatch(r"scan_out(\[\d+\])?", name))
+    scan_ins = sorted(name for name in ports if re.fullmatch(r"scan_in(\[\d+\])?", name))
+    if not scan_outs or not scan_ins:
+        problems.append(f"{label} view: the netlist has {len(scan_ins)} scan_in and {len(scan_outs)} scan_out ports")
+    for name in scan_outs:
+        if name not in clock_to_output:
+            problems.append(f"{label} view gives {name} no clock-to-output arc")
+    for name in scan_ins:
+        missing = {"setup", "hold"} - checks.get(name, set())
+        if missing:
+            problems.append(f"{label} view gives {name} no {' and no '.join(sorted(missing))} arc")
+    return problems
+
+
+# SPEF
+def spef_digest(path):
+    """sha256 of a SPEF file, which must start as one."""
+    digest = hashlib.sha256()
+    try:
+        with open(path, "rb") as stream:
+            head = stream.read(1 << 20)
+            if not head.lstrip().startswith(b"*SPEF"):
+                raise CannotRead(f"{path}: does not start with *SPEF")
+            digest.update(head)
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                digest.update(block)
+    except OSError as error:
+        raise CannotRead(f"{path}: {error.strerror}")
+    return digest.hexdigest()
+
+
+def spef_unit_lines(slow, fast):
+    """The differing lines of two SPEF files when they differ in their unit lines alone, else None."""
+    differing = []
+    with open(slow, "rb") as first, open(fast, "rb") as second:
+        for one, other in zip(first, second):
+            if one != other:
+                if not one.startswith((b"*C_UNIT", b"*R_UNIT", b"*T_UNIT", b"*L_UNIT", b"*DATE")):
+                    return None
+                differing.append((one.decode().strip(), other.decode().strip()))
+        if first.read(1) or second.read(1):
+            return None
+    return differing
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Checks the block's abstract and timing views against its netlist.")
+    parser = argparse.ArgumentParser(description="Checks the block's abstract, timing views and extraction copies against its netlist.")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--slow-lib", required=True)
-    parser.add_argument("--fast-lib", required=True)
+    parser.add_argument("--model", nargs=3, action="append", required=True, metavar=("MODE", "CORNER", "LIBERTY"),
+                        help="a timing model and the mode and corner it was written for; every one given is checked")
+    parser.add_argument("--slow-spef", required=True)
+    parser.add_argument("--fast-spef", required=True)
     parser.add_argument("--top", default="gavelo_bin")
     parser.add_argument("--supplies", nargs="+", default=SUPPLIES)
     args = parser.parse_args()
@@ -295,31 +354,66 @@ def main():
     try:
         ports = netlist_ports(args.netlist, args.top)
         pins = lef_pins(args.lef, args.top)
-        slow_name, slow_pins, slow_times, slow_pg = liberty_cell(args.slow_lib, args.top)
-        fast_name, fast_pins, fast_times, fast_pg = liberty_cell(args.fast_lib, args.top)
+        models = {}
+        for mode, corner, path in args.model:
+            if corner not in CORNERS:
+                raise CannotRead(f"{path}: corner {corner} is not one of {', '.join(CORNERS)}")
+            if (mode, corner) in models:
+                raise CannotRead(f"{path}: a second {mode} model at the {corner} corner")
+            models[(mode, corner)] = (path, *liberty_cell(path, args.top))
+        spefs = {corner: spef_digest(path) for corner, path in (("slow", args.slow_spef), ("fast", args.fast_spef))}
     except CannotRead as error:
         print(f"check_views: cannot read: {error}")
         sys.exit(2)
 
     problems = check_lef(pins, ports, args.supplies)
-    problems += check_liberty("slow", slow_pins, ports, args.supplies, slow_pg)
-    problems += check_liberty("fast", fast_pins, ports, args.supplies, fast_pg)
-    if slow_name == fast_name:
-        problems.append(f"both views name their library {slow_name}")
-    corner_problems, example = check_corners(slow_times, fast_times)
-    problems += corner_problems
+    names = {}
+    for (mode, corner), (path, name, model_pins, times, pg, checks) in sorted(models.items()):
+        label = f"{mode} {corner}"
+        problems += check_liberty(label, model_pins, ports, args.supplies, pg)
+        if mode in TEST_MODES:
+            problems += check_scan(label, ports, times, checks)
+        names.setdefault(name, []).append(label)
+    for name, labels in sorted(names.items()):
+        if len(labels) > 1:
+            problems.append(f"the {' and the '.join(labels)} views all name their library {name}")
+    examples = []
+    for mode in sorted({mode for mode, _ in models}):
+        if any((mode, corner) not in models for corner in CORNERS):
+            problems.append(f"mode {mode} has no {' and no '.join(c for c in CORNERS if (mode, c) not in models)} model")
+            continue
+        corner_problems, example = check_corners(models[(mode, "slow")][3], models[(mode, "fast")][3])
+        problems += [f"{mode}: {problem}" for problem in corner_problems]
+        if example:
+            examples.append((mode, example))
+
+    # Each copy must be its own corner's extraction, so the two may not be the same file.
+    if spefs["slow"] == spefs["fast"]:
+        problems.append(f"the slow and fast SPEF copies have the same content (sha256 {spefs['slow']}): "
+                        "one corner's extraction stands for both")
 
     # REPORT
     inputs = sum(direction == "input" for direction in ports.values())
     print(f"netlist: {len(ports)} ports ({inputs} inputs, {len(ports) - inputs} outputs)")
     supply_pins = [name for name in pins if name in args.supplies]
     print(f"LEF: {len(pins)} pins, {len(supply_pins)} of them supplies")
-    print(f"slow view {slow_name}: {len(slow_pins)} pins, {len(slow_times)} outputs with clock-to-output arcs")
-    print(f"fast view {fast_name}: {len(fast_pins)} pins, {len(fast_times)} outputs with clock-to-output arcs")
-    if example:
-        name, slow_time, fast_time, clear, common = example
-        print(f"clock-to-output of {name}: {slow_time:.3f} ns slow, {fast_time:.3f} ns fast; "
+    for (mode, corner), (path, name, model_pins, times, pg, checks) in sorted(models.items()):
+        scan = ""
+        if mode in TEST_MODES:
+            scan_outs = [n for n in ports if n.startswith("scan_out") and n in times]
+            scan_ins = [n for n in ports if n.startswith("scan_in") and checks.get(n) == {"setup", "hold"}]
+            scan = f", scan_out with arcs {len(scan_outs)}, scan_in with setup and hold {len(scan_ins)}"
+        print(f"{mode} {corner} view {name}: {len(model_pins)} pins, {len(times)} outputs with clock-to-output arcs{scan}")
+    for mode, (name, slow_time, fast_time, clear, common) in examples:
+        print(f"{mode}: clock-to-output of {name}: {slow_time:.3f} ns slow, {fast_time:.3f} ns fast; "
               f"{clear} of {common} outputs at most {FAST_RATIO} times slow")
+    print(f"SPEF copies: slow sha256 {spefs['slow'][:16]}, fast sha256 {spefs['fast'][:16]}")
+    if spefs["slow"] != spefs["fast"]:
+        # The sign-off writes each corner as the one extraction with its own capacitance unit, so
+        # the copies may be of one size; said here, so that no one takes them for one file.
+        units = spef_unit_lines(args.slow_spef, args.fast_spef)
+        if units:
+            print("SPEF copies differ in their unit lines alone: " + "; ".join(f"slow '{a}', fast '{b}'" for a, b in units))
     if problems:
         for problem in problems[:40]:
             print(f"  {problem}")

@@ -44,6 +44,8 @@ step reset_xcheck make xcheck
 step reset_xcheck_bad_input make xcheck-bad
 step measurement_bad_inputs make measure-bad
 step views_check_bad_input make check-views-bad
+step models_check_bad_input make check-models-bad
+step host_read_check_bad_input make check-host-bad
 
 echo "ci: ${passed} passed, ${failed} failed${failed_steps:+ (${failed_steps# })}"
 [ "${failed}" -eq 0 ]

@@ -46,6 +46,22 @@ MACRO gavelo_bin
         RECT 50.00 0 50.20 0.72 ;
     END
   END px_ready
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT 60.00 0 60.20 0.72 ;
+    END
+  END scan_in[0]
+  PIN scan_out[0]
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER Metal2 ;
+        RECT 70.00 0 70.20 0.72 ;
+    END
+  END scan_out[0]
   PIN VDD
     DIRECTION INOUT ;
     USE POWER ;

@@ -1,5 +1,5 @@
 /* Written by make_case.py */
-library (gavelo_bin_fast) {
+library (gavelo_bin_func_fast) {
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);
@@ -11,11 +11,31 @@ library (gavelo_bin_fast) {
     index_1("0,0.5");
     index_2("0.005,0.1");
   }
+  lu_table_template(template_2) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("0,0.5");
+    index_2("0,0.5");
+  }
   type ("px_data") {
     base_type : array;
     data_type : bit;
     bit_width : 2;
     bit_from : 1;
+    bit_to : 0;
+  }
+  type ("scan_in") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 1;
+    bit_from : 0;
+    bit_to : 0;
+  }
+  type ("scan_out") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 1;
+    bit_from : 0;
     bit_to : 0;
   }
   cell ("gavelo_bin") {
@@ -46,6 +66,20 @@ library (gavelo_bin_fast) {
       }
       pin("px_data[0]") {
         direction : input;
+      }
+    }
+    bus("scan_in") {
+      bus_type : scan_in;
+      direction : input;
+      pin("scan_in[0]") {
+        direction : input;
+      }
+    }
+    bus("scan_out") {
+      bus_type : scan_out;
+      direction : output;
+      pin("scan_out[0]") {
+        direction : output;
       }
     }
     

@@ -1,5 +1,5 @@
 /* Written by make_case.py */
-library (gavelo_bin_slow) {
+library (gavelo_bin_func_slow) {
   delay_model : table_lookup;
   time_unit : "1ns";
   capacitive_load_unit (1,pF);
@@ -11,11 +11,31 @@ library (gavelo_bin_slow) {
     index_1("0,0.5");
     index_2("0.005,0.1");
   }
+  lu_table_template(template_2) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("0,0.5");
+    index_2("0,0.5");
+  }
   type ("px_data") {
     base_type : array;
     data_type : bit;
     bit_width : 2;
     bit_from : 1;
+    bit_to : 0;
+  }
+  type ("scan_in") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 1;
+    bit_from : 0;
+    bit_to : 0;
+  }
+  type ("scan_out") {
+    base_type : array;
+    data_type : bit;
+    bit_width : 1;
+    bit_from : 0;
     bit_to : 0;
   }
   cell ("gavelo_bin") {
@@ -48,18 +68,32 @@ library (gavelo_bin_slow) {
         direction : input;
       }
     }
+    bus("scan_in") {
+      bus_type : scan_in;
+      direction : input;
+      pin("scan_in[0]") {
+        direction : input;
+      }
+    }
+    bus("scan_out") {
+      bus_type : scan_out;
+      direction : output;
+      pin("scan_out[0]") {
+        direction : output;
+      }
+    }
     pin("px_ready") {
       direction : output;
       timing() {
         related_pin : "pix_clk";
         timing_type : rising_edge;
         cell_rise(template_1) {
- values("2.91,3.12",\
- "2.98,3.19");
+ values("2.910,3.120",\
+ "2.980,3.190");
         }
         cell_fall(template_1) {
- values("2.85,3.04",\
- "2.92,3.11");
+ values("2.850,3.040",\
+ "2.920,3.110");
         }
       }
     }
