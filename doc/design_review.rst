@@ -114,3 +114,48 @@ L8    medium    No BIST run would notice a test that      The bist_fault run put
                 skips the checkerboard or the solid       neighbouring bits into the accumulators and   mutant 31
                 background (mutant 31).                   bounds BIST's length from below.
 ====  ========  ========================================  ============================================  ====================================
+
+Closure review
+--------------
+
+The layout of sign-off pass 4 (L12) was read again against the requirements and the chip team's needs. Each fault was shown on L12 or its views, and the last column names the run or check that covers the fix.
+
+====  ========  ========================================  ============================================  ====================================
+Id    Severity  Failing case                              Fix, or reason for none                       Covered by
+====  ========  ========================================  ============================================  ====================================
+C1    high      The die, which the chip sees as the       The floorplan generator applies the aspect    make measure-outline and the CI
+                block's outline, was 1.576:1. The aspect  to the die: 2,201.28 x 1,375.92 um, 1.600:1, floorplan check (both fail on their
+                was applied to the core, and the ring     53.14% at the floorplan.                      bad outlines and on L12's die
+                margin is the same on every side.                                                       aspect); layout L13; sign-off goals
+C2    medium    The Metal5 straps over the logic joined   The straps are taken off the logic and kept   layouts L12s and L13
+                TopMetal1 alone and fed no cell (at most  over the macros.                              (runs/layout.rst); sign-off ir
+                0.070 mA a segment on L12), while they
+                took Metal5 tracks in the read buses'
+                band.
+C3    low       mbist_en was held by case analysis in     Bounded in func like the resets, by a         sign-off crossings, constrained and
+                every mode, so its wire to the BIST       maximum delay of one pixel clock period and   slack on L13; make ci-place
+                synchronizer was timed in none.           no hold check; constant in bist and test.
+C4    medium    The func timing models gave the eight     Models for func and shift at both corners;    make handoff (check_views.py);
+                scan_out ports no arc, so the chip could  shift stands for capture, whose arcs match.   make host-read
+                not time its scan chains through the
+                block.
+C5    high      The model writer leaves the derates out   flow/model_fixes.tcl corrects each model in   make compare-models (every arc
+                of its delay arcs (clock-to-output 205    the session that writes it.                   within 20 ps of flat timing)
+                ps early on L12), the reconvergence
+                credit out of its pulse widths, and
+                times the resets against the clock.
+C6    low       The slow and fast SPEF copies have the    None needed: the sign-off writes one          check_views.py fails on equal
+                same size to the byte, so they could be   extraction with a capacitance unit of its     copies (make check-views-bad)
+                one file twice.                           own a corner (1.12 and 0.88 pF). The copies
+                                                          differ in that line alone.
+C7    low       In the host read of L12's views a chip    None in the block: the abstract gives every   make host-read (warns of any net
+                wire on Metal3 at apb_pwdata[29] broke    pin's antenna areas, which the chip's         the host leaves over the ratio);
+                the antenna ratio (287.9 against 200),    antenna repair must read. On L13 the host's   doc/integration.rst
+                since the block's own wire counted 197.8  repair cleared five such nets by routing
+                of it.                                    them again on other layers.
+C8    medium    The first mutant draw is caught 25 of 30  None found. Their proofs end on bounds that   sign-off mutants; runs/mutants.rst
+                times against 26. Survivors 3, 9, 11, 14  do not scale with the time-outs (eight        (patience 4 and 16, the proof logs);
+                and 15 change no output that any allowed  frames, 20 s of CPU, or a counterexample      signoff/pending
+                input reaches, and the check leaves them  with the macros cut out), and the design
+                undecided.                                and the draw stay as they are.
+====  ========  ========================================  ============================================  ====================================

@@ -28,4 +28,27 @@ Each was read against the RTL and the specification. Survivors 3, 9, 11, 14 and 
 - **99** (full-resolution gate forced on). It only adds loads of beat and transport registers while they are not valid, and they are read only when valid.
 Survivor 31 of the earlier passes (``march_end`` in ``gb_mbist`` inverted) ended March C- as soon as the checkerboard background began. No run noticed, since a stuck-at bit is found under either background. The ``bist_fault`` run now puts a stuck-at-1 bit into the line-buffer and staging macros and a bridge into the accumulators, a wired AND of two neighbouring bits of one word, which only the checkerboard background finds. It also holds BIST to at least 5,120 edges, ten accesses to each of 256 words in each background, since a test that skipped the solid background would still find every stuck-at bit. Mutant 31 now fails that run (BIST_FAIL_MAP 0xCFF after 2,586 edges).
 
-A mutant run with every tool time-out four times as long (``patience = 4`` in a scratch configuration) left the same survivors undecided. With survivors 3, 9, 11, 14 and 15 out of reach of any test, the first draw cannot reach 26 of 30. It stays in ``signoff/pending``.
+Attempts on the survivors
+-------------------------
+
+Three attempts have missed the 26th mutant:
+
+- Directed runs for each survivor that a test could reach (the list above). None of 3, 9, 11, 14 and 15 changes an output under an allowed input, so no test can catch them.
+- ``patience = 4`` in a scratch configuration, every tool time-out four times as long (``build/mut_p4``).
+- ``patience = 16`` (``build/mut_p16``, 80 s, testbench of commit ``e2e7a6b``): 25 of 30 and 18 of 20 again, with the same survivors.
+
+The proof logs of the last run show why a longer time-out does not help. Each survivor's equivalence proof ends on a bound that patience leaves as it is. The proof command was the same at patience 4 and 16, with a CPU limit of 20 s.
+
+========  ===============================================================
+Survivor  How its proof ended
+========  ===============================================================
+3         not equivalent in the first frame; the proof cuts instances out,
+          so the round trip through the accumulator macro that restores
+          the bit is not part of it
+9         the eight-frame bound, then the 20 s CPU limit during induction
+11, 14    the eight-frame bound ("No output failed in 7 frames")
+15        a counterexample of the combinational check ("The network is
+          combinational", SATISFIABLE)
+========  ===============================================================
+
+The design and the draw stay as they are, so the first draw stays at 25 of 30 against 26, and the item stays in ``signoff/pending``.
