@@ -25,6 +25,8 @@ P3      sign-off          +0.818     0.00      +0.080                 0 deck    
 L11     filled GDS        +0.865     0.00      +0.087     none        0 router        673,251          runs/layout.rst
 L12     filled GDS        +0.862     0.00      +0.078     none        0 router        672,823          runs/layout.rst
 P4      sign-off          +0.717     0.00      +0.064                 0 deck          672,823          runs/signoff_pass4.rst
+L12s    filled GDS        +0.810     0.00      +0.037     none        0 router        675,394          runs/layout.rst
+L13     filled GDS        +0.881     0.00      +0.085     none        0 router        668,927          runs/layout.rst
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off run (pass 4, the first ``make signoff`` from a clean checkout), which the sign-off's ``record`` check compares with later runs. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors, and ``runs/handoff.rst`` the hand-off views of L10 (run H1) and of pass 4 (run H2).

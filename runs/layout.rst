@@ -38,6 +38,8 @@ L9     filled GDS      +0.885    0.00    +0.087    none                      0  
 L10    filled GDS      +0.864    0.00    +0.083    none                      0             not read        buffers kept; Metal3 fill at 0.5 um
 L11    filled GDS      +0.865    0.00    +0.087    none, 2,747 edges tight   0             673,251 um2     halo rows cut clear of the macro NWell
 L12    filled GDS      +0.862    0.00    +0.078    none, 2,590 edges tight   0             672,823 um2     taps reach the die edge
+L12s   filled GDS      +0.810    0.00    +0.037    none, 2,245 edges tight   0             675,394 um2     no Metal5 straps over the logic
+L13    filled GDS      +0.881    0.00    +0.085    none, 1,905 edges tight   0             668,927 um2     die at 1.6:1, new frozen outline
 =====  ==============  ========  ======  ========  ========================  ============  ==============  ==========================================
 
 Run L1
@@ -510,3 +512,60 @@ Not done or not checked
   netlist's structure. The layout runs check no equivalence; the sign-off passes prove
   the final netlist equal to the RTL.
 - Metal fill is in the GDS alone. Its coupling to the signal wires is not in the timing.
+
+Run L12s
+--------
+
+L12's outline and netlist with the Metal5 straps taken off the logic (``flow/pdn.tcl``), to
+see what the straps did apart from the outline. The straps joined TopMetal1 alone: the rails
+run across as they do, and reach TopMetal1 through their own via stacks. In the drop analysis
+of sign-off pass 4 on L12 (``scripts/strap_current.py`` on ``ir/NET.current.csv`` of
+``build/so_L12``) they carried only the current that runs between TopMetal1 straps::
+
+    build/so_L12/ir/VDD.current.csv: Metal5 over the macros: 2193 segments, sum 27.2697 mA, largest 0.1761 mA
+    build/so_L12/ir/VDD.current.csv: Metal5 over the logic: 712 segments, sum 4.9758 mA, largest 0.0701 mA
+    build/so_L12/ir/VSS.current.csv: Metal5 over the logic: 720 segments, sum 3.6689 mA, largest 0.0185 mA
+    build/so_L12/ir/VDD.current.csv: TopMetal1 over the logic: 4181 segments, sum 1435.3110 mA, largest 1.6530 mA
+
+L12s's drop comes from the sign-off's ``power`` and ``ir`` checks alone (``build/so_L12s``,
+with L12's supply points), L12's from pass 4 and L13's from its whole sign-off
+(``build/so_L13``). The Metal5 figures are the final congestion report of global
+routing, where the capacity is what the flow's reserve leaves.
+
+=====================================  ===========  ===========  ===========
+Figure                                 L12          L12s         L13
+=====================================  ===========  ===========  ===========
+Metal5 capacity (tracks)               701,874      750,892      749,651
+Metal5 usage                           23.17%       24.01%       22.99%
+Metal5 congested edges                 1,293        1,212        846
+Edges over the adjusted capacity       2,590        2,245        1,905
+Static drop at the workload, VDD       0.227%       0.237%       0.217%
+Static drop at the workload, VSS       0.172%       0.174%       0.174%
+Workload power                         52.4 mW      52.7 mW      52.4 mW
+=====================================  ===========  ===========  ===========
+
+Taking the straps off gave Metal5 7% more capacity and cut the edges over the adjusted
+capacity by 13%, for 0.010 points more drop on VDD. Setup and hold moved within the spread of
+a new placement (the flow's own figures above). ``make layout`` took 8 min 41 s.
+
+Run L13
+-------
+
+The die is now the 1.6:1 rectangle (``doc/plan.rst``): 2,201.28 x 1,375.92 um with a core of
+2,140.80 x 1,315.44 um, 53.14% at the floorplan, against 2,185.92 x 1,387.26 um and 1.576:1
+before. The core is 15.36 um wider and 11.34 um lower, so the east stacks move east and the
+north pairs move down, and the band between the line-buffer and north stacks is 334.8 um
+high. The Metal5 straps stay off the logic, and ``mbist_en`` is timed in func.
+
+``make layout`` took 8 min 46 s. Routed DEF ``55186d49b6a24192``, filled GDS
+``bac9d9bd19a0a24b``. The router left no violation, and the density deck no marker. Every
+layout measurement passes (``build/own_L13.log``): decap 91.91% of the free area with no empty
+site, spares 3.83% with the farthest cell 98.2 um from a group, TopMetal2 lines 5.000 um
+apart, and each sign-off supply point on its own tap. Hold cells at the macro inputs fell
+from 169 to 54, and hold cells in all from 499 to 328.
+
+The whole sign-off on L13 in the project tree (``build/so_L13``, 23 min) passed every
+timing, electrical, physical and functional check. It failed the ``goals`` check on the
+pending die-aspect row, which no longer fails and was then removed, and ``record`` on figures
+that the outline moves (wire length 3.30 against 3.46 m, exceptions 21 against 20 with the
+``mbist_en`` bound). Sign-off pass 5 records them (``runs/signoff_pass5.rst``).
