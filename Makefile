@@ -184,11 +184,10 @@ $(FINAL)/gavelo_bin.gds: $(RESULTS)/6_final.gds flow/metal_fill.py
 # PICTURE OF THE ROUTED LAYOUT
 layout-picture: doc/layout.png
 
-doc/layout.png: $(FINAL)/gavelo_bin.def flow/layout_picture.tcl
+doc/layout.png: $(FINAL)/gavelo_bin.def flow/layout_picture.py
 	@mkdir -p $(REPORTS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/gavelo_bin.def PICTURE_LEFS="$(CELL_LEFS)" PICTURE=$@ \
-	    openroad -no_init -threads $(NUM_CORES) -exit flow/layout_picture.tcl > $(REPORTS)/layout_picture.log 2>&1 \
-	    || (tail -10 $(REPORTS)/layout_picture.log; exit 1)
+	python3 flow/layout_picture.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --out $@ \
+	    > $(REPORTS)/layout_picture.log 2>&1 || (tail -10 $(REPORTS)/layout_picture.log; exit 1)
 	python3 -c "import os, sys; size = os.path.getsize('$@'); print('$@', size, 'bytes'); sys.exit(size > 300000)"
 
 # LAYOUT FIGURES
