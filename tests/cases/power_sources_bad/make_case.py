@@ -15,7 +15,7 @@ parser.add_argument("--out", default=str(Path(__file__).parent))
 args = parser.parse_args()
 
 text = Path(args.def_path).read_text()
-header = text[:text.index("\nROW ")]
+header = "\n".join(line for line in text[:text.index("\nROW ")].splitlines() if not line.startswith("#"))
 pins = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S).group(1)
 supply = [entry for entry in re.split(r"(?=^\s*- )", pins, flags=re.M) if re.search(r"\+ USE (POWER|GROUND)", entry)]
 lines = [f"# Written by make_case.py from {Path(args.def_path).name}: the die and the supply pins alone.",

@@ -1,5 +1,4 @@
 # Written by make_case.py from gavelo_bin.def: the die and the supply pins alone.
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
