@@ -1,52 +1,74 @@
 Gavelo-BIN integration notes
 ============================
 
-Gavelo-BIN is one hard block, ``gavelo_bin``, on the logic die of the stacked sensor. Its pixel input faces the hybrid-bond field on the south edge and its 96-bit stream leaves toward the CSI-2 packetizer on the north edge. The chip sees a macro of 2,185.92 x 1,387.26 um with its own power grid, clock trees, scan chains and memory BIST. The ports and registers are specified in ``interface.rst``, and the floorplan and clocking in ``plan.rst``.
+Gavelo-BIN is one hard block, ``gavelo_bin``, on the logic die of the stacked sensor. Its pixel input faces the hybrid-bond field on the south edge and its 96-bit stream leaves toward the CSI-2 packetizer on the north edge. The chip sees a macro of 2,201.28 x 1,375.92 um with its own power grid, clock trees, scan chains and memory BIST. The ports and registers are specified in ``interface.rst``, and the floorplan and clocking in ``plan.rst``.
 
-The views below come from layout L12 (``runs/layout.rst``) and sign-off pass 4 on it, P4 (``runs/signoff_pass4.rst``), the first ``make signoff`` from a clean checkout. Its hand-off step is run H2 (``runs/handoff.rst``), and figures marked H1 come from the same step on layout L10. The block is not signed off, and what is open is listed at the end.
+The views below come from layout L13 (``runs/layout.rst``) and sign-off pass 5 on it, P5 (``runs/signoff_pass5.rst``), a ``make signoff`` from a clean checkout. Its hand-off step is run H3 (``runs/handoff.rst``). The block is not signed off, and what is open is listed at the end.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``. It reads the final database, the final netlist and GDS, and the sign-off run's folder, and runs neither the layout nor the sign-off again. It fails when an input is missing, when a step fails, or when the sign-off run read another routed DEF or GDS than the one that is handed off. It ends with ``scripts/check_views.py``, which holds the LEF pins to the netlist's ports and supplies, and the fast view's clock-to-output to well under the slow view's.
+``make handoff`` writes the views into ``build/handoff/``. It reads the final database, the final netlist and GDS, and the sign-off run's folder, and runs neither the layout nor the sign-off again. It fails when an input is missing, when a step fails, or when the sign-off run read another routed DEF or GDS than the one that is handed off. Three checks close it:
 
-===============================  =================================================================
-File                             Contents
-===============================  =================================================================
-``gavelo_bin.gds``               layout with metal and active fill, top cell ``gavelo_bin``
-``gavelo_bin.lef``               abstract: size, pins with antenna areas, obstructions
-``gavelo_bin_slow.lib``          timing model, func mode, 1.08 V and 125 C
-``gavelo_bin_fast.lib``          timing model, func mode, 1.32 V and -40 C (SRAMs at -55 C)
-``gavelo_bin.v``                 final netlist, without supply ports
-``gavelo_bin_slow.spef``,        sign-off extraction at the slow and fast corners
+- ``scripts/check_views.py`` holds the LEF pins to the netlist's ports and supplies, the fast models' clock-to-output well under the slow ones', the shift models' scan arcs, and the two SPEF copies to different contents.
+- ``make compare-models`` holds every arc of every model to flat timing of the same paths on the final database with the sign-off's extraction, within 20 ps.
+- ``make host-read`` reads the abstract and each model into a host die, as described under "Chip-level read".
+
+=================================  =================================================================
+File                               Contents
+=================================  =================================================================
+``gavelo_bin.gds``                 layout with metal and active fill, top cell ``gavelo_bin``
+``gavelo_bin.lef``                 abstract: size, pins with antenna areas, obstructions
+``gavelo_bin_func_slow.lib``       timing model, func mode, 1.08 V and 125 C
+``gavelo_bin_func_fast.lib``       timing model, func mode, 1.32 V and -40 C (SRAMs at -55 C)
+``gavelo_bin_shift_slow.lib``,     timing models of the test modes (shift, and capture), slow and
+``gavelo_bin_shift_fast.lib``      fast corners
+``gavelo_bin.v``                   final netlist, without supply ports
+``gavelo_bin_slow.spef``,          sign-off extraction at the slow and fast corners
 ``gavelo_bin_fast.spef``
-``gavelo_bin_func.sdc``,         constraints of each mode as the sign-off timed the block
+``gavelo_bin_func.sdc``,           constraints of each mode as the sign-off timed the block
 ``gavelo_bin_shift.sdc``,
 ``gavelo_bin_bist.sdc``,
 ``gavelo_bin_capture.sdc``
-``gavelo_bin_spares.txt``        spare-cell map, one line a cell
-``gavelo_bin_spare_groups.txt``  spare groups with their centres
-``gavelo_bin_ir_drop.txt``       static drop per rail
-``gavelo_bin_manifest.txt``      sha256 and source of each file
-===============================  =================================================================
+``gavelo_bin_spares.txt``          spare-cell map, one line a cell
+``gavelo_bin_spare_groups.txt``    spare groups with their centres
+``gavelo_bin_ir_drop.txt``         static drop per rail
+``gavelo_bin_manifest.txt``        sha256 and source of each file
+=================================  =================================================================
 
-Each timing model was written in a session with only its own corner's Liberty and SPEF loaded, because a session with several corners gives the fast view the slow clock-to-output. The models carry no input driving cell, so the chip's own drivers take its place. They cover func mode only. The test modes and bist are timed with the netlist, the SPEF and the mode's SDC.
+Timing models
+-------------
+
+=============================  ============  ==================================================
+Model                          Constraints   Stands for
+=============================  ============  ==================================================
+``gavelo_bin_func_*.lib``      func          functional use; also bist, whose arcs are the
+                                             same apart from ``mbist_en``, held at 1
+``gavelo_bin_shift_*.lib``     shift         scan shift and scan capture; ``apb_*`` timed
+                                             against ``pix_clk``, scan ports with arcs
+=============================  ============  ==================================================
+
+Each model was written in a session with only its own corner's Liberty, SPEF and mode loaded, because a session with several corners gives the fast view the slow clock-to-output. The capture mode gave the same arcs as shift on L12 to 0.2 ps, since the scan flops' data and scan inputs are checked whatever ``scan_en`` holds and both test modes clock everything on ``pix_clk`` at 40 ns. ``make compare-models`` holds the shift models to capture's flat timing as well. No model gives ``test_mode``, ``scan_en`` or ``mbist_en`` an arc.
+
+The models carry no input driving cell, so the chip's own drivers take its place. They contain the block's own derates (0.95 early and 1.05 late, ``constraints/clocks.sdc``), so the chip must not derate the block's arcs again. The model writer left those derates out of its delay arcs and the reconvergence credit out of its pulse widths, and ``flow/model_fixes.tcl`` corrects both in the session that writes the model. The same step takes out the arcs that the writer gives ``pix_rst_n``, ``apb_rst_n`` and ``mbist_en`` in func. Their only bound is a maximum delay of one ``pix_clk`` period that ignores clock latency, which no arc can hold. The chip must bound these three ports itself (see "Modes and constraints").
+
+On L13 every model arc lies within 11.7 ps of flat timing at the slow corner and 6.3 ps at the fast corner (run H3). The largest differences are setup arcs of the APB address bits, where the model is pessimistic. The comparison is made at zero input transition and the constraints' 10 fF load only.
 
 Outline and pins
 ----------------
 
-The macro's origin is its lower left corner, and the GDS top cell has the same outline. The core is 2,125.44 x 1,326.78 um, with 30.24 um between the core and the die edge for the power ring. Every layer from Metal1 to TopMetal2 is obstructed over the whole die, so no chip wire crosses the block. Signal pins are 0.2 x 0.72 um shapes at the die edge, with these centres on L12:
+The macro's origin is its lower left corner, and the GDS top cell has the same outline. The core is 2,140.80 x 1,315.44 um, with 30.24 um between the core and the die edge for the power ring. Every layer from Metal1 to TopMetal2 is obstructed over the whole die, so no chip wire crosses the block, and the chip must keep its own cells and wires outside the outline. Signal pins are 0.2 x 0.72 um shapes at the die edge, with these centres on L13:
 
 =====  ====================================================  ======  ========================
 Edge   Ports                                                 Layer   Span (um)
 =====  ====================================================  ======  ========================
-South  ``pix_clk``, ``pix_rst_n``, ``px_*``                  Metal2  x = 947.04 to 1,299.36
-North  ``m_axis_*``                                          Metal2  x = 1,240.80 to 1,486.56
-West   ``apb_*``, ``irq``, ``test_mode``, ``scan_*``,        Metal3  y = 730.38 to 994.98
+South  ``pix_clk``, ``pix_rst_n``, ``px_*``                  Metal2  x = 958.56 to 1,298.40
+North  ``m_axis_*``                                          Metal2  x = 1,251.36 to 1,494.24
+West   ``apb_*``, ``irq``, ``test_mode``, ``scan_*``,        Metal3  y = 730.38 to 984.06
        ``mbist_*``
 =====  ====================================================  ======  ========================
 
-``pix_clk`` is at x = 1,129.44 um on the south edge and ``apb_clk`` at y = 993.30 um on the west edge. The LEF gives every signal pin its antenna areas, which the chip's antenna repair must read.
+``pix_clk`` is at x = 1,136.16 um on the south edge and ``apb_clk`` at y = 983.22 um on the west edge. The LEF gives every signal pin its antenna areas, which the chip's antenna repair must read. In the host read of L12's views a Metal3 chip wire at ``apb_pwdata[29]`` broke the antenna ratio, because the block's own wire already counts most of it. On L13 the host's repair cleared every such net by routing it on other layers, but a chip that cannot do so must put a diode at the pin.
 
 Supplies
 --------
@@ -56,31 +78,31 @@ VDD and VSS each have ten taps, and these are the block's only supply pins. Each
 =====  ==========  ============================================  ===================
 Rail   Ring        Tap centres, x (um)                           Pin spans, y (um)
 =====  ==========  ============================================  ===================
-VDD    outer       230.24, 650.24, 1,072.96, 1,498.05, 1,923.14  0 to 13.24 and
-                                                                 1,374.02 to 1,387.26
-VSS    inner       250.24, 670.24, 1,092.96, 1,518.05, 1,943.14  0 to 26.24 and
-                                                                 1,361.02 to 1,387.26
+VDD    outer       230.24, 652.48, 1,080.64, 1,508.80, 1,936.96  0 to 13.24 and
+                                                                 1,362.68 to 1,375.92
+VSS    inner       250.24, 672.48, 1,100.64, 1,528.80, 1,956.96  0 to 26.24 and
+                                                                 1,349.68 to 1,375.92
 =====  ==========  ============================================  ===================
 
-The chip grid must feed every one of the twenty taps, because the sign-off's static drop analysis took each of them as an ideal source, at the centre of the tap on its ring. The block's drop at the sustained workload is 0.227% on VDD and 0.172% on VSS, so 0.284% and 0.215% at 1.25 times that power (whole sign-off on layout L12, ``runs/layout.rst``). These figures are estimates, since the grid analysis sees each SRAM as its abstract and draws its current at the macro's supply pins. The requirement of 2% per rail at 1.25 times the workload power is shared between the levels, because their drops add, and it leaves the chip's grid up to the taps about 1.7% on each rail.
+The chip grid must feed every one of the twenty taps with a TopMetal2 strap of its own net that lands on the tap at the die edge, because the sign-off's static drop analysis took each tap as an ideal source, at the tap's centre on its ring. The host read lands such straps on all twenty. The block's drop at the sustained workload (52.4 mW) is 0.216% on VDD and 0.173% on VSS, so 0.271% and 0.217% at 1.25 times that power (P5, ``gavelo_bin_ir_drop.txt``). These figures are estimates, since the grid analysis sees each SRAM as its abstract and draws its current at the macro's supply pins. The requirement of 2% per rail at 1.25 times the workload power is shared between the levels, because their drops add, and it leaves the chip's grid up to the taps about 1.7% on each rail.
 
 The ring sides are 8 um wide, so TM2.bR applies to chip lines beside them. A chip TopMetal2 line wider than 5 um that runs along the north or south edge must stay outside the die, where it keeps 5.24 um from the ring.
 
 Clocks
 ------
 
-``pix_clk`` runs at 7.1429 ns (140 MHz) in func and bist and at 40 ns in shift and capture. ``apb_clk`` runs at 20 ns, asynchronous to ``pix_clk``, in func and bist, and is held low in the test modes, where the register domain runs on ``pix_clk`` through the clock mux. Insertion delay is the mean arrival at the registers in func mode, as P4 measured it:
+``pix_clk`` runs at 7.1429 ns (140 MHz) in func and bist and at 40 ns in shift and capture. ``apb_clk`` runs at 20 ns, asynchronous to ``pix_clk``, in func and bist, and is held low in the test modes, where the register domain runs on ``pix_clk`` through the clock mux. The insertion delay that the chip's tree must balance is the mean arrival at the block's registers in func mode (P5):
 
-===========  ==================  ==================  ==================
-Clock        Mean, slow (ns)     Mean, typical       Mean, fast
-===========  ==================  ==================  ==================
-``pix_clk``  2.761               1.720               1.127
-``apb_clk``  0.782               0.489               0.326
-===========  ==================  ==================  ==================
+===========  ===============  ==================  ===============
+Clock        Slow (ns)        Typical (ns)        Fast (ns)
+===========  ===============  ==================  ===============
+``pix_clk``  2.498            1.556               1.041
+``apb_clk``  0.754            0.469               0.309
+===========  ===============  ==================  ===============
 
-The SRAM clock pins lead the mean register by 1.25 to 1.34 ns at the slow corner and 0.47 to 0.53 ns at the fast corner (P4, ``make measure-clock``). They are the earliest sinks of ``pix_clk``, so the models' shortest clock tree arc lies far below the mean.
+``pix_clk`` reaches its 5,558 registers between 2.361 and 2.648 ns at the slow corner and between 0.980 and 1.091 ns at the fast corner. The SRAM clock pins lead the mean register by 1.18 to 1.25 ns at the slow corner and 0.47 to 0.51 ns at the fast corner (``make measure-clock``). They are the earliest sinks of ``pix_clk``, so the models' shortest clock tree arc lies far below the mean.
 
-The port budgets count from the block's mean register arrival, not from its clock pin. A chip register that launches into the block, or captures from it, must therefore be clocked about one insertion delay after the block's ``pix_clk`` pin, and the chip's tree must allow for the latency that the views give. The mode SDCs name a register clock pin near the mean as ``-reference_pin`` of every port delay.
+The port budgets count from the block's mean register arrival, not from its clock pin. A chip register that launches into the block, or captures from it, must therefore be clocked about one insertion delay after the block's ``pix_clk`` pin. The mode SDCs name a register clock pin near the mean as ``-reference_pin`` of every port delay.
 
 ============================  =====  ==================  ==================
 Ports                         Edge   func and bist       shift and capture
@@ -96,24 +118,47 @@ The share is the time outside the block, at the maximum delay. Every minimum del
 Modes and constraints
 ---------------------
 
-=======  =========  =======  ========  =========  ===========  ==========================
-Mode     test_mode  scan_en  mbist_en  pix_clk    apb_clk      Constraints
-=======  =========  =======  ========  =========  ===========  ==========================
-func     0          0        0         7.1429 ns  20 ns        ``gavelo_bin_func.sdc``
-bist     0          0        1         7.1429 ns  20 ns        ``gavelo_bin_bist.sdc``
-shift    1          1        0         40 ns      held low     ``gavelo_bin_shift.sdc``
-capture  1          0        0         40 ns      held low     ``gavelo_bin_capture.sdc``
-=======  =========  =======  ========  =========  ===========  ==========================
+=======  =========  =======  ==========  =========  ===========  ==========================
+Mode     test_mode  scan_en  mbist_en    pix_clk    apb_clk      Constraints
+=======  =========  =======  ==========  =========  ===========  ==========================
+func     0          0        free        7.1429 ns  20 ns        ``gavelo_bin_func.sdc``
+bist     0          0        1           7.1429 ns  20 ns        ``gavelo_bin_bist.sdc``
+shift    1          1        0           40 ns      held low     ``gavelo_bin_shift.sdc``
+capture  1          0        0           40 ns      held low     ``gavelo_bin_capture.sdc``
+=======  =========  =======  ==========  =========  ===========  ==========================
 
-The SDCs were written by the timer from ``constraints/`` and read back on ``gavelo_bin.v`` with no warning (H1). Their comments are lost in the writing, so the reasons of the exceptions are given here and in ``constraints/crossings.sdc``. func and bist carry six exceptions, and the test modes none:
+The SDCs were written by the timer from ``constraints/`` and read back on ``gavelo_bin.v`` with no warning (H3). Their comments are lost in the writing, so the reasons of the exceptions are given here and in ``constraints/crossings.sdc``. func and bist carry six exception commands, and the test modes none:
 
 - Paths between ``pix_clk`` and ``apb_clk`` are bounded to 7.1429 ns in each direction, with clock latency ignored, and have no hold check. Configuration crosses as a held snapshot behind a synchronized request, and status as synchronized levels and a Gray count.
 - ``pix_rst_n`` and ``apb_rst_n`` are bounded to 7.1429 ns and have no removal check, because they are asserted asynchronously and released through two-flop synchronizers.
+- In func, ``mbist_en`` is bounded the same way, because it changes while the block runs and enters through the BIST controller's two-flop synchronizer alone. In bist it is held at 1 and in the test modes at 0.
+
+The chip must bound its own wires to these three ports, since the models carry no arc for them.
+
+Chip-level read
+---------------
+
+``make host-read`` reads the abstract into a host die 80 um larger than the block on every side, with the block at (80.64, 80.64) um. It routes a wire from each of the 261 signal pins to the host's edge, lands TopMetal2 straps at the taps' x positions, and times ``px_valid`` into the block and ``m_axis_tvalid`` out of it through each func model, and ``scan_in[0]`` and ``scan_out[0]`` through each shift model. The host's registers are clocked at the block's latest register arrival, as the model's clock tree arc gives it. On L13 (H3) all 261 pins routed with no violation, all twenty taps met a strap of their own net, and every timed path met:
+
+=====================  =====  ==========  ==========
+Path                   Check  Slow (ns)   Fast (ns)
+=====================  =====  ==========  ==========
+``px_valid`` in        setup  +1.015      +1.772
+``px_valid`` in        hold   +0.760      +0.271
+``m_axis_tvalid`` out  setup  +2.582      +3.317
+``m_axis_tvalid`` out  hold   +0.616      +0.168
+``scan_in[0]`` in      setup  +17.644     +18.340
+``scan_in[0]`` in      hold   +0.721      +0.257
+``scan_out[0]`` out    setup  +17.707     +18.399
+``scan_out[0]`` out    hold   +0.583      +0.168
+=====================  =====  ==========  ==========
+
+This is a check of the views, not a chip. The host has no rows, no DRC deck was run on it, and its slacks were not compared with flat timing.
 
 Scan test
 ---------
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 713 flops and three of 712 (P4). They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low at the same clock. ``apb_clk`` must be held low in both test modes. The reset synchronizers pass their pins straight through in test mode, so the tester drives both resets as data, timed at 50% of the period. Each ``scan_out`` is gated by ``test_mode`` and stays 0 in functional use. The SRAMs and the spare flops are not in the chains.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 713 flops and three of 712 (P5). They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low at the same clock. ``apb_clk`` must be held low in both test modes. The reset synchronizers pass their pins straight through in test mode, so the tester drives both resets as data, timed at 50% of the period. Each ``scan_out`` is gated by ``test_mode`` and stays 0 in functional use. The SRAMs and the spare flops are not in the chains.
 
 Memory BIST
 -----------
@@ -125,14 +170,19 @@ Resets
 
 ``pix_rst_n`` (south edge) and ``apb_rst_n`` (west edge) are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain. Each must be held low for at least 4 cycles of its own clock with both clocks running. Either reset alone leaves the other domain working. After ``pix_rst_n`` the block loads its configuration again before ``px_ready`` rises.
 
-Spare cells
------------
+Spare cells and metal-only changes
+----------------------------------
 
-84 spare groups are spread over the standard-cell area. Each holds two scan flops (``sg13g2_sdfrbpq_1``) on ``pix_clk``, one clock gate (``sg13g2_slgcp_1``), eight gates (nand2, nor2, inv, buf, mux2, a21oi, xor2 and and2) and five tie cells. Every input other than a clock pin is tied. They take 3.76% of the cell area, and no cell is farther than 97.3 um from a group (P4). ``gavelo_bin_spares.txt`` gives each of the 1,344 cells its group, the group's centre, instance name, master and place in um, and ``gavelo_bin_spare_groups.txt`` each group's centre. Metal-only changes that use them are made on the block's own database. New views are then written with ``make handoff`` once the sign-off has been run on the changed layout.
+85 spare groups are spread over the standard-cell area. Each holds two scan flops (``sg13g2_sdfrbpq_1``) on ``pix_clk``, one clock gate (``sg13g2_slgcp_1``), eight gates (nand2, nor2, inv, buf, mux2, a21oi, xor2 and and2) and tie cells. Every input other than a clock pin is tied. They take 3.83% of the cell area, and no cell is farther than 98.2 um from a group (P5). ``gavelo_bin_spares.txt`` gives each of the 1,360 cells its group, the group's centre, instance name, master and place in um, and ``gavelo_bin_spare_groups.txt`` each group's centre.
 
-Open items
-----------
+A metal-only change is made on the block's own final database, not in the chip. The steps are: pick the spare cells nearest the logic from the map, start an incremental global route, take the spare inputs off their tie nets and connect them, destroy the wires of every net whose pins changed, end the incremental route, run detailed routing and fill, and keep every base layer as it was. The sign-off is then run on the changed layout, and ``make handoff`` writes new views. The flop pair of a group is already on the ``pix_clk`` tree, so a new register needs no clock change.
 
-- P4 gives SIGNOFF OPEN, with a mutant score of 25 of 30 against a bar of 26 (``signoff/pending``).
+What was not checked
+--------------------
+
+- P5 gives SIGNOFF OPEN, with a mutant score of 25 of 30 against a bar of 26 (``signoff/pending``).
 - The kit's DRC deck, run alone, reports 9,728 off-grid Metal1 pin shapes inside the SRAM layouts. DRC and LVS at sign-off treat the SRAMs as black boxes.
-- The timing models were not compared with flat timing of the block, and no chip-level placement or route has read the abstract. There is no typical-corner model, and the sign-off does not judge the models against the layout.
+- There is no typical-corner model. The models were compared with flat timing at one input transition and one load per port.
+- The SPEF copies come from one extraction with a capacitance scale of its own a corner (1.12 and 0.88), and the same wire resistance at both corners.
+- No chip has been placed and routed with the block. The host read routes only the block's pins and times four paths.
+- The static drop is the block's own, with the SRAMs as abstracts. No dynamic drop and no electromigration check were run.
