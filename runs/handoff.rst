@@ -1,5 +1,5 @@
-Hand-off views, runs H1 and H2
-==============================
+Hand-off views, runs H1 to H3
+=============================
 
 ``make handoff`` wrote the hand-off views of layout L10 (``runs/layout.rst``) into
 ``build/handoff/``, from the final database ``6_final.odb`` and from the folder of sign-off pass
@@ -145,10 +145,99 @@ the workload power.
 Not done or not checked
 -----------------------
 
-- The views were not compared with flat timing of the block, and no chip-level placement or
-  routing has read the abstract.
+- H1 and H2 compared no view with flat timing, and no chip-level placement or routing read
+  their abstract. H3 does both.
 - No typical-corner view was written.
 - The written SDCs hold the constraints without their comments. The reasons of the exceptions
   stand in ``constraints/crossings.sdc``.
 - In H1 the VSS taps lay on the inner ring, 5 um inside the VDD ring, and could not be reached
   from outside the die. Layout L12 runs every tap out to the die edge (``runs/layout.rst``).
+
+Run H3
+------
+
+H3 is the hand-off step of sign-off pass 5 (``runs/signoff_pass5.rst``), a ``make signoff``
+from a clean checkout of commit ``e5b5c61``, on layout L13, and it holds the views of release
+1.0. The step took under a minute. Its manifest names the routed DEF ``55186d49b6a24192`` and
+the filled GDS ``f34ff187be78b5b7`` that the sign-off read.
+
+=================================  ===========  =================================================
+File                               Size         Made by
+=================================  ===========  =================================================
+``gavelo_bin.gds``                 106,945,362  copy of the filled GDS
+``gavelo_bin.lef``                 136,885      ``write_abstract_lef -bloat_occupied_layers``
+``gavelo_bin_func_slow.lib``       807,121      model, func, slow corner alone, corrected
+``gavelo_bin_func_fast.lib``       818,415      model, func, fast corner alone, corrected
+``gavelo_bin_shift_slow.lib``      820,256      model, shift (and capture), slow corner alone
+``gavelo_bin_shift_fast.lib``      830,157      model, shift (and capture), fast corner alone
+``gavelo_bin.v``                   6,626,635    copy of the final netlist
+``gavelo_bin_slow.spef``,          46,089,867   copies of the sign-off extraction
+``gavelo_bin_fast.spef``           each
+``gavelo_bin_MODE.sdc``            110,282 to   ``write_sdc`` after each mode's constraints
+                                   115,017
+``gavelo_bin_spares.txt``          100,449      spare-cell map, 1,360 cells in 85 groups
+``gavelo_bin_ir_drop.txt``         306          drop per rail from the sign-off report
+=================================  ===========  =================================================
+
+Every check of the step passed: the four SDCs read back with no warning, ``VIEWS PASS``,
+``MODELS PASS: 6 models within the tolerance of flat timing`` and ``HOST READ PASS`` for each of
+the four models.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compare-models`` timed the same arcs flat on the final database with each corner's
+sign-off extraction and each mode's constraints, read as the models are written, and held
+every model arc to them within 20 ps. The worst differences, model less flat:
+
+=======  =========  ===================================  ==========================================
+Corner   Model      Worst arc                            Next kind
+=======  =========  ===================================  ==========================================
+slow     func       +11.70 ps, setup ``apb_paddr[1]``    +5.06 ps, clock-to-output ``m_axis_tdata[36]``
+slow     shift      +11.70 ps, setup ``apb_paddr[1]``    +6.97 ps, clock-to-output ``apb_prdata[23]``
+slow     capture    +11.70 ps, setup ``apb_paddr[1]``    +6.89 ps, clock-to-output ``apb_prdata[23]``
+fast     func       +6.34 ps, setup ``apb_paddr[1]``     +1.24 ps, clock-to-output ``m_axis_tdata[56]``
+fast     shift      +6.34 ps, setup ``apb_paddr[1]``     +2.06 ps, clock-to-output ``apb_prdata[4]``
+fast     capture    +6.34 ps, setup ``apb_paddr[1]``     +2.05 ps, clock-to-output ``apb_prdata[4]``
+=======  =========  ===================================  ==========================================
+
+The capture rows hold the shift models to capture's flat timing.
+
+Hold, clock tree, pulse width and period arcs agree within 0.03 ps. The setup arc of a port
+takes the latest data over all of the port's registers against their earliest clock, where
+flat timing takes the worst register, so the model is the safer of the two. Twenty bounds of
+``apb_rst_n``, ``pix_rst_n`` and ``mbist_en`` that ignore clock latency have no model arc and are
+listed as such (``build/handoff_logs/compare_models.log``). The comparison is made at zero input
+transition and the constraints' 10 fF load only.
+
+Corner views
+~~~~~~~~~~~~
+
+The two SPEF copies have the same size, 46,089,867 bytes, and different sums (``018a6cd965371060``
+slow, ``32b18574197abb3b`` fast). The sign-off extracts once and writes each corner with its own
+capacitance unit, ``*C_UNIT 1.12 PF`` at the slow corner and ``*C_UNIT 0.88 PF`` at the fast
+corner, and the files differ in that line alone. So each copy is its own corner's file, as
+``check_views.py`` now prints, and it fails if the two have the same content. Three nets:
+
+=============================  ==================  ====================  ====================  ===========
+Net                            Total C, file unit  Slow (pF)             Fast (pF)             First R
+=============================  ==================  ====================  ====================  ===========
+``px_ready``                   0.0265507           0.02974               0.02336               31.08 ohm
+``m_axis_tvalid``              0.00254677          0.00285               0.00224               33.58 ohm
+``clknet_leaf_224_pix_clk``    0.00520075          0.00582               0.00458               40.00 ohm
+=============================  ==================  ====================  ====================  ===========
+
+The wire resistance is the same at both corners. That is the sign-off's extraction, and the
+fast corner's wires are therefore no faster than nominal.
+
+Chip-level read
+~~~~~~~~~~~~~~~
+
+``make host-read`` placed the abstract in a host die of 2,362.56 x 1,537.2 um at (80.64, 80.64)
+um, routed all 261 signal pins to the host's edge (105 west, 102 north, 54 south) with no
+routing violation, and landed TopMetal2 straps of the host's grid on all twenty taps, each on
+its own net. The host's antenna repair found five nets over the ratio and routed them again
+on other layers. Each model then timed one path into and one out of the block (slacks in
+``doc/integration.rst``), and every path met. ``make check-host-bad`` shows the read failing on a
+buried pin, a shifted tap, a model without a setup or a clock-to-output arc, and a model cut off
+inside its cell.
