@@ -1,7 +1,7 @@
 Layout measurements
 ===================
 
-Gavelo-BIN has targets that the sign-off command does not judge: the outline and its
+Gavelo-BIN has targets that the sign-off command does not judge in full: the outline's
 utilization, decap and filler in every free site, spare-cell groups, the spacing of wide
 TopMetal2 lines, and the clock tree's latency with the macro clock lead. The static drop is
 judged by the sign-off at the workload power, and we restate its figure per rail at 1.25 times
@@ -9,44 +9,46 @@ that power. Each of these has a short script in ``scripts/``. A script prints it
 ``PASS`` or ``FAIL`` line, exits 1 on a miss, and exits 2 when it cannot measure (a missing file,
 an unparsed line, no objects found).
 
-The figures below come from sign-off pass 4 (``runs/signoff_pass4.rst``), the first ``make
-signoff`` from a clean checkout, on layout L12: routed DEF ``c4fefd10819a800a``, filled GDS
-``d54fe5a88f8c8d50``, and the parasitics that the sign-off extracted from that DEF at each corner.
-Earlier figures, from the routed layout of 14:58 before layout L4, are kept in the repository's
-history.
+The figures below come from sign-off pass 5 (``runs/signoff_pass5.rst``), a ``make signoff``
+from a clean checkout, on layout L13: routed DEF ``55186d49b6a24192``, filled GDS
+``f34ff187be78b5b7``, and the parasitics that the sign-off extracted from that DEF at each corner.
+The figures of pass 4 on L12 are kept in the repository's history.
 
 The constraints set no slew limit on clock paths (no ``set_max_transition -clock_path``), so no
 own clock-slew measurement is made. The sign-off's electrical check holds every pin to the
 Liberty slew limits.
 
-======================  =========================  =================================================  =======
-Target                  Script                     Result, pass 4                                     Verdict
-======================  =========================  =================================================  =======
-Outline 1.6:1, 53%      ``measure_outline.py``     core 1.6020:1, 53.07% at the floorplan             PASS
-Decap and filler        ``measure_decap_fill.py``  0 empty sites, decap 91.86% of the free area       PASS
-Spare cells             ``measure_spares.py``      3.76% of the cell area, farthest cell 97.3 um      PASS
-TopMetal2 spacing       ``measure_topmetal2.py``   nearest wide run 5.000 um apart                    PASS
-Clock latency and lead  ``measure_clock.py``       macro lead 1.251 to 1.344 ns (slow corner)         PASS
-IR drop per rail        ``measure_ir_drop.py``     0.284% VDD, 0.215% VSS at 1.25 times the power     PASS
-======================  =========================  =================================================  =======
+======================  ===========================  =================================================  =======
+Target                  Script                       Result, pass 5                                     Verdict
+======================  ===========================  =================================================  =======
+Outline, die 1.6:1,     ``measure_outline.py``       die 1.5999:1, 3,028,785 um2, 53.14% at the         PASS
+53%                                                  floorplan
+Decap and filler        ``measure_decap_fill.py``    0 empty sites, decap 91.91% of the free area       PASS
+Spare cells             ``measure_spares.py``        3.83% of the cell area, farthest cell 98.2 um      PASS
+TopMetal2 spacing       ``measure_topmetal2.py``     nearest wide run 5.000 um apart                    PASS
+Supply points on taps   ``check_power_sources.py``   each of the 20 sign-off points on its own tap      PASS
+Clock latency and lead  ``measure_clock.py``         macro lead 1.178 to 1.252 ns (slow corner)         PASS
+IR drop per rail        ``measure_ir_drop.py``       0.271% VDD, 0.217% VSS at 1.25 times the power     PASS
+======================  ===========================  =================================================  =======
 
 Outline and utilization
 -----------------------
 
-The core is the bounding box of the rows. Its aspect must be 1.6 within 1% (1.584 to 1.616).
-Utilization counts the standard cells with the scan flops and the macros over the core, and is
+The block's outline is the die. Its aspect must lie within 1.592 and 1.608 and its area within
+3,025,000 and 3,045,000 um2, the specification's outline goals. The core is the bounding box of
+the rows. Utilization counts the standard cells with the scan flops and the macros over the core, and is
 held to 53% within one point at the floorplan only. The later figure is printed for the record,
 with decap and fill left out.
 
 =============  ===================  ===================  ======================  ===========
-Stage          Core (um)            Aspect               Cells and macros (um2)  Utilization
+Stage          Die (um)             Aspect (core)        Cells and macros (um2)  Utilization
 =============  ===================  ===================  ======================  ===========
-Floorplan      2,125.44 x 1,326.78  1.6020 (die 1.5757)  601,724 and 894,860     53.07%
-Routed         2,125.44 x 1,326.78  1.6020               672,823 and 894,860     55.59%
+Floorplan      2,201.28 x 1,375.92  1.5999 (1.6274)      601,724 and 894,860     53.14%
+Routed         2,201.28 x 1,375.92  1.5999 (1.6274)      668,928 and 894,860     55.53%
 =============  ===================  ===================  ======================  ===========
 
-Note that the die, with 30.24 um round the core, is 1.5757:1. The plan derives the 1.6:1 for
-the core, so the script judges the core.
+Up to pass 4 the script judged the core's aspect, and L12's die was 1.5757:1. On L12's floorplan
+the new script fails by the die aspect alone.
 
 Decap and filler
 ----------------
@@ -57,11 +59,11 @@ Every free site must hold one of them, and decap must cover at least half of the
 
 The rows where a cell's NWell would stand under 1.8 um from a macro's NWell are cut after
 macro placement (``flow/macro_rows.tcl``), and the decap step lifts the halo blockages, so the
-rows under the halos are filled like the rest. On L12 decap covers 91.86% of the free area
-(89,106 cells) and fill 8.14% (34,779 cells)::
+rows under the halos are filled like the rest. On L13 decap covers 91.91% of the free area
+(88,731 cells) and fill 8.09% (34,326 cells)::
 
-    rows 351, row area 1872201 um2 outside macros
-    standard cells 39253 (672823 um2), free area 1199378 um2
+    rows 348, row area 1863073 um2 outside macros
+    standard cells 38715 (668928 um2), free area 1194146 um2
     empty sites 0 in 0 gaps (0 of them under hard placement blockages)
 
 Before that change, 55,184 sites under the 20 um halo blockages held nothing (layout L10).
@@ -78,12 +80,12 @@ tie cells included, against all standard cells without decap and fill. The reach
 straight-line distance from each cell's centre to the nearest group's outline.
 
 ============================  ===================================
-Item                          Pass 4
+Item                          Pass 5
 ============================  ===================================
-Groups                        84 (168 scan flops, 84 clock gates,
-                              672 gates, 420 tie cells)
-Spare area                    25,300 of 672,823 um2, 3.76%
-Farthest cell from a group    97.3 um (``rebuffer7422``)
+Groups                        85 (170 scan flops, 85 clock gates,
+                              680 gates, 425 tie cells)
+Spare area                    25,601 of 668,928 um2, 3.83%
+Farthest cell from a group    98.2 um (``u_linebuf.din_q[1][93]``)
 Unconnected or untied inputs  none
 ============================  ===================================
 
@@ -100,9 +102,9 @@ edges lies on a wide part for more than 50 um. The script reads layer 134/0 of t
 134/22 can be added), or the special wires and pins of a DEF. The same check out to 20 um gives
 the nearest approach.
 
-On L12 TopMetal2 holds 58 merged shapes, 14 of them with parts wider than 5 um: the four ring
+On L13 TopMetal2 holds 58 merged shapes, 14 of them with parts wider than 5 um: the four ring
 sides of 8 um, with the ring openings for the VSS taps, and the 10 um taps. The nearest approach
-of a wide line over more than 50 um is 5.000 um, over 216.5 um at (1951.14, 13.24), where the
+of a wide line over more than 50 um is 5.000 um, over 218.1 um at (1964.96, 13.24), where the
 VDD and VSS rings run side by side from the last tap opening towards the corner. The straps are 5.0 um and not wide, so
 their 5 um gaps do not count.
 
@@ -124,22 +126,23 @@ parasitics stops the measurement.
 =======  ======  =======  =========  =====  =====  =====  =====  ==============
 Mode     Corner  Clock    Registers  Min    Max    Mean   Skew   Macro lead
 =======  ======  =======  =========  =====  =====  =====  =====  ==============
-func     slow    pix_clk  5,556      2.645  2.996  2.761  0.351  1.251 to 1.343
-func     slow    apb_clk  313        0.763  0.808  0.782  0.045
-func     fast    pix_clk  5,556      1.080  1.190  1.127  0.110  0.474 to 0.531
-func     fast    apb_clk  313        0.319  0.332  0.326  0.013
-bist     slow    pix_clk  5,556      2.645  2.996  2.761  0.351  1.251 to 1.343
-bist     fast    pix_clk  5,556      1.080  1.190  1.127  0.110  0.474 to 0.531
-shift    slow    pix_clk  5,869      2.645  2.996  2.761  0.351  1.251 to 1.344
-shift    fast    pix_clk  5,869      1.080  1.190  1.127  0.110  0.474 to 0.531
-capture  slow    pix_clk  5,869      2.645  2.996  2.761  0.351  1.251 to 1.344
-capture  fast    pix_clk  5,869      1.080  1.190  1.127  0.110  0.474 to 0.531
+func     slow    pix_clk  5,558      2.361  2.648  2.498  0.287  1.181 to 1.252
+func     slow    apb_clk  313        0.746  0.766  0.754  0.020
+func     fast    pix_clk  5,558      0.980  1.091  1.041  0.111  0.474 to 0.514
+func     fast    apb_clk  313        0.305  0.314  0.309  0.009
+bist     slow    pix_clk  5,558      2.361  2.648  2.498  0.287  1.181 to 1.252
+bist     fast    pix_clk  5,558      0.980  1.091  1.041  0.111  0.474 to 0.514
+shift    slow    pix_clk  5,871      2.361  2.648  2.495  0.287  1.178 to 1.249
+shift    fast    pix_clk  5,871      0.980  1.091  1.039  0.111  0.472 to 0.512
+capture  slow    pix_clk  5,871      2.361  2.648  2.495  0.287  1.178 to 1.249
+capture  fast    pix_clk  5,871      0.980  1.091  1.039  0.111  0.472 to 0.512
 =======  ======  =======  =========  =====  =====  =====  =====  ==============
 
 Times are in ns. ``bist`` gives the same ``apb_clk`` figures as ``func``. In ``shift`` and
 ``capture`` the APB domain runs on ``pix_clk``, so its 313 registers join that clock. The
-macro lead is smallest at ``u_acc4.g_acc[0]`` (``A_BIST_CLK``) and largest at ``u_linebuf.g_lb[3]``
-(``A_CLK``), and the latest register is ``u_linebuf.g_lb[6].u_sram.dout_q[39]``.
+macro lead is smallest at ``u_linebuf.g_lb[4]`` (``A_CLK``) and largest at ``u_linebuf.g_lb[7]``
+(``A_BIST_CLK``) at the slow corner, and the latest register is
+``u_linebuf.g_lb[7].u_collar.access_pattern[0]``.
 
 IR drop per rail
 ----------------
@@ -147,10 +150,10 @@ IR drop per rail
 The script reads the ``ir`` check of the sign-off's ``report.json``, takes the drop of each rail
 (VDD and VSS) in percent, and multiplies it by 1.25. Each must stay within 2%. A report without
 the ``ir`` check, a check that did not pass or fail, or a rail without a figure stops it. On
-pass 4::
+pass 5::
 
-    VDD: 0.227% (2.72 mV) at the workload power, 0.284% at 1.25 times, limit 2.0%
-    VSS: 0.172% (2.06 mV) at the workload power, 0.215% at 1.25 times, limit 2.0%
+    VDD: 0.216% (2.60 mV) at the workload power, 0.271% at 1.25 times, limit 2.0%
+    VSS: 0.173% (2.08 mV) at the workload power, 0.217% at 1.25 times, limit 2.0%
     IR DROP PASS: every rail within 2.0% at 1.25 times the workload power
 
 The drop analysis sees each SRAM as its abstract and draws its current at the macro's supply
@@ -173,10 +176,14 @@ Case                Made from                                    Fault          
 ``topmetal2_bad``   the routed DEF's TopMetal2 wires             north VSS ring 1 um closer to VDD (4.000 um)         1
 ``clock_bad``       written whole by its script                  macro clocked through six buffers (lead -0.944 ns)   1
 ``ir_drop_bad``     a sign-off ``report.json``                   the ``ir`` check removed                             2
+``power_sources_``  the routed DEF's supply pins and the         one VDD point 30 um off its tap, two VSS points on   1
+``bad``             configuration's points                       one tap
 ==================  ===========================================  ===================================================  ====
 
 Not measured or not checked
 ---------------------------
 
-- The bad inputs were made from layouts before L11; the scripts have not changed since.
+- The bad inputs of the decap, spare and TopMetal2 scripts were made from layouts before L11;
+  those scripts have not changed since. ``outline_bad`` comes from a floorplan of the old outline and fails on
+  both the die aspect and the utilization; ``power_sources_bad`` comes from L13.
 - Clock slew is left to the sign-off's electrical check, as above.
