@@ -91,4 +91,20 @@ hand-off views of this run (H3) and their checks are described in ``runs/handoff
 Release run
 -----------
 
-RELEASE_RUN
+Release 1.0 is this build. After ``make signoff``, one ``signoff run signoff/gavelo_bin.toml
+--release --out build/signoff_release`` ran on the same clone and build, in 12 min 6 s. At a
+release nothing may stay open, so the mutant item, which ``signoff/pending`` lists, fails::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        84 of 84 items passed, 99 s
+    FAIL  mutants      1 of 2 items passed, 259 s
+    PASS  drc          3 of 3 items passed, 722 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL gavelo_bin (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+Verdict of the release run: SIGNOFF FAIL, 29 checks passed, failed: mutants (25 of 30 caught
+against 26). Every other check passed, the record among them, which compared the run with the
+figures that pass 5 had just written. The DRC check ran the kit's deck without its extra rules,
+as it does at a release of over 10,000 cells; pass 5 ran them and found no marker.
