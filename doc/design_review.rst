@@ -124,8 +124,8 @@ The layout of sign-off pass 4 (L12) was read again against the requirements and 
 Id    Severity  Failing case                              Fix, or reason for none                       Covered by
 ====  ========  ========================================  ============================================  ====================================
 C1    high      The die, which the chip sees as the       The floorplan generator applies the aspect    make measure-outline and the CI
-                block's outline, was 1.576:1. The aspect  to the die: 2,201.28 x 1,375.92 um, 1.600:1, floorplan check (both fail on their
-                was applied to the core, and the ring     53.14% at the floorplan.                      bad outlines and on L12's die
+                block's outline, was 1.576:1. The aspect  to the die: 2,201.28 x 1,375.92 um at         floorplan check (both fail on their
+                was applied to the core, and the ring     1.600:1, 53.14% at the floorplan.             bad outlines and on L12's die
                 margin is the same on every side.                                                       aspect); layout L13; sign-off goals
 C2    medium    The Metal5 straps over the logic joined   The straps are taken off the logic and kept   layouts L12s and L13
                 TopMetal1 alone and fed no cell (at most  over the macros.                              (runs/layout.rst); sign-off ir

@@ -26,6 +26,7 @@ Each was read against the RTL and the specification. Survivors 3, 9, 11, 14 and 
 - **15** (ACC1 clock gate's test enable inverted). The gate then runs on every edge in functional mode. Its enable already covers every edge where the macro acts and the capture after each read; the extra edges find A_MEN and A_BIST_MEN low and reload the capture register with unchanged data.
 - **98** (``stage1_word`` loaded a cycle early). The word changes only after a ``word_valid`` cycle, and ``word_valid`` is never high two cycles in a row, so the loaded value is the same.
 - **99** (full-resolution gate forced on). It only adds loads of beat and transport registers while they are not valid, and they are read only when valid.
+
 Survivor 31 of the earlier passes (``march_end`` in ``gb_mbist`` inverted) ended March C- as soon as the checkerboard background began. No run noticed, since a stuck-at bit is found under either background. The ``bist_fault`` run now puts a stuck-at-1 bit into the line-buffer and staging macros and a bridge into the accumulators, a wired AND of two neighbouring bits of one word, which only the checkerboard background finds. It also holds BIST to at least 5,120 edges, ten accesses to each of 256 words in each background, since a test that skipped the solid background would still find every stuck-at bit. Mutant 31 now fails that run (BIST_FAIL_MAP 0xCFF after 2,586 edges).
 
 Attempts on the survivors

@@ -33,7 +33,7 @@ Figures from sign-off pass 5 on layout L13, made from the frozen RTL of `aaa9bd6
 | Clock skew and insertion delay | reported | pix_clk 2.50 ns mean latency, 0.29 ns skew (slow); 1.04 ns, 0.11 ns (fast) | `make measure-clock` |
 | Scan chains | eight, balanced to one flop | 5 x 713, 3 x 712; shift simulation passes | `make scan-sim`, `runs/simulation.rst` |
 | No control output unknown after reset | four-state simulation | passes on RTL, synthesized and layout netlists | `make xcheck`, `make xcheck-layout` |
-| Hand-off views | GDS, abstract, netlist, timing models at both corners, SPEF, SDC, spare map, IR report | written and checked; models within 11.7 ps (slow) and 6.3 ps (fast) of flat timing; read into a host die | `make handoff`, `runs/handoff.rst`, `doc/integration.rst` |
+| Hand-off views | GDS, abstract, netlist, timing models at both corners, SPEF, SDC, spare map, IR report | written and checked; models within 11.7 ps (slow) and 6.3 ps (fast) of flat timing | `make handoff`, `runs/handoff.rst`, `doc/integration.rst` |
 
 ## Release 1.0 hand-off views
 
