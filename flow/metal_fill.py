@@ -117,7 +117,13 @@ def main():
     placed = fill(layout, top, inner, cells, number, size, pitch, CELL_KEEPOUT)
     print(f"Activ: {placed.count()} tiles, {100 * placed.count() * size * size / die_area:.1f}% of the die", flush=True)
 
-    layout.write(args.out)
+    # The writer stamps the clock time into the library and every structure record by
+    # default. Those times are written as zero instead, so that a rebuild of one commit
+    # gives the same GDS and the hand-off sums can be confirmed.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"wrote {args.out}")
 
 

@@ -14,6 +14,28 @@ def sha256(path):
     return digest.hexdigest()
 
 
+# DATED VIEWS
+# The extractor writes the time of writing into each SPEF header, so two builds of one
+# commit differ there alone, in content and in length. Such a file is summed and counted
+# without that line, and one that lacks the line fails, since its entry would then not be
+# what the manifest says.
+DATE_LINES = {".spef": b"*DATE"}
+
+
+def sha256_undated(path, marker):
+    digest = hashlib.sha256()
+    size = 0
+    found = False
+    with open(path, "rb") as stream:
+        for line in stream:
+            if not found and line.startswith(marker):
+                found = True
+                continue
+            digest.update(line)
+            size += len(line)
+    return (digest.hexdigest(), size) if found else (None, None)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lists the hand-off files with their hashes and sources.")
     parser.add_argument("--folder", required=True)
@@ -49,6 +71,21 @@ def main():
             problems.append(f"the sign-off run read {path} with sha256 {checked.get(path, 'none')}, it is now {digest}")
         layout_lines.append(f"{path}  {digest}")
 
+    # SUMS
+    rows = []
+    for name, source in args.entry:
+        path = folder / name
+        if not path.is_file():
+            continue
+        marker = DATE_LINES.get(path.suffix)
+        if marker is None:
+            rows.append((name, sha256(path), path.stat().st_size, "whole", source))
+            continue
+        digest, size = sha256_undated(path, marker)
+        if digest is None:
+            problems.append(f"{name} has no {marker.decode()} line to leave out of its sum")
+        rows.append((name, digest, size, f"less {marker.decode()}", source))
+
     if problems:
         for problem in problems:
             print(f"  {problem}")
@@ -57,10 +94,13 @@ def main():
 
     width = max(len(name) for name in listed)
     lines = ["# Written by make handoff (scripts/write_manifest.py).", "",
-             f"{'file':<{width}}  {'sha256':<64}  {'bytes':>10}  source"]
-    for name, source in args.entry:
-        path = folder / name
-        lines.append(f"{name:<{width}}  {sha256(path)}  {path.stat().st_size:>10}  {source}")
+             f"{'file':<{width}}  {'sha256':<64}  {'bytes':>10}  {'summed':<11}  source"]
+    for name, digest, size, summed, source in rows:
+        lines.append(f"{name:<{width}}  {digest}  {size:>10}  {summed:<11}  {source}")
+    dated = sorted({summed for *_, summed, _ in rows if summed != "whole"})
+    if dated:
+        lines += ["", f"The sums and sizes marked {', '.join(dated)} leave out that line, which holds the time "
+                  "of writing. Every other entry covers the whole file."]
     lines += ["", f"Layout read by the sign-off run {Path(args.signoff_report).parent} "
               f"(verdict {report.get('verdict', 'unknown')}):", *layout_lines]
     (folder / args.out).write_text("\n".join(lines) + "\n")
