@@ -102,7 +102,10 @@ def main():
             if kind_of(masters.get(instance, "")) == "tie" and cells[masters[instance]]["pins"].get(pin, ("",))[0] == "OUTPUT":
                 tie_nets.add(net)
 
-    floating, untied, in_use = [], [], []
+    # SPARES IN USE
+    # A spare whose input leaves its tie cell, or whose output drives other logic, has been
+    # wired in by a metal change: it counts as logic from then on.
+    floating, in_use = [], {}
     for name in spares:
         master = masters[name]
         if kind_of(master) == "tie":
@@ -115,11 +118,11 @@ def main():
                 if net is None:
                     floating.append(f"{unescape(name)}/{pin}")
                 elif pin not in CLOCK_PINS and net not in tie_nets:
-                    untied.append(f"{unescape(name)}/{pin}")
+                    in_use.setdefault(name, f"{pin} on {unescape(net)}")
             elif direction == "OUTPUT" and net is not None:
                 loads = [instance for instance, other in design["nets"].get(net, []) if instance != name and instance != "PIN"]
                 if any(instance not in spares for instance in loads):
-                    in_use.append(unescape(name))
+                    in_use.setdefault(name, f"{pin} drives {unescape(net)}")
 
     # GROUPS
     # A group is named by the number after "spare" where every spare cell has one, else it is
@@ -142,8 +145,15 @@ def main():
                 nearest.extend(members)
         groups.sort(key=lambda members: (round(min(spares[m][1] for m in members)), min(spares[m][0] for m in members)))
         labels = [f"group_{number}" for number in range(1, len(groups) + 1)]
+    all_groups = groups
+    groups = [[member for member in members if member not in in_use] for members in all_groups]
+    full_sets = sum(1 for members, free in zip(all_groups, groups) if len(members) == len(free))
     outlines, short = [], []
     for members in groups:
+        if not members:
+            outlines.append(None)
+            short.append((labels[len(outlines) - 1], {}))
+            continue
         outline = (min(spares[m][0] for m in members), min(spares[m][1] for m in members),
                    max(spares[m][2] for m in members), max(spares[m][3] for m in members))
         outlines.append(outline)
@@ -161,7 +171,7 @@ def main():
         return cell["width"] * cell["height"]
 
     cell_area = sum(area(name) for name in boxes)
-    spare_area = sum(area(name) for name in spares)
+    spare_area = sum(area(name) for name in spares if name not in in_use)
     share = 100 * spare_area / cell_area
 
     # REACH
@@ -169,7 +179,7 @@ def main():
     for name, box in boxes.items():
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         point = (centre[0], centre[1], centre[0], centre[1])
-        distance = min(outline_gap(point, outline) for outline in outlines)
+        distance = min(outline_gap(point, outline) for outline in outlines if outline is not None)
         if distance > farthest:
             farthest, farthest_cell = distance, name
         beyond += distance > REACH
@@ -177,7 +187,9 @@ def main():
     # MAP
     lines = [f"# Spare-cell map of {args.layout}, written by scripts/measure_spares.py",
              "# group  group_x_um  group_y_um  instance  master  x_um  y_um"]
-    for label, members, outline in zip(labels, groups, outlines):
+    for label, members, outline in zip(labels, all_groups, outlines):
+        if outline is None:
+            continue
         centre = ((outline[0] + outline[2]) / 2, (outline[1] + outline[3]) / 2)
         for member in sorted(members, key=lambda m: (spares[m][1], spares[m][0])):
             lines.append(f"{label}  {centre[0]:.2f}  {centre[1]:.2f}  {unescape(member)}  {masters[member]}  "
@@ -188,18 +200,23 @@ def main():
     # REPORT
     kinds = {}
     for name in spares:
+        if name in in_use:
+            continue
         kind = kind_of(masters[name])
         kinds[kind] = kinds.get(kind, 0) + 1
     print(f"layout: {args.layout}")
     grouping = "name" if all(numbered.values()) else "position"
-    print(f"  spare cells {len(spares)} in {len(groups)} groups, grouped by {grouping}: "
+    print(f"  spare cells {len(spares) - len(in_use)} free in {len(groups)} groups, grouped by {grouping}: "
           + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     print(f"  spare area {spare_area:.0f} um2 of {cell_area:.0f} um2 of cells (decap and fill left out), {share:.2f}%")
     print(f"  farthest cell {farthest:.1f} um from a group ({unescape(farthest_cell) if farthest_cell else 'none'}), "
           f"{beyond} cells beyond {REACH:.0f} um")
     print(f"  map: {args.map}")
-    if in_use:
-        print(f"  note: {len(in_use)} spare cells drive other logic, such as {in_use[:3]}")
+    print(f"  spare cells in use, counted as logic: {len(in_use)}")
+    group_of = {member: label for label, members in zip(labels, all_groups) for member in members}
+    for name in sorted(in_use, key=lambda member: unescape(member)):
+        print(f"    {unescape(name)} ({masters[name]}, {group_of[name]}): {in_use[name]}")
+    print(f"  groups that keep a full set: {full_sets} of {len(all_groups)}")
 
     failures = []
     if share < AREA_SHARE:
@@ -212,8 +229,6 @@ def main():
                         f"such as {short[0][0]} with {short[0][1]}")
     if floating:
         failures.append(f"{len(floating)} spare inputs are unconnected, such as {floating[:3]}")
-    if untied:
-        failures.append(f"{len(untied)} spare inputs are not tied to a constant, such as {untied[:3]}")
     if failures:
         for failure in failures:
             print(f"  {failure}")
