@@ -330,6 +330,7 @@ ci:
 # The project's own figures on the final layout, for the targets that the sign-off command
 # does not measure. The clock and drop figures read the sign-off run's parasitics and report.
 MEASURE := build/measure
+SIGNOFF_CONFIG ?= signoff/gavelo_bin.toml
 SIGNOFF_OUT ?= build/signoff/gavelo_bin
 MEASURE_SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 MEASURE_FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
@@ -346,7 +347,7 @@ measure-outline:
 
 # The drop analysis must feed the grid at the layout's own taps.
 measure-power-sources:
-	python3 scripts/check_power_sources.py --def $(FINAL)/gavelo_bin.def --config signoff/gavelo_bin.toml
+	python3 scripts/check_power_sources.py --def $(FINAL)/gavelo_bin.def --config $(SIGNOFF_CONFIG)
 
 measure-decap-fill:
 	python3 scripts/measure_decap_fill.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS)
@@ -388,17 +389,24 @@ measure-bad:
 	$(call expect_exit,ir_drop_bad,python3 scripts/measure_ir_drop.py --report tests/cases/ir_drop_bad/report_without_ir.json,2)
 
 # SIGN-OFF
-# The whole sign-off on the filled GDS, then the project's own simulations and measurements
-# and the hand-off views. The own checks run even where the command fails, and any failure
-# fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole sign-off of release 1.0 on the filled GDS, then the project's own simulations and
+# measurements and the hand-off views; then the same for release 1.1, the metal-only change
+# on 1.0's routed database, into folders of its own. The own checks run even where the
+# command fails, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, each release under its own name.
 SIGNOFF_FLAGS ?=
+ECO_OWN_CHECKS = FINAL=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_CONFIG=signoff/gavelo_bin_eco1.toml \
+    SCAN_DEF=$(ECO_FINAL)/gavelo_bin.def SIM_DIR=build/v3_eco1 MEASURE=build/measure_eco1 \
+    XCHECK_NETLIST=$(ECO_SYNTH) SIM_RTL_FILES="$(eco_rtl)"
 
-signoff: layout
+signoff: layout eco
 	status=0; \
 	signoff run signoff/gavelo_bin.toml -D layout=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-sim xcheck xcheck-layout measure SCAN_DEF=$(FINAL)/gavelo_bin.def || status=1; \
 	$(MAKE) handoff || status=1; \
+	signoff run signoff/gavelo_bin_eco1.toml -D layout=$(FLOW_BUILD) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k eco-check scan-sim xcheck xcheck-layout measure $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) handoff-eco || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -430,7 +438,11 @@ HANDOFF_INPUTS := $(HANDOFF_DB) $(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.gds 
 view_session = VIEW_DB=$(HANDOFF_DB) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" VIEW_SPEF=$(HANDOFF_SPEF_$(1))
 final_db := $(HANDOFF_DB:$(CURDIR)/%=%)
 
-.PHONY: handoff check-views-bad compare-models check-models-bad host-read check-host-bad
+.PHONY: handoff handoff-eco check-views-bad compare-models check-models-bad host-read check-host-bad
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff FINAL=$(ECO_FINAL) HANDOFF_DB=$(ECO_RESULTS)/6_final.odb SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	    HANDOFF=$(ECO_HANDOFF) HANDOFF_LOGS=$(ECO_HANDOFF)_logs MEASURE=build/measure_eco1
 
 handoff:
 	@for input in $(HANDOFF_INPUTS); do [ -f $$input ] || { echo "handoff: missing $$input"; exit 1; }; done
@@ -574,3 +586,132 @@ check-host-bad:
 	@grep -q "HOST FAULT: m_axis_tvalid: no clock-to-output arc" $(MEASURE)/host_no_output_arc.log || { echo "host_no_output_arc: no fault at m_axis_tvalid"; exit 1; }
 	$(call expect_exit,host_cut_off,$(call host_case,block.lef,cut_off.lib,host_cut_off),2)
 	@echo "check-host-bad: every bad case failed for its own fault"
+
+# RELEASE 1.1: METAL-ONLY ECO
+# The change of release 1.1 is a patch to the RTL, model, testbench and specification of
+# 1.0, applied to a copy. Its resynthesis is compared with the routed netlist of 1.0, and
+# each changed register is mapped onto spare cells and rewired connections of 1.0's final
+# database (scripts/eco_plan.py, flow/eco.tcl). New wire keeps to ECO_LAYERS, with ways into
+# pins on Metal1; the router may take down a touched net's wire on a higher layer.
+ECO_NAME := eco1
+ECO_PATCH := eco/release_1_1.patch
+ECO_SRC := build/eco/src
+ECO_DESIGN := build/eco/design.json
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH := $(ECO_SYNTH_DIR)/gavelo_bin.synth.v
+ECO_LAYERS := Metal2-Metal3
+ECO_FLOW := $(FLOW_BUILD)/$(ECO_NAME)
+ECO_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/gavelo_bin/$(ECO_NAME)
+ECO_FINAL := $(ECO_FLOW)/final
+ECO_REPORTS := $(ECO_FLOW)/reports
+ECO_SIGNOFF_OUT ?= build/signoff/gavelo_bin_eco1
+ECO_HANDOFF := build/handoff_eco1
+ECO_SOURCES := rtl tb model doc tests design.json
+
+.PHONY: eco-src eco-synth eco eco-layout eco-check eco-check-bad
+
+# The copy is made again whenever the patch or a patched file changes. A patch that no
+# longer applies exactly (no fuzz) fails. The bench's cases are written again by the
+# patched model's generator.
+$(KEYS)/eco_src.key: FORCE
+	$(call update_key,$@,$(ECO_PATCH) $(shell git ls-files $(ECO_SOURCES) 2>/dev/null) scripts/eco_design_json.py,eco source)
+
+$(ECO_DESIGN): $(KEYS)/eco_src.key
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 $(ECO_SRC)/model/make_cases.py --out $(ECO_SRC)/tests/cases > build/eco/cases.log
+	python3 scripts/eco_design_json.py --copy $(ECO_SRC) --out $@ --bench-paths build/eco/bench_paths.sv
+
+eco-src: $(ECO_DESIGN)
+
+eco_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+
+# The stamp stands for the netlist, whose own rule is the synthesis make include's.
+ECO_SYNTH_STAMP := build/eco/synth.stamp
+
+$(ECO_SYNTH_STAMP): $(ECO_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(eco_rtl)"
+	touch $@
+
+eco-synth: $(ECO_SYNTH_STAMP)
+
+# PLAN AND EDIT
+ECO_LIBS := $(SLOW_LIBS)
+
+# The spare map of 1.0, one line a cell, from which the edit takes its spares.
+$(FINAL)/gavelo_bin.spares.txt: $(FINAL)/gavelo_bin.def scripts/measure_spares.py
+	python3 scripts/measure_spares.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --map $@
+
+$(ECO_FLOW)/plan.txt: $(FINAL)/gavelo_bin.v $(ECO_SYNTH_STAMP) scripts/eco_plan.py scripts/eco_register_diff.py
+	@mkdir -p $(ECO_FLOW)
+	python3 scripts/eco_plan.py --before $(FINAL)/gavelo_bin.v --after $(ECO_SYNTH) \
+	    --liberty $(word 1,$(SLOW_LIBS)) --out $@ > $(ECO_FLOW)/plan.log 2>&1 || (cat $(ECO_FLOW)/plan.log; exit 1)
+	cat $@
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FLOW)/plan.txt $(RESULTS)/6_final.odb $(FINAL)/gavelo_bin.spares.txt flow/eco.tcl
+	@mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/stages
+	@date +%s > $(ECO_FLOW)/eco.start
+	ECO_DIR=$(ECO_FLOW)/stages ECO_LAYERS=$(ECO_LAYERS) ECO_START_DB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc \
+	    ECO_PLAN=$(ECO_FLOW)/plan.txt ECO_SPARE_MAP=$(FINAL)/gavelo_bin.spares.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    ECO_LIBS="$(ECO_LIBS)" $(PNR_EXE) -no_init -threads 8 -exit flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 \
+	    || (tail -20 $(ECO_FLOW)/eco.log; exit 1)
+	@echo "eco stage: $$(( $$(date +%s) - $$(cat $(ECO_FLOW)/eco.start) )) s" | tee $(ECO_FLOW)/eco.time
+	cat $(ECO_FLOW)/stages/eco_edits.txt
+	cp $(ECO_FLOW)/stages/eco_3_checked.odb $@
+	for name in 5_route 6_1_fill; do cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/$$name.sdc; done
+
+# The stock flow's final report and GDS merge run on the edited database as a variant of
+# the layout, then the final views are copied and the metal and active fill is drawn again.
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-6_final.sdc do-6_report
+
+$(ECO_FINAL)/gavelo_bin.def $(ECO_FINAL)/gavelo_bin.v &: $(ECO_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/gavelo_bin.def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/gavelo_bin.v
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_NAME) do-gds
+
+$(ECO_FINAL)/gavelo_bin.gds: $(ECO_RESULTS)/6_final.gds flow/metal_fill.py
+	@mkdir -p $(ECO_FINAL) $(ECO_REPORTS)
+	python3 flow/metal_fill.py --gds $< --out $@ > $(ECO_REPORTS)/metal_fill.log 2>&1 \
+	    || (tail -20 $(ECO_REPORTS)/metal_fill.log; exit 1)
+	tail -12 $(ECO_REPORTS)/metal_fill.log
+
+$(ECO_REPORTS)/layout.txt $(ECO_FINAL)/spare_cells.txt &: $(ECO_RESULTS)/6_final.odb flow/report_layout.tcl
+	@mkdir -p $(ECO_REPORTS) $(ECO_FINAL)
+	STAGE_DB=$< REPORT_FILE=$(ECO_REPORTS)/layout.txt SPARE_MAP=$(ECO_FINAL)/spare_cells.txt $(PNR) flow/report_layout.tcl \
+	    > $(ECO_REPORTS)/layout_report.log 2>&1 || (tail -10 $(ECO_REPORTS)/layout_report.log; exit 1)
+
+$(ECO_REPORTS)/density.lyrdb: $(ECO_FINAL)/gavelo_bin.gds
+	@mkdir -p $(ECO_REPORTS)
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $<) -rd topcell=gavelo_bin -rd report=$(abspath $@).new \
+	    -rd threads=$(NUM_CORES) -rd log=$(abspath $(ECO_REPORTS))/density.log > $(ECO_REPORTS)/density_run.log 2>&1 \
+	    || (tail -20 $(ECO_REPORTS)/density_run.log; exit 1)
+	python3 flow/count_markers.py $@.new
+	mv $@.new $@
+
+eco-layout: $(ECO_FINAL)/gavelo_bin.def $(ECO_FINAL)/gavelo_bin.gds $(ECO_REPORTS)/layout.txt $(ECO_REPORTS)/density.lyrdb
+
+# Every register of the edited netlist must match the resynthesized one; the same
+# comparison against 1.0's netlist is what gave the plan, and lists its changes.
+eco-check: $(ECO_FINAL)/gavelo_bin.v $(ECO_SYNTH_STAMP)
+	python3 scripts/eco_register_diff.py --before $(ECO_FINAL)/gavelo_bin.v --after $(ECO_SYNTH) \
+	    --liberty $(word 1,$(SLOW_LIBS)) --by-storage --expect-none
+
+eco: eco-layout eco-check
+
+# The check must fail on a netlist whose gate was swapped for another function, and pass
+# the netlist against itself.
+ECO_CHECK_CASE := tests/cases/eco_check_bad
+
+eco-check-bad:
+	@mkdir -p $(MEASURE)
+	python3 scripts/eco_register_diff.py --before $(ECO_CHECK_CASE)/frozen.v --after $(ECO_CHECK_CASE)/frozen.v \
+	    --liberty $(word 1,$(SLOW_LIBS)) --by-storage --expect-none > $(MEASURE)/eco_check_good.log 2>&1 \
+	    || { cat $(MEASURE)/eco_check_good.log; echo "eco_check_good: the same netlist failed"; exit 1; }
+	@echo "eco_check_good: the same netlist passes, as it must"
+	$(call expect_exit,eco_check_bad,python3 scripts/eco_register_diff.py --before $(ECO_CHECK_CASE)/frozen.v --after $(ECO_CHECK_CASE)/edited.v --liberty $(word 1,$(SLOW_LIBS)) --by-storage --expect-none,1)
+	grep -q "CHANGED r1: next state differs" $(MEASURE)/eco_check_bad.log

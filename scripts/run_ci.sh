@@ -29,6 +29,10 @@ step() {
 step model python3 -m pytest -q model
 step function signoff run signoff/gavelo_bin.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_function
 
+# RELEASE 1.1: THE PATCHED COPY
+step eco_function sh -c "make eco-src && signoff run signoff/gavelo_bin_eco1.toml --only lock,design,bench --out build/ci/signoff_eco_function"
+step eco_check_bad_input make eco-check-bad
+
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step placement make ci-place
 step floorplan_check_bad_input make check-floorplan-bad
