@@ -90,6 +90,9 @@ eq: $(EQ_REFERENCE) $(EQ_VERILOG)
 # the place of openroad. Layout settings stay in flow/config.mk.
 PNR_EXE ?= /usr/local/bin/laypnr
 
+# Routing steps of the metal-only change that use the executable's own commands.
+export ECO_ROUTE_HOOK := $(CURDIR)/tools/eco_route.tcl
+
 # The executable's tree builder spends skew on timing unless -max_skew bounds it. The
 # stock flow's tree options are given again here, since this list replaces them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
