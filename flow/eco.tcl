@@ -20,6 +20,7 @@ read_db $::env(ECO_START_DB)
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ECO_ROUTE_HOOK)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -239,7 +240,7 @@ set touched_nets {}
 foreach name $touched {
   lappend touched_nets [$block findNet $name]
 }
-set_net_routing -layers $layers $touched_nets
+eco_keep_layers $touched_nets $layers
 note "touched nets: [llength $touched] ([join $touched { }])"
 set held {}
 foreach net [$block getNets] {
@@ -252,7 +253,7 @@ note "held nets: [llength $held]"
 global_route -end_incremental
 write_db $out_dir/eco_1_edit.odb
 
-detailed_route -bridge_antennas -output_drc $out_dir/eco_route_drc.rpt -verbose 1
+eco_detailed_route $out_dir/eco_route_drc.rpt
 foreach net $held {
   $net setDoNotTouch 0
 }
@@ -260,7 +261,7 @@ write_db $out_dir/eco_2_route.odb
 
 # CHECKS
 set antennas [check_antennas -report_file $out_dir/eco_antenna.rpt]
-set faults [check_wiring]
+set faults [eco_wiring_faults]
 set markers [expr {[file size $out_dir/eco_route_drc.rpt] > 0}]
 note "antenna violations: $antennas, wiring faults: $faults, routing markers left: [expr {$markers ? {some} : 0}]"
 if {$antennas > 0 || $faults > 0 || $markers} {
