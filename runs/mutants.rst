@@ -53,3 +53,28 @@ Survivor  How its proof ended
 ========  ===============================================================
 
 The design and the draw stay as they are, so the first draw stays at 25 of 30 against 26, and the item stays in ``signoff/pending``.
+
+Mutant 18 between runs
+----------------------
+
+Mutant 18 (``u_ingress.beat_valid`` stuck at 1 in ``beat_valid & beat_pad``, the logic of ``u_ingress.row_end``) changes no output, and no run catches it. Its verdict rests on a proof, and that proof does not always end inside its limit. A rebuild of commit ``4a7ae88`` on a slower and busier machine gave 24 of 30, with mutant 18 a survivor on the eight-frame bound. Pass 5 on this machine gave 25 of 30, because it proved 18 equivalent and drew mutant 31 in its place, which ``+test=bist_fault`` catches.
+
+The logs of pass 5 (``mutants/proofs/`` of the run) show how it was decided:
+
+- The combinational check (``proof18.log``, 20 s CPU limit) ended SATISFIABLE, which decides nothing.
+- Two sequential proofs followed, each under a CPU limit of 12 s. ``spread18.log`` gave "Property proved. Time = 4.48 sec" and ``spread18_strict.log`` gave "Property proved. Time = 10.50 sec".
+
+The strict proof needs 9.4 to 11.3 s of CPU in the fourteen runs of it under the build cache, against its fixed limit of 12 s. We ran its exact command on a copy of its input outside the sign-off:
+
+==================================  ==========================================
+Load on the proof's core            Result
+==================================  ==========================================
+none                                proved, 10.34 s user
+one busy loop                       killed at the limit, 11.93 s user
+three busy loops                    killed at the limit, 11.95 s user
+limit raised to 60 s, under load    proved at 11.42, 11.55 and 12.09 s user
+==================================  ==========================================
+
+A busy core costs the proof CPU time, not only wall time, so the limit cuts it off. Six runs of ``--only design,bench,mutants`` on a clone of ``4a7ae88`` showed the same. Idle, mutant 18 was proved equivalent with or without ``patience = 4``. On two cores with three busy loops it was set aside with or without ``patience = 4``. Every run gave 25 of 30 and 18 of 20, with survivors 3, 9, 11, 14 and 15 and 98 and 99, and every other mutant kept its verdict.
+
+``patience`` multiplies the tools' time-outs, but the ``.cmd`` files show ``--cpu=12`` and ``--cpu=20`` at any patience, and no other key of the configuration reaches these limits. Changing the draw, or keeping a module out of it, would only move the figure. We found no setting that makes the check decide mutant 18 the same way on a slower or busier machine. The item is listed in ``signoff/pending`` as a limit of the check (``tool:``), with both figures. It fails the 26-of-30 bar either way.
