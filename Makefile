@@ -406,6 +406,7 @@ signoff: layout eco
 	$(MAKE) handoff || status=1; \
 	signoff run signoff/gavelo_bin_eco1.toml -D layout=$(FLOW_BUILD) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco-check scan-sim xcheck xcheck-layout measure $(ECO_OWN_CHECKS) || status=1; \
+	$(MAKE) eco-paths || status=1; \
 	$(MAKE) handoff-eco || status=1; \
 	exit $$status
 
@@ -702,6 +703,17 @@ eco-check: $(ECO_FINAL)/gavelo_bin.v $(ECO_SYNTH_STAMP)
 	    --liberty $(word 1,$(SLOW_LIBS)) --by-storage --expect-none
 
 eco: eco-layout eco-check
+
+# Slack at the rewired registers, func mode, with the ECO sign-off's extraction.
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_REPORTS)
+	$(foreach corner,slow fast,PATHS_LIBS="$(HANDOFF_LIBS_$(corner))" PATHS_DB=$(ECO_RESULTS)/6_final.odb \
+	    PATHS_SDC=constraints/func.sdc PATHS_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$(notdir $(HANDOFF_SPEF_$(corner))) \
+	    PATHS_PLAN=$(ECO_FLOW)/plan.txt PATHS_REPORT=$(ECO_REPORTS)/eco_paths_$(corner).txt \
+	    $(PNR) flow/report_eco_paths.tcl > $(ECO_REPORTS)/eco_paths_$(corner).log 2>&1 \
+	    || { tail -10 $(ECO_REPORTS)/eco_paths_$(corner).log; exit 1; };)
+	@for corner in slow fast; do echo "$$corner corner:"; cat $(ECO_REPORTS)/eco_paths_$$corner.txt; done
 
 # The check must fail on a netlist whose gate was swapped for another function, and pass
 # the netlist against itself.
