@@ -27,7 +27,10 @@ GENERATED := $(abspath $(FLOW_BUILD))/generated
 KEYS := $(FLOW_BUILD)/keys
 DEFS := $(FLOW_BUILD)/def
 REPORTS := $(FLOW_BUILD)/reports
-FINAL := $(FLOW_BUILD)/final
+# The layout's own final views are made in LAYOUT_FINAL. FINAL names the views that the
+# measurements and the hand-off read, and is set to another release's folder for it.
+LAYOUT_FINAL := $(FLOW_BUILD)/final
+FINAL := $(LAYOUT_FINAL)
 # The outline is frozen: a die of 1.6:1 at 53% of the frozen netlist's cells and the
 # macros over the core, as flow/floorplan.py derives it without --core (doc/plan.rst). It
 # no longer follows the netlist's area.
@@ -155,17 +158,17 @@ global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_5_place_dp.odb timing
 cts: $(RESULTS)/4_1_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
-route: $(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.v $(FINAL)/spare_cells.txt stage-timing layout-report
-gds: $(FINAL)/gavelo_bin.gds density
+route: $(LAYOUT_FINAL)/gavelo_bin.def $(LAYOUT_FINAL)/gavelo_bin.v $(LAYOUT_FINAL)/spare_cells.txt stage-timing layout-report
+gds: $(LAYOUT_FINAL)/gavelo_bin.gds density
 layout: route gds layout-picture
 
 # FINAL VIEWS
 # The routed DEF and netlist come from the final stage. Fill cells are in the DEF, and
 # metal and active fill go into the GDS alone.
-$(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.v &: $(RESULTS)/6_final.odb
-	@mkdir -p $(FINAL)
-	cp $(RESULTS)/6_final.def $(FINAL)/gavelo_bin.def
-	cp $(RESULTS)/6_final.v $(FINAL)/gavelo_bin.v
+$(LAYOUT_FINAL)/gavelo_bin.def $(LAYOUT_FINAL)/gavelo_bin.v &: $(RESULTS)/6_final.odb
+	@mkdir -p $(LAYOUT_FINAL)
+	cp $(RESULTS)/6_final.def $(LAYOUT_FINAL)/gavelo_bin.def
+	cp $(RESULTS)/6_final.v $(LAYOUT_FINAL)/gavelo_bin.v
 
 # The stock flow streams the routed DEF with the cells' and macros' GDS.
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
@@ -173,8 +176,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 	@echo "gds merge: $$(( $$(date +%s) - $$(cat $(DEFS)/gds.start) )) s" | tee $(DEFS)/gds.time
 
-$(FINAL)/gavelo_bin.gds: $(RESULTS)/6_final.gds flow/metal_fill.py
-	@mkdir -p $(FINAL)
+$(LAYOUT_FINAL)/gavelo_bin.gds: $(RESULTS)/6_final.gds flow/metal_fill.py
+	@mkdir -p $(LAYOUT_FINAL)
 	@date +%s > $(DEFS)/fill.start
 	python3 flow/metal_fill.py --gds $< --out $@ > $(REPORTS)/metal_fill.log 2>&1 \
 	    || (tail -20 $(REPORTS)/metal_fill.log; exit 1)
@@ -184,9 +187,9 @@ $(FINAL)/gavelo_bin.gds: $(RESULTS)/6_final.gds flow/metal_fill.py
 # PICTURE OF THE ROUTED LAYOUT
 layout-picture: doc/layout.png
 
-doc/layout.png: $(FINAL)/gavelo_bin.def flow/layout_picture.py
+doc/layout.png: $(LAYOUT_FINAL)/gavelo_bin.def flow/layout_picture.py
 	@mkdir -p $(REPORTS)
-	python3 flow/layout_picture.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --out $@ \
+	python3 flow/layout_picture.py --def $(LAYOUT_FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --out $@ \
 	    > $(REPORTS)/layout_picture.log 2>&1 || (tail -10 $(REPORTS)/layout_picture.log; exit 1)
 	python3 -c "import os, sys; size = os.path.getsize('$@'); print('$@', size, 'bytes'); sys.exit(size > 300000)"
 
@@ -195,9 +198,9 @@ doc/layout.png: $(FINAL)/gavelo_bin.def flow/layout_picture.py
 # clock fanout, on the final database, with the spare-cell map of where each group stands.
 layout-report: $(REPORTS)/layout.txt
 
-$(REPORTS)/layout.txt $(FINAL)/spare_cells.txt &: $(RESULTS)/6_final.odb flow/report_layout.tcl
-	@mkdir -p $(REPORTS) $(FINAL)
-	STAGE_DB=$< REPORT_FILE=$(REPORTS)/layout.txt SPARE_MAP=$(FINAL)/spare_cells.txt $(PNR) flow/report_layout.tcl \
+$(REPORTS)/layout.txt $(LAYOUT_FINAL)/spare_cells.txt &: $(RESULTS)/6_final.odb flow/report_layout.tcl
+	@mkdir -p $(REPORTS) $(LAYOUT_FINAL)
+	STAGE_DB=$< REPORT_FILE=$(REPORTS)/layout.txt SPARE_MAP=$(LAYOUT_FINAL)/spare_cells.txt $(PNR) flow/report_layout.tcl \
 	    > $(REPORTS)/layout_report.log 2>&1 || (tail -10 $(REPORTS)/layout_report.log; exit 1)
 	cat $(REPORTS)/layout.txt
 
@@ -207,7 +210,7 @@ DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/den
 
 density: $(REPORTS)/density.lyrdb
 
-$(REPORTS)/density.lyrdb: $(FINAL)/gavelo_bin.gds
+$(REPORTS)/density.lyrdb: $(LAYOUT_FINAL)/gavelo_bin.gds
 	@mkdir -p $(REPORTS)
 	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $<) -rd topcell=gavelo_bin -rd report=$(abspath $@).new \
 	    -rd threads=$(NUM_CORES) -rd log=$(abspath $(REPORTS))/density.log > $(REPORTS)/density_run.log 2>&1 \
@@ -352,9 +355,11 @@ measure-power-sources:
 measure-decap-fill:
 	python3 scripts/measure_decap_fill.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS)
 
+# The map is copied only when its text changes, since the metal-only change reads it.
 measure-spares:
 	@mkdir -p $(MEASURE)
-	python3 scripts/measure_spares.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --map $(FINAL)/gavelo_bin.spares.txt
+	python3 scripts/measure_spares.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --map $(MEASURE)/gavelo_bin.spares.txt
+	cmp -s $(MEASURE)/gavelo_bin.spares.txt $(FINAL)/gavelo_bin.spares.txt || cp $(MEASURE)/gavelo_bin.spares.txt $(FINAL)/gavelo_bin.spares.txt
 
 measure-topmetal2:
 	python3 scripts/measure_topmetal2.py --gds $(FINAL)/gavelo_bin.gds
@@ -641,20 +646,20 @@ eco-synth: $(ECO_SYNTH_STAMP)
 ECO_LIBS := $(SLOW_LIBS)
 
 # The spare map of 1.0, one line a cell, from which the edit takes its spares.
-$(FINAL)/gavelo_bin.spares.txt: $(FINAL)/gavelo_bin.def scripts/measure_spares.py
-	python3 scripts/measure_spares.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --map $@
+$(LAYOUT_FINAL)/gavelo_bin.spares.txt: $(LAYOUT_FINAL)/gavelo_bin.def scripts/measure_spares.py
+	python3 scripts/measure_spares.py --def $(LAYOUT_FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --map $@
 
-$(ECO_FLOW)/plan.txt: $(FINAL)/gavelo_bin.v $(ECO_SYNTH_STAMP) scripts/eco_plan.py scripts/eco_register_diff.py
+$(ECO_FLOW)/plan.txt: $(LAYOUT_FINAL)/gavelo_bin.v $(ECO_SYNTH_STAMP) scripts/eco_plan.py scripts/eco_register_diff.py
 	@mkdir -p $(ECO_FLOW)
-	python3 scripts/eco_plan.py --before $(FINAL)/gavelo_bin.v --after $(ECO_SYNTH) \
+	python3 scripts/eco_plan.py --before $(LAYOUT_FINAL)/gavelo_bin.v --after $(ECO_SYNTH) \
 	    --liberty $(word 1,$(SLOW_LIBS)) --out $@ > $(ECO_FLOW)/plan.log 2>&1 || (cat $(ECO_FLOW)/plan.log; exit 1)
 	cat $@
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FLOW)/plan.txt $(RESULTS)/6_final.odb $(FINAL)/gavelo_bin.spares.txt flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FLOW)/plan.txt $(RESULTS)/6_final.odb $(LAYOUT_FINAL)/gavelo_bin.spares.txt flow/eco.tcl
 	@mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/stages
 	@date +%s > $(ECO_FLOW)/eco.start
 	ECO_DIR=$(ECO_FLOW)/stages ECO_LAYERS=$(ECO_LAYERS) ECO_START_DB=$(RESULTS)/6_final.odb ECO_SDC=$(RESULTS)/6_final.sdc \
-	    ECO_PLAN=$(ECO_FLOW)/plan.txt ECO_SPARE_MAP=$(FINAL)/gavelo_bin.spares.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    ECO_PLAN=$(ECO_FLOW)/plan.txt ECO_SPARE_MAP=$(LAYOUT_FINAL)/gavelo_bin.spares.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 	    ECO_LIBS="$(ECO_LIBS)" $(PNR_EXE) -no_init -threads 8 -exit flow/eco.tcl > $(ECO_FLOW)/eco.log 2>&1 \
 	    || (tail -20 $(ECO_FLOW)/eco.log; exit 1)
 	@echo "eco stage: $$(( $$(date +%s) - $$(cat $(ECO_FLOW)/eco.start) )) s" | tee $(ECO_FLOW)/eco.time
