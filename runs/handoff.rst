@@ -1,4 +1,4 @@
-Hand-off views, runs H1 to H3
+Hand-off views, runs H1 to H5
 =============================
 
 ``make handoff`` wrote the hand-off views of layout L10 (``runs/layout.rst``) into
@@ -241,3 +241,44 @@ on other layers. Each model then timed one path into and one out of the block (s
 ``doc/integration.rst``), and every path met. ``make check-host-bad`` shows the read failing on a
 buried pin, a shifted tap, a model without a setup or a clock-to-output arc, and a model cut off
 inside its cell.
+
+Runs H4 and H5
+--------------
+
+H4 and H5 are the hand-off steps of sign-off pass 6 (``runs/signoff_pass6.rst``), one ``make signoff`` from a clean checkout of commit ``e759d81``. H4 wrote the views of release 1.0 (layout L13) into ``build/handoff/`` from 1.0's sign-off folder, and H5 those of release 1.1 (the metal-only change E1, ``runs/eco1.rst``) into ``build/handoff_eco1/`` from 1.1's. Each manifest names the routed DEF and filled GDS that its sign-off read, and every check of both steps passed: four SDCs read back with no warning, ``VIEWS PASS``, ``MODELS PASS`` and ``HOST READ PASS`` for each of the four models.
+
+The manifest now sums and counts each SPEF without its ``*DATE`` line, marked ``less *DATE``, and the fill writes the GDS with zero time stamps, so a rebuild of one commit gives the same sums. H4's views equal H3's but for those two kinds of file.
+
+=================================  ====================  ====================  ===========  ===========
+File                               1.0 (H4)              1.1 (H5)              1.0 bytes    1.1 bytes
+=================================  ====================  ====================  ===========  ===========
+``gavelo_bin.gds``                 ``e53734c5a3001828``  ``61f3407c24baaa58``  106,945,362  106,937,868
+``gavelo_bin.lef``                 ``5e94dea1e12f1926``  ``5e94dea1e12f1926``  136,885      136,885
+``gavelo_bin_func_slow.lib``       ``cab62bc1e216b521``  ``e480c023bd8f71f0``  807,121      807,138
+``gavelo_bin_func_fast.lib``       ``2e486d1142866a43``  ``477a66a6e930a5ec``  818,415      818,419
+``gavelo_bin_shift_slow.lib``      ``ee77296ad00454a1``  ``ffdd7cf17fb002db``  820,256      820,294
+``gavelo_bin_shift_fast.lib``      ``bfb3dbac040cf9df``  ``96027012dea02833``  830,157      829,853
+``gavelo_bin.v``                   ``7175907577bde7ae``  ``56e8da96d1a97fa4``  6,626,635    6,627,165
+``gavelo_bin_slow.spef``           ``eac8454e9dc73ba3``  ``09006771c7d81c53``  46,089,825   46,111,012
+``gavelo_bin_fast.spef``           ``e39c1eadb2750f4e``  ``1d625cbef23c1388``  46,089,825   46,111,012
+``gavelo_bin_func.sdc``            ``9453ddd55b7b9239``  ``4edd9794c4e9da0a``  110,309      109,489
+``gavelo_bin_shift.sdc``           ``2b10020e4b8c0ff8``  ``c23b529cce279efc``  115,017      109,857
+``gavelo_bin_bist.sdc``            ``69198e7ff69e822b``  ``2721d53f15105a13``  110,282      109,462
+``gavelo_bin_capture.sdc``         ``d2b5e73fed01f728``  ``f30f496e9eb05c67``  115,017      109,857
+``gavelo_bin_spares.txt``          ``9b30b3fb9fabdd12``  ``f067a60d081fc622``  100,449      100,454
+``gavelo_bin_spare_groups.txt``    ``13d3990c99b6fe0b``  ``13d3990c99b6fe0b``  2,290        2,290
+``gavelo_bin_ir_drop.txt``         ``1a0b8dff49944d95``  ``7eda7020174a97e4``  306          311
+=================================  ====================  ====================  ===========  ===========
+
+The SPEF sums and sizes leave out the ``*DATE`` line. The abstract of 1.1 is the abstract of 1.0, byte for byte, since the change moved no pin, obstruction or outline. The SDCs of 1.1 name another register clock pin near the mean arrival as the reference pin of the port delays (``u_packer.fifo_data[620]$_DFFE_PP_/CLK`` in shift, for ``u_linebuf.g_lb[5].u_collar.fail$_DFFE_PN0P_/CLK``), and are otherwise the same commands. The drop reports differ in the sign-off folder that their first line names, and give the same figures.
+
+Models against flat timing, worst difference (model less flat) over every arc:
+
+=======  ==========================  ==========================
+Corner   1.0 (H4)                    1.1 (H5)
+=======  ==========================  ==========================
+slow     +11.70 ps, ``apb_paddr[1]``  +11.20 ps, ``apb_paddr[1]``
+fast     +6.34 ps, ``apb_paddr[1]``   +5.98 ps, ``apb_paddr[1]``
+=======  ==========================  ==========================
+
+In both, the worst is a setup arc and the model is the pessimistic side. Clock-to-output, hold, clock tree, pulse width and period arcs gave the figures of H3 to 0.01 ps. The chip-level read of 1.1 routed all 261 pins and met all twenty taps, and its timed paths gave the slacks of 1.0 (``doc/integration.rst``).

@@ -187,3 +187,23 @@ Not measured or not checked
   those scripts have not changed since. ``outline_bad`` comes from a floorplan of the old outline and fails on
   both the die aspect and the utilization; ``power_sources_bad`` comes from L13.
 - Clock slew is left to the sign-off's electrical check, as above.
+
+Pass 6: releases 1.0 and 1.1
+----------------------------
+
+Sign-off pass 6 (``runs/signoff_pass6.rst``) ran every measurement on both releases, each with its own sign-off folder's parasitics and report. Release 1.0 (L13) gave every figure of pass 5 in the table above. Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``):
+
+======================  =================================================================  =======
+Target                  Result, release 1.1                                                Verdict
+======================  =================================================================  =======
+Outline                 die 1.5999:1, 3,028,785 um2, 53.14% at the floorplan               PASS
+Decap and filler        0 empty sites, decap 91.91% of the free area                       PASS
+Spare cells             3.81% of the cell area in free spares, farthest cell 98.2 um;      PASS
+                        8 spares in use and counted as logic, 78 of 85 groups full
+TopMetal2 spacing       no wide run within 5 um of another                                 PASS
+Supply points on taps   each of the 20 sign-off points on its own tap                      PASS
+Clock latency and lead  macro lead 1.178 to 1.249 ns (slow corner)                         PASS
+IR drop per rail        0.271% VDD, 0.217% VSS at 1.25 times the power                     PASS
+======================  =================================================================  =======
+
+The spare measurement now counts a spare whose input has left its tie cell, or whose output drives other logic, as logic. It lists each such spare with its group and the net it joined, and takes the area share, the reach and the make-up of each group over the free spares alone. The measurement's bad case (``tests/cases/spares_bad``) now also holds a spare with an input on a logic net, which is listed as in use, and still fails on its reach and on a group without a clock gate.

@@ -57,7 +57,19 @@ The design and the draw stay as they are, so the first draw stays at 25 of 30 ag
 Mutant 18 between runs
 ----------------------
 
-Mutant 18 (``u_ingress.beat_valid`` stuck at 1 in ``beat_valid & beat_pad``, the logic of ``u_ingress.row_end``) changes no output, and no run catches it. Its verdict rests on a proof, and that proof does not always end inside its limit. A rebuild of commit ``4a7ae88`` on a slower and busier machine gave 24 of 30, with mutant 18 a survivor on the eight-frame bound. Pass 5 on this machine gave 25 of 30, because it proved 18 equivalent and drew mutant 31 in its place, which ``+test=bist_fault`` catches.
+Mutant 18 (``u_ingress.beat_valid`` stuck at 1 in ``beat_valid & beat_pad``, the logic of ``u_ingress.row_end``) changes no output, and no run catches it. Its verdict rests on a proof, and that proof does not always end inside its limit. Three runs of the same draw ended three ways:
+
+==========================================  ==============================================  =========
+Run                                         Mutant 18                                       Caught
+==========================================  ==============================================  =========
+pass 5, this machine                        proved equivalent, mutant 31 drawn instead      25 of 30
+pass 6, this machine                        set aside when its proof ran out, 31 instead    25 of 30
+pass 6, release 1.1 (patched RTL)           proved equivalent, 31 instead                   25 of 30
+rebuild of ``4a7ae88``, a slower and        survivor on the eight-frame bound               24 of 30
+busier machine
+==========================================  ==============================================  =========
+
+Mutant 31 is caught by ``+test=bist_fault``.
 
 The logs of pass 5 (``mutants/proofs/`` of the run) show how it was decided:
 
@@ -77,4 +89,4 @@ limit raised to 60 s, under load    proved at 11.42, 11.55 and 12.09 s user
 
 A busy core costs the proof CPU time, not only wall time, so the limit cuts it off. Six runs of ``--only design,bench,mutants`` on a clone of ``4a7ae88`` showed the same. Idle, mutant 18 was proved equivalent with or without ``patience = 4``. On two cores with three busy loops it was set aside with or without ``patience = 4``. Every run gave 25 of 30 and 18 of 20, with survivors 3, 9, 11, 14 and 15 and 98 and 99, and every other mutant kept its verdict.
 
-``patience`` multiplies the tools' time-outs, but the ``.cmd`` files show ``--cpu=12`` and ``--cpu=20`` at any patience, and no other key of the configuration reaches these limits. Changing the draw, or keeping a module out of it, would only move the figure. We found no setting that makes the check decide mutant 18 the same way on a slower or busier machine. The item is listed in ``signoff/pending`` as a limit of the check (``tool:``), with both figures. It fails the 26-of-30 bar either way.
+``patience`` multiplies the tools' time-outs, but the ``.cmd`` files show ``--cpu=12`` and ``--cpu=20`` at any patience, and no other key of the configuration reaches these limits. Changing the draw, or keeping a module out of it, would only move the figure. In pass 6 the strict proof had reached 9.85 s at its 27th frame when the limit ended it, and the check set mutant 18 aside. We found no setting that makes the check decide mutant 18 the same way on a slower or busier machine. The item is listed in ``signoff/pending`` as a limit of the check (``tool:``), with both figures. It fails the 26-of-30 bar either way.
