@@ -159,3 +159,30 @@ C8    medium    The first mutant draw is caught 25 of 30  None found. Their proo
                 input reaches, and the check leaves them  with the macros cut out), and the design
                 undecided.                                and the draw stay as they are.
 ====  ========  ========================================  ============================================  ====================================
+
+Hand-off review
+---------------
+
+Release 1.0 and the metal-only change of release 1.1 on it were read again with a chip team's later changes in view.
+
+====  ========  ========================================  ============================================  ====================================
+Id    Severity  Failing case                              Fix, or reason for none                       Covered by
+====  ========  ========================================  ============================================  ====================================
+H1    medium    Every spare flop (170 in 85 groups) is    None in 1.0 or 1.1, whose base layers are     the spare map (gavelo_bin_spares.txt,
+                clocked by pix_clk, and the spare clock   frozen. A metal-only change can add pixel-    flops on clknet_leaf_*_pix_clk);
+                gates are tied off. A metal-only change   side state and any gate logic, and change     doc/integration.rst, "Metal-only
+                therefore has no flop on the apb_clk      a register's reset value or decode, as 1.1    changes"
+                tree, so it cannot add a register-bus     does. A new register needs a base-layer
+                register: an apb_clk-domain register      change: a later layout should place spare
+                would need a new clock branch, which      flops on the apb_clk tree near u_regs as
+                only the base layers can give.            well.
+H2    low       The first mutant draw's figure moves      None in the project: the limit is the         runs/mutants.rst (proof replayed
+                between runs of one commit: 25 of 30      check's own, and neither patience nor any     under load); signoff/pending
+                where the proof of mutant 18 ends within  other key reaches it. Both figures are
+                its fixed 12 s CPU limit, 24 of 30 on a   given, and the item stays open.
+                busier machine where it runs out.
+H3    low       The GDS and SPEF of two builds of one     The fill writes the GDS with zero time        two clean-checkout builds of one
+                commit differed in their time stamps      stamps; the manifest sums each SPEF without   commit (runs/signoff_pass6.rst)
+                alone, so a rebuild could not confirm the its *DATE line.
+                hand-off sums.
+====  ========  ========================================  ============================================  ====================================

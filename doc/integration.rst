@@ -3,7 +3,24 @@ Gavelo-BIN integration notes
 
 Gavelo-BIN is one hard block, ``gavelo_bin``, on the logic die of the stacked sensor. Its pixel input faces the hybrid-bond field on the south edge and its 96-bit stream leaves toward the CSI-2 packetizer on the north edge. The chip sees a macro of 2,201.28 x 1,375.92 um with its own power grid, clock trees, scan chains and memory BIST. The ports and registers are specified in ``interface.rst``, and the floorplan and clocking in ``plan.rst``.
 
-The views below come from layout L13 (``runs/layout.rst``) and sign-off pass 5 on it, P5 (``runs/signoff_pass5.rst``), a ``make signoff`` from a clean checkout. Its hand-off step is run H3 (``runs/handoff.rst``). The block is not signed off, and what is open is listed at the end.
+Two releases are handed off. Release 1.0 is layout L13 (``runs/layout.rst``). Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``), which changes the reset values of ID and CTRL and nothing else at the ports. Both come from sign-off pass 6, P6 (``runs/signoff_pass6.rst``), one ``make signoff`` from a clean checkout that built both, signed off each and wrote each release's views. Its hand-off steps are runs H4 (1.0) and H5 (1.1) (``runs/handoff.rst``). Neither release is signed off, and what is open is listed at the end.
+
+Release 1.1
+-----------
+
+For the chip, 1.1 differs from 1.0 in two register values:
+
+========  ==============  ==============  ===================================================
+Register  1.0             1.1             Effect
+========  ==============  ==============  ===================================================
+ID        ``0x47420001``  ``0x47420002``  software tells the revisions apart by this read
+CTRL      ``0x00000007``  ``0x00000001``  reset value; after reset only the full-resolution
+                                          plane is sent until firmware commits another CTRL
+========  ==============  ==============  ===================================================
+
+The reset value of CTRL is also the configuration that the pixel side loads after a pixel reset when nothing was committed since the last register reset. A block that leaves reset and sees frames before firmware has written CTRL therefore sends the full-resolution plane alone, at most 4 pixels a cycle, which suits a CSI-2 link brought up at that plane's rate. A COMMIT of CTRL = 0x7 brings the binned planes back from the next frame on. Ports, pins, outline, supply taps, clocks, modes, scan chains and timing budgets are those of 1.0.
+
+The views of 1.1 have the names of 1.0's and are written by ``make handoff-eco`` into ``build/handoff_eco1/``. The GDS, netlist, SPEF, models and spare map differ from 1.0's. The abstract is the same file as 1.0's, since no pin, obstruction or outline moved. The worst slack of every mode and corner is that of 1.0 to the picosecond (P6), so a chip timed with 1.0's models keeps its margins, but it should read 1.1's.
 
 Views
 -----
@@ -33,7 +50,8 @@ File                               Contents
 ``gavelo_bin_spares.txt``          spare-cell map, one line a cell
 ``gavelo_bin_spare_groups.txt``    spare groups with their centres
 ``gavelo_bin_ir_drop.txt``         static drop per rail
-``gavelo_bin_manifest.txt``        sha256 and source of each file
+``gavelo_bin_manifest.txt``        sha256 and source of each file, the SPEFs summed without
+                                   their ``*DATE`` line
 =================================  =================================================================
 
 Timing models
@@ -52,7 +70,7 @@ Each model was written in a session with only its own corner's Liberty, SPEF and
 
 The models carry no input driving cell, so the chip's own drivers take its place. They contain the block's own derates (0.95 early and 1.05 late, ``constraints/clocks.sdc``), so the chip must not derate the block's arcs again. The model writer left those derates out of its delay arcs and the reconvergence credit out of its pulse widths, and ``flow/model_fixes.tcl`` corrects both in the session that writes the model. The same step takes out the arcs that the writer gives ``pix_rst_n``, ``apb_rst_n`` and ``mbist_en`` in func. Their only bound is a maximum delay of one ``pix_clk`` period that ignores clock latency, which no arc can hold. The chip must bound these three ports itself (see "Modes and constraints").
 
-On L13 every model arc lies within 11.7 ps of flat timing at the slow corner and 6.3 ps at the fast corner (run H3). The largest differences are setup arcs of the APB address bits, where the model is pessimistic. The comparison is made at zero input transition and the constraints' 10 fF load only.
+On L13 every model arc lies within 11.7 ps of flat timing at the slow corner and 6.3 ps at the fast corner (runs H3 and H4), and on E1 within 11.2 ps and 6.0 ps (H5). The largest differences are setup arcs of the APB address bits, where the model is pessimistic. The comparison is made at zero input transition and the constraints' 10 fF load only.
 
 Outline and pins
 ----------------
@@ -84,14 +102,14 @@ VSS    inner       250.24, 672.48, 1,100.64, 1,528.80, 1,956.96  0 to 26.24 and
                                                                  1,349.68 to 1,375.92
 =====  ==========  ============================================  ===================
 
-The chip grid must feed every one of the twenty taps with a TopMetal2 strap of its own net that lands on the tap at the die edge, because the sign-off's static drop analysis took each tap as an ideal source, at the tap's centre on its ring. The host read lands such straps on all twenty. The block's drop at the sustained workload (52.4 mW) is 0.216% on VDD and 0.173% on VSS, so 0.271% and 0.217% at 1.25 times that power (P5, ``gavelo_bin_ir_drop.txt``). These figures are estimates, since the grid analysis sees each SRAM as its abstract and draws its current at the macro's supply pins. The requirement of 2% per rail at 1.25 times the workload power is shared between the levels, because their drops add, and it leaves the chip's grid up to the taps about 1.7% on each rail.
+The chip grid must feed every one of the twenty taps with a TopMetal2 strap of its own net that lands on the tap at the die edge, because the sign-off's static drop analysis took each tap as an ideal source, at the tap's centre on its ring. The host read lands such straps on all twenty. The block's drop at the sustained workload (52.4 mW) is 0.216% on VDD and 0.173% on VSS, so 0.271% and 0.217% at 1.25 times that power (P5 and P6, both releases, ``gavelo_bin_ir_drop.txt``). These figures are estimates, since the grid analysis sees each SRAM as its abstract and draws its current at the macro's supply pins. The requirement of 2% per rail at 1.25 times the workload power is shared between the levels, because their drops add, and it leaves the chip's grid up to the taps about 1.7% on each rail.
 
 The ring sides are 8 um wide, so TM2.bR applies to chip lines beside them. A chip TopMetal2 line wider than 5 um that runs along the north or south edge must stay outside the die, where it keeps 5.24 um from the ring.
 
 Clocks
 ------
 
-``pix_clk`` runs at 7.1429 ns (140 MHz) in func and bist and at 40 ns in shift and capture. ``apb_clk`` runs at 20 ns, asynchronous to ``pix_clk``, in func and bist, and is held low in the test modes, where the register domain runs on ``pix_clk`` through the clock mux. The insertion delay that the chip's tree must balance is the mean arrival at the block's registers in func mode (P5):
+``pix_clk`` runs at 7.1429 ns (140 MHz) in func and bist and at 40 ns in shift and capture. ``apb_clk`` runs at 20 ns, asynchronous to ``pix_clk``, in func and bist, and is held low in the test modes, where the register domain runs on ``pix_clk`` through the clock mux. The insertion delay that the chip's tree must balance is the mean arrival at the block's registers in func mode (P5, and P6 for both releases):
 
 ===========  ===============  ==================  ===============
 Clock        Slow (ns)        Typical (ns)        Fast (ns)
@@ -127,7 +145,7 @@ shift    1          1        0           40 ns      held low     ``gavelo_bin_sh
 capture  1          0        0           40 ns      held low     ``gavelo_bin_capture.sdc``
 =======  =========  =======  ==========  =========  ===========  ==========================
 
-The SDCs were written by the timer from ``constraints/`` and read back on ``gavelo_bin.v`` with no warning (H3). Their comments are lost in the writing, so the reasons of the exceptions are given here and in ``constraints/crossings.sdc``. func and bist carry six exception commands, and the test modes none:
+The SDCs were written by the timer from ``constraints/`` and read back on ``gavelo_bin.v`` with no warning (H3, H4 and H5). Their comments are lost in the writing, so the reasons of the exceptions are given here and in ``constraints/crossings.sdc``. func and bist carry six exception commands, and the test modes none:
 
 - Paths between ``pix_clk`` and ``apb_clk`` are bounded to 7.1429 ns in each direction, with clock latency ignored, and have no hold check. Configuration crosses as a held snapshot behind a synchronized request, and status as synchronized levels and a Gray count.
 - ``pix_rst_n`` and ``apb_rst_n`` are bounded to 7.1429 ns and have no removal check, because they are asserted asynchronously and released through two-flop synchronizers.
@@ -138,7 +156,7 @@ The chip must bound its own wires to these three ports, since the models carry n
 Chip-level read
 ---------------
 
-``make host-read`` reads the abstract into a host die 80 um larger than the block on every side, with the block at (80.64, 80.64) um. It routes a wire from each of the 261 signal pins to the host's edge, lands TopMetal2 straps at the taps' x positions, and times ``px_valid`` into the block and ``m_axis_tvalid`` out of it through each func model, and ``scan_in[0]`` and ``scan_out[0]`` through each shift model. The host's registers are clocked at the block's latest register arrival, as the model's clock tree arc gives it. On L13 (H3) all 261 pins routed with no violation, all twenty taps met a strap of their own net, and every timed path met:
+``make host-read`` reads the abstract into a host die 80 um larger than the block on every side, with the block at (80.64, 80.64) um. It routes a wire from each of the 261 signal pins to the host's edge, lands TopMetal2 straps at the taps' x positions, and times ``px_valid`` into the block and ``m_axis_tvalid`` out of it through each func model, and ``scan_in[0]`` and ``scan_out[0]`` through each shift model. The host's registers are clocked at the block's latest register arrival, as the model's clock tree arc gives it. On L13 (H3, H4) and on E1 (H5) all 261 pins routed with no violation, all twenty taps met a strap of their own net, and every timed path met with the same slacks:
 
 =====================  =====  ==========  ==========
 Path                   Check  Slow (ns)   Fast (ns)
@@ -158,7 +176,7 @@ This is a check of the views, not a chip. The host has no rows, no DRC deck was 
 Scan test
 ---------
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 713 flops and three of 712 (P5). They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low at the same clock. ``apb_clk`` must be held low in both test modes. The reset synchronizers pass their pins straight through in test mode, so the tester drives both resets as data, timed at 50% of the period. Each ``scan_out`` is gated by ``test_mode`` and stays 0 in functional use. The SRAMs and the spare flops are not in the chains.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 713 flops and three of 712 (P5, and P6 for both releases). They shift at 25 MHz with ``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low at the same clock. ``apb_clk`` must be held low in both test modes. The reset synchronizers pass their pins straight through in test mode, so the tester drives both resets as data, timed at 50% of the period. Each ``scan_out`` is gated by ``test_mode`` and stays 0 in functional use. The SRAMs and the spare flops are not in the chains.
 
 Memory BIST
 -----------
@@ -173,14 +191,16 @@ Resets
 Spare cells and metal-only changes
 ----------------------------------
 
-85 spare groups are spread over the standard-cell area. Each holds two scan flops (``sg13g2_sdfrbpq_1``) on ``pix_clk``, one clock gate (``sg13g2_slgcp_1``), eight gates (nand2, nor2, inv, buf, mux2, a21oi, xor2 and and2) and tie cells. Every input other than a clock pin is tied. They take 3.83% of the cell area, and no cell is farther than 98.2 um from a group (P5). ``gavelo_bin_spares.txt`` gives each of the 1,360 cells its group, the group's centre, instance name, master and place in um, and ``gavelo_bin_spare_groups.txt`` each group's centre.
+85 spare groups are spread over the standard-cell area. Each holds two scan flops (``sg13g2_sdfrbpq_1``) on ``pix_clk``, one clock gate (``sg13g2_slgcp_1``), eight gates (nand2, nor2, inv, buf, mux2, a21oi, xor2 and and2) and tie cells. Every input other than a clock pin is tied. They take 3.83% of the cell area in 1.0, and no cell is farther than 98.2 um from a group (P5). In 1.1 eight of them are wired into the logic, and the free ones take 3.81% (P6). ``gavelo_bin_spares.txt`` gives each of the 1,360 cells its group, the group's centre, instance name, master and place in um, and ``gavelo_bin_spare_groups.txt`` each group's centre.
 
-A metal-only change is made on the block's own final database, not in the chip. The steps are: pick the spare cells nearest the logic from the map, start an incremental global route, take the spare inputs off their tie nets and connect them, destroy the wires of every net whose pins changed, end the incremental route, run detailed routing and fill, and keep every base layer as it was. The sign-off is then run on the changed layout, and ``make handoff`` writes new views. The flop pair of a group is already on the ``pix_clk`` tree, so a new register needs no clock change.
+A metal-only change is made on the block's own final database, not in the chip. Release 1.1 shows the steps (``flow/eco.tcl``): pick the spare cells nearest the logic from the map, start an incremental global route, take the spare inputs off their tie nets and connect them, end the incremental route, route the touched nets in detail with antennas cured by metal bridges, draw the fill again and keep every base layer as it was. The sign-off is then run on the changed layout against the frozen one, and ``make handoff`` writes new views. 1.1 used six inverters and two XOR gates from seven groups, and 78 groups keep a full set (``gavelo_bin_spares.txt`` of 1.1 lists the rest).
+
+Every spare flop is clocked by ``pix_clk``, and every spare clock gate is tied off. A metal-only change can therefore add pixel-side state, any gate logic, a new decode or a new reset value, but not a register on ``apb_clk``: a new APB register, or any state of the register domain, needs a flop on the ``apb_clk`` tree, which only a change of the base layers can give. A pixel-side flop read over APB crosses the clocks, and would need the synchronizers that the existing status registers have.
 
 What was not checked
 --------------------
 
-- P5 gives SIGNOFF OPEN, with a mutant score of 25 of 30 against a bar of 26 (``signoff/pending``).
+- P6 gives SIGNOFF OPEN for both releases, with a mutant score of 25 of 30 against a bar of 26 (``signoff/pending``). The score can read 24 of 30 on a busier machine, where the check's proof of mutant 18 runs out of its fixed CPU limit (``runs/mutants.rst``).
 - The kit's DRC deck, run alone, reports 9,728 off-grid Metal1 pin shapes inside the SRAM layouts. DRC and LVS at sign-off treat the SRAMs as black boxes.
 - There is no typical-corner model. The models were compared with flat timing at one input transition and one load per port.
 - The SPEF copies come from one extraction with a capacitance scale of its own a corner (1.12 and 0.88), and the same wire resistance at both corners.

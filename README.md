@@ -6,11 +6,13 @@ Gavelo-BIN is the pixel binning and multi-resolution output engine of a stacked 
 
 The picture is the routed layout of run L13 (`runs/layout.rst`) with the signal wiring left out: the line-buffer (LB0 to LB7), accumulator (ACC0, ACC1) and staging (STG0, STG1) SRAM macros in blue, the logic cells as a light fill, the TopMetal1 (orange) and TopMetal2 (magenta) ring and straps with the supply taps in yellow on the north and south edges, and the signal pins in cyan with their spans named outside each edge.
 
-**Release 1.0: not signed off.** `make signoff` from a clean checkout of commit `e5b5c61` (sign-off pass 5, `runs/signoff_pass5.rst`) gives SIGNOFF OPEN: 28 checks pass, and the mutant score stays open in `signoff/pending`. The `--release` run on the same build gives SIGNOFF FAIL, with 29 checks passed and the mutant score as its only failure (`runs/signoff_pass5.rst`). Every one of the project's own checks passes in the same run, and its figures are recorded in `runs/signoff.csv`. Release 1.0 is the layout L13 and the hand-off views of that run (run H3, `runs/handoff.rst`).
+**Release 1.1: not signed off.** Release 1.1 is the metal-only change E1 on the routed database of release 1.0 (`runs/eco1.rst`): CTRL resets to `0x00000001`, so the block sends the full-resolution plane alone until firmware commits another CTRL, and ID reads `0x47420002`. Nothing else changes at the ports or in the registers. Eight spare cells and 39 nets changed, on Metal1 to Metal4, with no cell added, removed or moved. `make signoff` from a clean checkout of commit `e759d81` (sign-off pass 6, `runs/signoff_pass6.rst`) built both releases and gave SIGNOFF OPEN for each: 29 checks pass for 1.1, among them the frozen layout of 1.0, and the mutant score stays open in `signoff/pending`. The `--release` run of 1.1 on the same build gives SIGNOFF FAIL, with 30 checks passed and the mutant score as its only failure.
+
+**Release 1.0: not signed off.** Release 1.0 is layout L13. Pass 6 rebuilt it with the netlist and routed DEF of pass 5 (`runs/signoff_pass5.rst`) and gave SIGNOFF OPEN, with 28 checks passed and every slack, drop, decap, spare and clock figure of pass 5. The `--release` run of pass 5 gave SIGNOFF FAIL, with the mutant score as its only failure. The project's own checks pass for both releases in pass 6, and both runs' figures are recorded in `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures from sign-off pass 5 on layout L13, made from the frozen RTL of `aaa9bd6` with the testbench, constraints, flow and sign-off configuration of commit `e5b5c61`, unless the row names another source.
+Release 1.0. Figures from sign-off pass 5 on layout L13, made from the frozen RTL of `aaa9bd6` with the testbench, constraints, flow and sign-off configuration of commit `e5b5c61`, unless the row names another source. Pass 6 (commit `e759d81`) rebuilt L13 with the same netlist and routed DEF and repeated every figure of this table (`runs/signoff_pass6.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -22,7 +24,7 @@ Figures from sign-off pass 5 on layout L13, made from the frozen RTL of `aaa9bd6
 | Row time, sustained workload | at most 512 cycles a row | 512 | sign-off bench |
 | Full-resolution latency | at most 5 cycles | 5 | sign-off bench |
 | RTL coverage | 90% lines and branches | 99.6% lines, 98.8% branches | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 90% (18 of 20) | sign-off mutants; open, `runs/mutants.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 90% (18 of 20) in passes 5 and 6; 24 of 30 in a rebuild on a busier machine | sign-off mutants; open, `runs/mutants.rst` |
 | Static IR drop per rail | 2% at 1.25 times the workload power | 0.271% on VDD, 0.217% on VSS (0.216% and 0.173% at 52.4 mW); estimates, SRAMs as abstracts | sign-off ir, `make measure-ir-drop` |
 | Antenna, DRC and LVS after fill | clean, no waivers | 0 antenna, 0 DRC markers with density, LVS clean (SRAMs as black boxes) | sign-off antenna, drc, lvs |
 | Metal and active fill | within the density rules | density deck clean | sign-off drc |
@@ -35,38 +37,61 @@ Figures from sign-off pass 5 on layout L13, made from the frozen RTL of `aaa9bd6
 | No control output unknown after reset | four-state simulation | passes on RTL, synthesized and layout netlists | `make xcheck`, `make xcheck-layout` |
 | Hand-off views | GDS, abstract, netlist, timing models at both corners, SPEF, SDC, spare map, IR report | written and checked; models within 11.7 ps (slow) and 6.3 ps (fast) of flat timing | `make handoff`, `runs/handoff.rst`, `doc/integration.rst` |
 
-## Release 1.0 hand-off views
+## Release 1.1
 
-`make handoff` in the pass 5 build (run H3, `runs/handoff.rst`) wrote these views of layout L13 into `build/handoff/`, with `gavelo_bin_manifest.txt` giving each file's sha256 and source. The manifest names the routed DEF `55186d49b6a24192` and the filled GDS `f34ff187be78b5b7` that the sign-off read. `doc/integration.rst` tells the chip team how to use them.
+Release 1.1 is the metal-only change E1 on the routed database of 1.0 (`runs/eco1.rst`), built and signed off in pass 6 from commit `e759d81` (`runs/signoff_pass6.rst`). The RTL, model, testbench and specification changes are the patch `eco/release_1_1.patch`, which `make` applies to a copy of 1.0; the frozen design of 1.0 stays as it was. The sign-off configuration `signoff/gavelo_bin_eco1.toml` includes the locked limits of 1.0 and freezes 1.0's layout.
 
-| File | sha256 (first 16) | Bytes |
+| Target | Limit | Release 1.1 (pass 6) | Source |
+|---|---|---|---|
+| ID and CTRL reset | `0x47420002`, `0x00000001` | read after every reset; a frame after both resets with no COMMIT leaves on the full-resolution plane alone, and a COMMIT of 0x7 brings all three planes back | sign-off bench, `+test=resets,reset_values` |
+| Metal-only change | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; base layers, placement, pins, outline, clock tree and Via4 to TopMetal2 unchanged; 39 nets rerouted on Metal1 to Metal4 | sign-off frozen and goals |
+| Spares used | the nearest free ones, found in the map | six inverters and two XOR gates from groups 33, 40, 41, 42, 43, 55 and 56; 78 of 85 groups keep a full set | `flow/eco.tcl`, `make measure-spares` |
+| Equivalence | the routed netlist equal to the patched RTL | equal (equiv, rtl); 0 of 5,701 registers differ from the resynthesis | sign-off equiv and rtl, `make eco-check` |
+| Setup, every mode | met at 140 MHz | +0.739 ns (func and bist, slow), as 1.0; shift and capture +10.86 ns | sign-off slack |
+| Hold, every mode | met | +0.085 ns (fast), as 1.0 | sign-off slack |
+| Rewired registers | met | setup at least +2.652 ns (slow), hold at least +0.306 ns (fast) | `make eco-paths` |
+| Static IR drop per rail | 2% at 1.25 times | 0.271% VDD, 0.217% VSS | sign-off ir |
+| Antenna, DRC, LVS | clean | 0 antenna, 0 DRC markers with density, LVS clean | sign-off |
+| Own checks | pass | scan shift, reset X checks, outline, decap 91.91%, spares 3.81%, TopMetal2, supply points, macro clock lead 1.178 to 1.249 ns | `make signoff` |
+| Mutants caught | 85% of 30 | 83% (25 of 30), the same survivors as 1.0 | open, `signoff/pending` |
+
+Verdict: SIGNOFF OPEN, 29 checks passed; open: mutants. The `--release` run on the same build: SIGNOFF FAIL, 30 checks passed (the record among them), failed: mutants alone.
+
+## Hand-off views
+
+`make handoff` writes the views of 1.0 into `build/handoff/` and `make handoff-eco` those of 1.1 into `build/handoff_eco1/`, each with `gavelo_bin_manifest.txt` giving every file's sha256 and source. The sums below are those of pass 6 (runs H4 and H5, `runs/handoff.rst`), and a second clean clone of the same commit gave the same GDS, DEF and netlist sums. The fill writes the GDS with zero time stamps, and the SPEF sums and sizes leave out the `*DATE` line, so they repeat from build to build. The GDS of release 1.0 in pass 5, `f34ff187be78b5b7`, carried the time of writing and differs from pass 6's in those records alone. `doc/integration.rst` tells the chip team how to use the views.
+
+| File | 1.0, sha256 (first 16) | 1.1, sha256 (first 16) |
 |---|---|---|
-| `gavelo_bin.gds` | `f34ff187be78b5b7` | 106,945,362 |
-| `gavelo_bin.lef` | `5e94dea1e12f1926` | 136,885 |
-| `gavelo_bin_func_slow.lib` | `cab62bc1e216b521` | 807,121 |
-| `gavelo_bin_func_fast.lib` | `2e486d1142866a43` | 818,415 |
-| `gavelo_bin_shift_slow.lib` | `ee77296ad00454a1` | 820,256 |
-| `gavelo_bin_shift_fast.lib` | `bfb3dbac040cf9df` | 830,157 |
-| `gavelo_bin.v` | `7175907577bde7ae` | 6,626,635 |
-| `gavelo_bin_slow.spef` | `018a6cd965371060` | 46,089,867 |
-| `gavelo_bin_fast.spef` | `32b18574197abb3b` | 46,089,867 |
-| `gavelo_bin_func.sdc` | `9453ddd55b7b9239` | 110,309 |
-| `gavelo_bin_shift.sdc` | `2b10020e4b8c0ff8` | 115,017 |
-| `gavelo_bin_bist.sdc` | `69198e7ff69e822b` | 110,282 |
-| `gavelo_bin_capture.sdc` | `d2b5e73fed01f728` | 115,017 |
-| `gavelo_bin_spares.txt` | `9b30b3fb9fabdd12` | 100,449 |
-| `gavelo_bin_spare_groups.txt` | `13d3990c99b6fe0b` | 2,290 |
-| `gavelo_bin_ir_drop.txt` | `1a0b8dff49944d95` | 306 |
+| routed DEF, read by the sign-off | `55186d49b6a24192` | `72c3adfb7e08726b` |
+| `gavelo_bin.gds` | `e53734c5a3001828` | `61f3407c24baaa58` |
+| `gavelo_bin.lef` | `5e94dea1e12f1926` | `5e94dea1e12f1926` |
+| `gavelo_bin_func_slow.lib` | `cab62bc1e216b521` | `e480c023bd8f71f0` |
+| `gavelo_bin_func_fast.lib` | `2e486d1142866a43` | `477a66a6e930a5ec` |
+| `gavelo_bin_shift_slow.lib` | `ee77296ad00454a1` | `ffdd7cf17fb002db` |
+| `gavelo_bin_shift_fast.lib` | `bfb3dbac040cf9df` | `96027012dea02833` |
+| `gavelo_bin.v` | `7175907577bde7ae` | `56e8da96d1a97fa4` |
+| `gavelo_bin_slow.spef` (less `*DATE`) | `eac8454e9dc73ba3` | `09006771c7d81c53` |
+| `gavelo_bin_fast.spef` (less `*DATE`) | `e39c1eadb2750f4e` | `1d625cbef23c1388` |
+| `gavelo_bin_func.sdc` | `9453ddd55b7b9239` | `4edd9794c4e9da0a` |
+| `gavelo_bin_shift.sdc` | `2b10020e4b8c0ff8` | `c23b529cce279efc` |
+| `gavelo_bin_bist.sdc` | `69198e7ff69e822b` | `2721d53f15105a13` |
+| `gavelo_bin_capture.sdc` | `d2b5e73fed01f728` | `f30f496e9eb05c67` |
+| `gavelo_bin_spares.txt` | `9b30b3fb9fabdd12` | `f067a60d081fc622` |
+| `gavelo_bin_spare_groups.txt` | `13d3990c99b6fe0b` | `13d3990c99b6fe0b` |
+| `gavelo_bin_ir_drop.txt` | `1a0b8dff49944d95` | `7eda7020174a97e4` |
 
 ## What is closed and what is open
 
 RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a die of 2,201.28 x 1,375.92 um and a core of 2,140.80 x 1,315.44 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench, constraints for the func, shift, capture and bist modes, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), and CI. `make signoff` rebuilds every result from a clean checkout and runs the sign-off, the own checks and the hand-off. The sign-off passes the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, crossings, power and drop, DRC with density, LVS, antennas and the outline goals, and its figures are recorded.
+Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench, constraints for the func, shift, capture and bist modes, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, and CI. `make signoff` rebuilds both releases from a clean checkout and runs each one's sign-off, own checks and hand-off. Both sign-offs pass the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, crossings, power and drop, DRC with density, LVS, antennas and the outline goals, and 1.1's passes the frozen layout of 1.0. Their figures are recorded, and two clean builds of one commit give the same GDS sums.
 
 Open:
 
-- Mutants: 25 of 30 in the first draw against 26. Survivors 3, 9, 11, 14 and 15 change no output under any input the specification allows, and the check leaves them undecided. Three attempts have missed the 26th: directed tests, `patience = 4` and `patience = 16`. Their proofs stop on bounds that patience leaves as they are (`runs/mutants.rst`, `signoff/pending`). This is the only item that keeps the block from SIGNOFF PASS.
+- Mutants, in both releases: 25 of 30 in the first draw against 26 in passes 5 and 6, and 24 of 30 in a rebuild of 1.0 on a slower and busier machine. Survivors 3, 9, 11, 14 and 15 change no output under any input the specification allows, and the check leaves them undecided. Three attempts have missed the 26th: directed tests, `patience = 4` and `patience = 16`. Their proofs stop on bounds that patience leaves as they are. Mutant 18 is decided by a proof under a fixed 12 s CPU limit that it needs 10 to 12 s of, so it is proved, set aside or left a survivor as the machine's load goes, and no setting of the configuration lengthens that limit (`runs/mutants.rst`). The rows in `signoff/pending` are marked as a limit of the check (`tool:`), with both figures. This is the only item that keeps either release from SIGNOFF PASS.
+- A metal-only change has no spare flop on `apb_clk`: every spare flop is clocked by `pix_clk`, so a later register-bus register needs a base-layer change (`doc/design_review.rst`, H1).
+- The change of 1.1 touches Metal4 and Via3 as well as Metal1 to Metal3: three touched nets had Metal4 wire, and the router moved one untouched net onto Via3 (`runs/eco1.rst`).
 - The kit's DRC deck run alone reports 9,728 off-grid Metal1 pin shapes inside the kit's SRAM layouts, which the sign-off treats as black boxes.
 - The timing model writer leaves the derates out of its delay arcs and the reconvergence credit out of its pulse widths; `flow/model_fixes.tcl` corrects the written models, and `make compare-models` holds them to flat timing (`tools/README.rst`). There is no typical-corner model.
 - No chip has placed and routed the block; the host read in `make handoff` routes its pins and times four paths (`doc/integration.rst`).
@@ -75,12 +100,14 @@ Open:
 
 | Command | Result |
 |---|---|
-| `make ci` | the CI checks: model tests, sign-off lock, design, bench, coverage and mutants, the flow through global placement with its checks, equivalence of the placed netlist, early sign-off, and every own check on its bad input |
+| `make ci` | the CI checks: model tests, sign-off lock, design, bench, coverage and mutants, the patched copy of 1.1 with its configuration's lock, design and bench, the flow through global placement with its checks, equivalence of the placed netlist, early sign-off, and every own check on its bad input |
 | `make synth` | `build/synth/gavelo_bin.synth.v` |
 | `make place` | the flow through detailed placement, with slow-corner timing of func and bist in `build/flow/reports/` |
 | `make layout` | the clock tree, routing, GDS with fill, and `doc/layout.png` |
-| `make signoff` | the layout, the whole sign-off run, then the scan shift, the reset X checks, the measurements and the hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make handoff` | the hand-off views in `build/handoff/` from the final database and the sign-off run, the models against flat timing and the host read, described in `doc/integration.rst` |
+| `make eco` | release 1.1: the patched copy (`build/eco/src`), its resynthesis, the plan, the metal-only change on the final database of 1.0, its GDS with fill and the register comparison (`build/flow/eco1/`) |
+| `make signoff` | both releases: the layouts, each release's whole sign-off run, scan shift, reset X checks, measurements and hand-off views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make handoff`, `make handoff-eco` | the hand-off views of 1.0 in `build/handoff/` and of 1.1 in `build/handoff_eco1/`, from each final database and sign-off run, with the models against flat timing and the host read, described in `doc/integration.rst` |
+| `make eco-paths` | setup and hold at the registers that the change rewired, from 1.1's sign-off extraction |
 | `make picture` | `doc/placed.png` |
 | `make eq EQ_NETLIST=...` | equivalence of a netlist or DEF to the RTL |
 
@@ -101,7 +128,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and fo
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | floorplan generator, power grid, scan and placement scripts and settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both releases, the specification's locked limits and the pending list |
+| `eco/` | the patch of release 1.1 to the RTL, model, testbench and specification of 1.0 |
 | `doc/` | specification, plan, review table, integration notes |
 | `runs/` | run records |
 | `tools/` | tool-specific scripts and settings |
