@@ -58,6 +58,23 @@ Via3, Metal4    4            wire of ``_0552_``, ``_0558_`` and ``u_regs._0001_`
 Via4 and above  0            unchanged
 ==============  ===========  ====================================================
 
+The filled GDS shows the same, read with KLayout after P6 (an XOR of each layer's drawn shapes and of its fill, datatype 22, between the two releases' final GDS files):
+
+==============  =========================  ==========================
+Layer           Drawn, XOR area            Fill, XOR area
+==============  =========================  ==========================
+Activ           0                          0 (5,516 tiles in both)
+Metal1          0 (3 shapes more)          0
+Metal2          296.3 um2                  1,376.0 um2
+Metal3          320.1 um2                  719.6 um2
+Metal4          43.6 um2                   71.4 um2
+Metal5          0                          0
+TopMetal1       0                          0
+TopMetal2       0                          0
+==============  =========================  ==========================
+
+The fill of a layer is drawn from that layer's own shapes, the cell outlines and the macros, so the fill step ran on the whole GDS and changed the fill of Metal2 to Metal4 alone. The three added Metal1 shapes lie on metal that was there. The via and base layers were not compared in the GDS, and the sign-off's ``frozen`` check holds the base layers and the upper via layers in the DEF.
+
 Metal4 and Via3 could not be kept. Three touched nets carried Metal4 wire in L13. The router takes up a net's wire where it no longer fits the net's pins, and each of the three lost a pin at the moved driver, so their Metal4 segments went with the rest. A trial that destroyed every touched wire first moved 44 nets and changed Metal5 as well. The sign-off configuration therefore freezes Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, and lets the change touch Metal1 to Metal4 and Via1 to Via3.
 
 Frozen layout
