@@ -101,5 +101,5 @@ Release run of 1.1:
 Notes
 -----
 
-- In pass 6 the change's stage ran a second time within 1.1's own checks, with the same DEF as a result (``runs/eco1.rst``). Commit ``0dd4bf9`` removes the cause.
+- In pass 6 the change's stage ran a second time within 1.1's own checks, with the same DEF as a result (``runs/eco1.rst``). Commit ``0dd4bf9`` removes the cause. A ``make signoff`` without ``--record`` in a clean clone of ``0dd4bf9`` (75 min 47 s) ran the stage once, gave the GDS sums above for both releases a third time, and passed every own check and hand-off step of both releases. Its sign-offs gave SIGNOFF OPEN for 1.0 (29 passed, the record among them) and SIGNOFF FAIL for 1.1, whose record check found no row for ``gavelo_bin_eco1`` in that commit's ``runs/signoff.csv``, since pass 6's rows were committed after it. Its mutant draws gave 25 of 30 in both, with mutant 18 set aside in 1.0 and proved in 1.1.
 - The record check compared nothing in this run, since it wrote the figures. A later run of either configuration is held to them.
