@@ -227,6 +227,32 @@ Scan test
 
 With ``test_mode`` high, the register domain runs on ``pix_clk`` through a clock mux and both reset synchronizers pass their reset pin straight through. ``scan_en`` high shifts eight chains, ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, at 25 MHz. The macros are not in the chains. With ``test_mode`` low, ``scan_en`` must be low.
 
+Macro clock gating
+------------------
+
+Every macro's clock is gated, so a macro is clocked only around its own accesses, in BIST, in reset and in scan shift. The rules below can be seen at each macro's A_CLK and A_MEN pins and so in the block's power. A frame's planes are those of the configuration that it started with, and a frame has drained when the last beat of each of its planes has been accepted. The line-buffer macros are LB0 to LB7, the accumulators ACC0 and ACC1 and the staging macros STG0 and STG1.
+
+=====  =========================  ================================================================================
+Rule   Condition                  Seen at the macro pins
+=====  =========================  ================================================================================
+G1     ``pix_rst_n`` low          Every macro clock passes every ``pix_clk`` edge.
+G2     ``pix_rst_n`` rises        At most the first two ``pix_clk`` edges pass. After them, no macro sees a clock
+                                  edge until the first beat of a frame is taken.
+G3     Vertical blanking          From the edge at which a frame has drained until the next frame's first beat is
+                                  taken, no macro sees a clock edge.
+G4     BIN2_EN and BIN4_EN both   In a frame that starts after the frames before it have drained, no macro sees a
+       off                        clock edge from its first beat until the next frame's first beat is taken.
+G5     BIN4_EN off                In such a frame, ACC0 and ACC1 see no clock edge.
+G6     BIN2_EN or BIN4_EN on      In a frame of eight rows or more, every line-buffer and staging macro sees clock
+                                  edges and accesses (A_MEN high). With BIN4_EN on, ACC0 and ACC1 do too.
+G7     BIST entry                 A macro samples A_MEN low at the four A_CLK edges before the edge at which it
+                                  first samples A_BIST_EN high, and at every edge while A_BIST_EN is high.
+G8     ``test_mode`` and          Every macro clock passes every ``pix_clk`` edge.
+       ``scan_en`` high
+=====  =========================  ================================================================================
+
+G3 to G6 assume that no BIST, reset or scan shift comes between. G7 holds because functional accesses stop at the edge where BIST takes the request, five ``pix_clk`` edges before A_BIST_EN rises at the macros.
+
 Shared resources
 ----------------
 

@@ -89,7 +89,32 @@ bist      0          0        1         7.143 ns    20 ns
 
 The capture mode times the scan capture cycle. There both domains run from ``pix_clk`` through separate branches of the tree, and the paths between them are timed with no cut, for setup and hold.
 
-Clock gates (``sg13g2_slgcp_1`` behind ``gb_clock_gate``, test enable from ``scan_en``) sit on each plane and on the clock of each line-buffer pair, each accumulator macro and the staging pair. Both resets are asserted asynchronously and released through ``gb_reset_sync``, which passes the pin straight through in test mode.
+Both resets are asserted asynchronously and released through ``gb_reset_sync``, which passes the pin straight through in test mode.
+
+Clock gating
+------------
+
+Twelve clock gates divide ``pix_clk``. Each is an ``sg13g2_slgcp_1`` behind ``gb_clock_gate``, whose test enable is ``scan_en``, so every gate passes the clock in scan shift. The latch samples the enable while ``pix_clk`` is low, so a gate passes the edge that follows a cycle with its enable high.
+
+======================================  ============================  ============================================================
+Gate                                    Clocks                        Open in the cycle before an edge when
+======================================  ============================  ============================================================
+``u_linebuf.g_slot[s].u_clock_gate``    LB(2s) and LB(2s+1)           the slot's pins carry an access (``men_q``), a read lands in
+                                                                      the capture registers (``capture_q``), BIST is active, or
+                                                                      the pixel reset is asserted
+``u_acc4.g_acc[i].u_clock_gate``        ACC(i)                        as for a line-buffer slot, for the macro's own access
+``u_packer.u_stg_gate``                 STG0 and STG1                 as for a line-buffer slot, for the staging access
+``u_acc4.u_clock_gate``                 accumulator update logic      a 2x2 pair arrives, a sum is pending or a 4x4 pixel is made
+``u_bin2.u_clock_gate``                 the 2x2 lanes                 a job is accepted or a lane stage holds one
+``u_packer.u_full_gate``                full-resolution beat and      a full-resolution word arrives or a beat is held
+                                        transport registers
+``u_packer.u_bin2_gate``                2x2 beat assembly             a 2x2 pixel pair arrives
+``u_packer.u_bin4_gate``                4x4 beat assembly             a 4x4 pixel pair arrives
+======================================  ============================  ============================================================
+
+A line-buffer slot is accessed only while the frame has a binned plane on: the frame's BIN2_EN or BIN4_EN, sampled at its first beat, enables the line buffer. The accumulators are accessed only for 4x4 rows and the staging macros only for binned beats. The macro gates stay open through reset, so that each macro sees A_BIST_EN fall when a reset ends BIST, and through BIST.
+
+Of these, only the macro clocks can be checked without reaching into the logic, at the macro pins. ``doc/interface.rst`` gives the rules that hold there, and the testbench's ``clock_gating`` run checks them on each macro's A_CLK and A_MEN pins. Each rule was read against the RTL and seen to hold in scratch runs before it was written down: frames with every CTRL value from 0 to 7 separated by vertical blanking, then a scan shift window, and the ``bist`` run's BIST entries, all with edge counters on the macro pins.
 
 Timing budgets
 --------------
