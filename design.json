@@ -48,6 +48,7 @@
   "bench": {
     "top": "gavelo_bin_tb",
     "files": [
+      "tb/gb_macro_pins.sv",
       "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
       "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
       "tb/gavelo_bin_tb.sv"
@@ -58,6 +59,9 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
+    "defines": [
+      "GB_MACRO_PINS"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=latency",

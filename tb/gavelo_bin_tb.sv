@@ -135,6 +135,7 @@ module gavelo_bin_tb;
   endtask
 
   task automatic finish_run();
+    take_pin_errors();
     $display("beats checked: full resolution %0d, 2x2 %0d, 4x4 %0d", received[0], received[1], received[2]);
     if (odd_transfers > 0)
       $display("%0d APB transfers without exactly one wait state", odd_transfers);
@@ -1695,6 +1696,40 @@ module gavelo_bin_tb;
     apb_expect(REG_STATUS, STATUS_LOADED, 32'h1E);
     check_irq(1'b0, "after an exit before done");
   endtask
+
+  // MACRO PINS
+  // Each SRAM model counts the edges at its A_CLK pin and the accesses (A_MEN high at an edge) in the
+  // package gb_macro_pins, and checks its BIST entry there (G7). Ten models are 256x48, the line-buffer and
+  // staging macros, and two are 256x64, the accumulators.
+  localparam int MACROS = 12;
+
+  initial begin
+    int narrow;
+    int wide;
+    #(0.5);
+    narrow = 0;
+    wide = 0;
+    for (int i = 0; i < gb_macro_pins::count && i < gb_macro_pins::MAX_MACROS; i++) begin
+      if (gb_macro_pins::bits[i] == 48)
+        narrow++;
+      if (gb_macro_pins::bits[i] == 64)
+        wide++;
+    end
+    if (gb_macro_pins::count != MACROS || narrow != 10 || wide != 2)
+      fail($sformatf("%0d SRAM models reported their pins, %0d of 256x48 and %0d of 256x64; expected 10 and 2",
+                     gb_macro_pins::count, narrow, wide));
+  end
+
+  always @(checks_on)
+    gb_macro_pins::checking = checks_on;
+
+  task automatic take_pin_errors();
+    while (gb_macro_pins::messages.size() > 0)
+      fail(gb_macro_pins::messages.pop_front());
+  endtask
+
+  always @(negedge pix_clk)
+    take_pin_errors();
 
   task automatic run_test();
     case (test_name)

@@ -94,11 +94,28 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
     assign A_DOUT = read_data;
 
+    // PIN COUNTS
+    // The testbench defines GB_MACRO_PINS and keeps the counts in its package, where it also announces a scan
+    // shift. Other benches build the model without them.
+`ifdef GB_MACRO_PINS
+    integer pin_index = -1;
+
+    initial pin_index = gb_macro_pins::register(BITS, $sformatf("%m"));
+
+    always @(posedge A_CLK)
+        gb_macro_pins::clock_edge(pin_index, A_MEN, A_BIST_EN);
+
+    wire pins_free = gb_macro_pins::scan_shift;
+`else
+    wire pins_free = 1'b0;
+`endif
+
     // QUIET CYCLES AROUND A_BIST_EN
     // The datasheet allows no access at the clock edge before and after A_BIST_EN changes, so such an
     // access ends the run. A change between edges comes from a reset, which leaves no macro contents in use,
     // and is not checked. Checking starts after two quiet edges, so that reset has acted on the pins.
-    // A scan shift (+sram_scan_shift) toggles the macro pins at will and is not checked.
+    // A scan shift (+sram_scan_shift, or announced by the testbench) toggles the macro pins at will and is not
+    // checked.
     reg scan_shift;
     reg bist_en_q;
     reg access_q;
@@ -128,7 +145,7 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
     always @(posedge clock) begin
         changed = (A_BIST_EN !== bist_en_q) && (bist_en_time == edge_time || bist_en_time == $realtime);
-        if (!scan_shift && armed && ((changed && (access || access_q)) || (changed_q && access))) begin
+        if (!scan_shift && !pins_free && armed && ((changed && (access || access_q)) || (changed_q && access))) begin
             $display("ERROR at %0t: %m accessed at the edge before or after A_BIST_EN changed", $realtime);
             $display("BENCH FAIL");
             $finish;
