@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=latency",
       "+test=backpressure +seed=1",
-      "+test=blanking",
+      "+test=clock_gating +seed=7",
       "+test=commits +seed=2",
       "+test=markers",
       "+test=widths +seed=3",

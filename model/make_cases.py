@@ -429,6 +429,15 @@ def case_bist():
     return case
 
 
+def case_clock_gating():
+    case = Case("clock_gating", 113)
+    # one drained frame of eight rows for each CTRL value, with a pixel reset before the 0x3 frame
+    for ctrl in (0x7, 0x0, 0x1, 0x3, 0x5, 0x7):
+        config = case.config(case.random_config(128, ctrl))
+        case.segment(case.frame(128, 8, frame_gap=20), config, fresh=ctrl == 0x3)
+    return case
+
+
 CASES = [case_workload, case_latency, case_backpressure, case_blanking, case_commits, case_markers,
          case_widths, case_resets, case_reset_sweep, case_apb, case_bist]
 
@@ -439,7 +448,7 @@ def main():
                                                       "..", "tests", "cases"))
     args = parser.parse_args()
     total = 0
-    for make in CASES:
+    for make in CASES + [case_clock_gating]:
         case = make()
         case.write(args.out)
         folder = os.path.join(args.out, case.name)

@@ -280,6 +280,10 @@ module gavelo_bin_tb;
     return (segment_word(segment, 11) & 2) != 0;
   endfunction
 
+  function automatic bit segment_fresh(input int segment);
+    return (segment_word(segment, 11) & 1) != 0;
+  endfunction
+
   function automatic int config_width(input int index);
     return configs[index*CONFIG_WORDS+1];
   endfunction
@@ -1006,6 +1010,10 @@ module gavelo_bin_tb;
   // BLANKING
   task automatic test_blanking();
     watchdog_us = 300.0;
+    blanking_frames();
+  endtask
+
+  task automatic blanking_frames();
     load_case("blanking");
     tready_percent = 100;
     initial_reset(1'b0);
@@ -1700,8 +1708,13 @@ module gavelo_bin_tb;
   // MACRO PINS
   // Each SRAM model counts the edges at its A_CLK pin and the accesses (A_MEN high at an edge) in the
   // package gb_macro_pins, and checks its BIST entry there (G7). Ten models are 256x48, the line-buffer and
-  // staging macros, and two are 256x64, the accumulators.
+  // staging macros, and two are 256x64, the accumulators. The edges that a pix_clk edge passes are read at
+  // the falling edge after it.
   localparam int MACROS = 12;
+  localparam int SCAN_EDGES = 16;
+
+  int unsigned pins_seen_edges [MACROS] = '{default: 0};
+  int unsigned pins_seen_accesses [MACROS] = '{default: 0};
 
   initial begin
     int narrow;
@@ -1728,8 +1741,316 @@ module gavelo_bin_tb;
       fail(gb_macro_pins::messages.pop_front());
   endtask
 
-  always @(negedge pix_clk)
+  function automatic int unsigned kind_total(input int unsigned counts [MACROS], input int width);
+    int unsigned total = 0;
+    for (int i = 0; i < MACROS; i++)
+      if (gb_macro_pins::bits[i] == width)
+        total += counts[i];
+    return total;
+  endfunction
+
+  function automatic int unsigned kind_fewest(input int unsigned counts [MACROS], input int width);
+    int unsigned fewest = '1;
+    for (int i = 0; i < MACROS; i++)
+      if (gb_macro_pins::bits[i] == width && counts[i] < fewest)
+        fewest = counts[i];
+    return fewest;
+  endfunction
+
+  function automatic string kind_counts(input int unsigned counts [MACROS]);
+    return $sformatf("256x48 %0d 256x64 %0d", kind_total(counts, 48), kind_total(counts, 64));
+  endfunction
+
+  // MACRO CLOCK GATING
+  // The rules G1 to G6 and G8 are checked only where gating_on is set. A frame's window runs from the
+  // edge that takes its first beat to the next such edge, a reset or a scan shift.
+  bit gating_on = 1'b0;
+  int gating_segment = -1;               // segment of the last frame started
+  bit edge_reset_low = 1'b0;             // pix_rst_n low at the last pix_clk edge
+  bit edge_first_beat = 1'b0;            // the last pix_clk edge took a frame's first beat
+
+  int reset_edges = 0;                   // G1: edges in pix_rst_n low
+  bit release_open = 1'b0;               // G2: from the release to the next first beat
+  int release_edges = 0;
+  bit blank_open = 1'b0;                 // G3: from a drain to the next first beat
+  int blank_edges = 0;
+  int blank_frame = 0;
+  logic [2:0] blank_ctrl = '0;
+  bit scan_open = 1'b0;                  // G8
+  int scan_edges = 0;
+  bit rule_reported = 1'b0;              // one failure of G1, G2, G3 or G8 a window
+  int unsigned window_early [MACROS] = '{default: 0};   // G2: at the first two edges after the release
+  int unsigned window_edges [MACROS] = '{default: 0};
+
+  bit frame_open = 1'b0;
+  int frame_number = 0;
+  bit frame_after_drain = 1'b0;          // the frames before it had drained when it started
+  bit frame_drained = 1'b0;
+  logic [2:0] frame_ctrl = '0;
+  int frame_rows = 0;
+  int frame_end [3] = '{default: 0};
+  int unsigned frame_edges [MACROS] = '{default: 0};
+  int unsigned frame_accesses [MACROS] = '{default: 0};
+
+  always @(posedge pix_clk) begin
+    edge_reset_low = pix_rst_n !== 1'b1;
+    edge_first_beat = pix_rst_n === 1'b1 && px_valid === 1'b1 && px_ready === 1'b1 && px_sof === 1'b1;
+  end
+
+  always @(negedge pix_clk) begin
+    int unsigned passed [MACROS];
+    int unsigned taken [MACROS];
+    for (int i = 0; i < MACROS; i++) begin
+      passed[i] = gb_macro_pins::edges[i] - pins_seen_edges[i];
+      taken[i] = gb_macro_pins::accesses[i] - pins_seen_accesses[i];
+      pins_seen_edges[i] = gb_macro_pins::edges[i];
+      pins_seen_accesses[i] = gb_macro_pins::accesses[i];
+    end
     take_pin_errors();
+    if (gating_on)
+      gating_edge(passed, taken);
+  end
+
+  function automatic void clear_counts(output int unsigned counts [MACROS]);
+    for (int i = 0; i < MACROS; i++)
+      counts[i] = 0;
+  endfunction
+
+  function automatic bit frame_has_drained();
+    for (int p = 0; p < 3; p++)
+      if (exp_ptr[0][p] < frame_end[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // G4, G5 and G6 over the frame's window
+  task automatic close_frame();
+    if (!frame_open)
+      return;
+    frame_open = 1'b0;
+    $display("clock_gating: frame %0d CTRL 0x%0h, %0d rows: macro edges %s, accesses %s, fewest edges on one macro 256x48 %0d 256x64 %0d",
+             frame_number, frame_ctrl, frame_rows, kind_counts(frame_edges), kind_counts(frame_accesses),
+             kind_fewest(frame_edges, 48), kind_fewest(frame_edges, 64));
+    if (frame_after_drain && frame_ctrl[2:1] == 2'b00 && kind_total(frame_edges, 48) + kind_total(frame_edges, 64) != 0)
+      fail($sformatf("G4: frame %0d with BIN2_EN and BIN4_EN off passed macro clock edges %s",
+                     frame_number, kind_counts(frame_edges)));
+    if (frame_after_drain && !frame_ctrl[2] && kind_total(frame_edges, 64) != 0)
+      fail($sformatf("G5: frame %0d with BIN4_EN off passed %0d clock edges to the 256x64 macros",
+                     frame_number, kind_total(frame_edges, 64)));
+    if (frame_rows >= 8) begin
+      for (int i = 0; i < MACROS; i++) begin
+        if (((frame_ctrl[2:1] != 2'b00 && gb_macro_pins::bits[i] == 48) || (frame_ctrl[2] && gb_macro_pins::bits[i] == 64))
+            && (frame_edges[i] == 0 || frame_accesses[i] == 0))
+          fail($sformatf("G6: %s (256x%0d) had %0d clock edges and %0d accesses in frame %0d, CTRL 0x%0h",
+                         gb_macro_pins::names[i], gb_macro_pins::bits[i], frame_edges[i], frame_accesses[i],
+                         frame_number, frame_ctrl));
+      end
+    end
+  endtask
+
+  task automatic open_frame(input bit after_drain);
+    int config_index;
+    gating_segment++;
+    frame_number++;
+    config_index = segment_config(gating_segment);
+    frame_open = 1'b1;
+    frame_after_drain = after_drain;
+    frame_drained = 1'b0;
+    frame_ctrl = configs[config_index*CONFIG_WORDS][2:0];
+    frame_rows = (segment_last_beat(gating_segment) - segment_first_beat(gating_segment)) * 4 / config_width(config_index);
+    for (int p = 0; p < 3; p++)
+      frame_end[p] = segment_plane_end(gating_segment, p);
+    clear_counts(frame_edges);
+    clear_counts(frame_accesses);
+  endtask
+
+  task automatic close_release();
+    if (!release_open)
+      return;
+    release_open = 1'b0;
+    $display("clock_gating: %0d pix_clk edges from the release of pix_rst_n to the next first beat: macro edges at the first two %s, after them %s",
+             release_edges, kind_counts(window_early), kind_counts(window_edges));
+  endtask
+
+  task automatic close_blank();
+    if (!blank_open)
+      return;
+    blank_open = 1'b0;
+    $display("clock_gating: %0d pix_clk edges of blanking after frame %0d drained: macro edges %s",
+             blank_edges, blank_frame, kind_counts(window_edges));
+  endtask
+
+  task automatic close_windows();
+    close_frame();
+    close_release();
+    close_blank();
+  endtask
+
+  task automatic gating_edge(input int unsigned passed [MACROS], input int unsigned taken [MACROS]);
+    bit after_drain;
+    // G1, from the second edge in reset
+    if (edge_reset_low) begin
+      if (reset_edges == 0) begin
+        close_windows();
+        clear_counts(window_edges);
+        rule_reported = 1'b0;
+      end
+      reset_edges++;
+      for (int i = 0; i < MACROS && reset_edges >= 2; i++) begin
+        window_edges[i] += passed[i];
+        if (passed[i] != 1 && !rule_reported) begin
+          fail($sformatf("G1: %s passed %0d clock edges at pix_clk edge %0d of pix_rst_n low, expected 1",
+                         gb_macro_pins::names[i], passed[i], reset_edges));
+          rule_reported = 1'b1;
+        end
+      end
+      return;
+    end
+    if (reset_edges > 0) begin
+      $display("clock_gating: %0d pix_clk edges in pix_rst_n low: macro edges from the second one %s",
+               reset_edges, kind_counts(window_edges));
+      reset_edges = 0;
+      release_open = 1'b1;
+      release_edges = 0;
+      clear_counts(window_early);
+      clear_counts(window_edges);
+      rule_reported = 1'b0;
+    end
+
+    // G8
+    if (scan_open) begin
+      scan_edges++;
+      for (int i = 0; i < MACROS; i++) begin
+        window_edges[i] += passed[i];
+        if (passed[i] != 1 && !rule_reported) begin
+          fail($sformatf("G8: %s passed %0d clock edges at pix_clk edge %0d of scan shift, expected 1",
+                         gb_macro_pins::names[i], passed[i], scan_edges));
+          rule_reported = 1'b1;
+        end
+      end
+      return;
+    end
+
+    if (edge_first_beat) begin
+      after_drain = blank_open || release_open;
+      close_windows();
+      open_frame(after_drain);
+    end
+
+    // G2
+    if (release_open) begin
+      release_edges++;
+      for (int i = 0; i < MACROS; i++) begin
+        if (release_edges <= 2) begin
+          window_early[i] += passed[i];
+        end else begin
+          window_edges[i] += passed[i];
+          if (passed[i] != 0 && !rule_reported) begin
+            fail($sformatf("G2: %s passed a clock edge at pix_clk edge %0d after the release of pix_rst_n, before a first beat",
+                           gb_macro_pins::names[i], release_edges));
+            rule_reported = 1'b1;
+          end
+        end
+      end
+    end
+
+    if (frame_open) begin
+      for (int i = 0; i < MACROS; i++) begin
+        frame_edges[i] += passed[i];
+        frame_accesses[i] += taken[i];
+      end
+      if (!frame_drained && frame_has_drained()) begin
+        frame_drained = 1'b1;
+        blank_open = 1'b1;
+        blank_edges = 0;
+        blank_frame = frame_number;
+        blank_ctrl = frame_ctrl;
+        clear_counts(window_edges);
+        rule_reported = 1'b0;
+      end
+    end
+
+    // G3, from the edge that drained the frame
+    if (blank_open) begin
+      blank_edges++;
+      for (int i = 0; i < MACROS; i++) begin
+        window_edges[i] += passed[i];
+        if (passed[i] != 0 && !rule_reported) begin
+          fail($sformatf("G3: %s passed a clock edge %0d pix_clk edges after the edge that drained frame %0d (CTRL 0x%0h)",
+                         gb_macro_pins::names[i], blank_edges - 1, blank_frame, blank_ctrl));
+          rule_reported = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // Raise a test pin between pix_clk edges, a quarter period after a falling edge.
+  task automatic between_edges();
+    @(negedge pix_clk);
+    #(pix_period / 4.0);
+  endtask
+
+  task automatic test_clock_gating();
+    logic [31:0] frames_before;
+    watchdog_us = 400.0;
+    gating_on = 1'b1;
+    blanking_frames();
+
+    // DRAINED FRAMES OF EACH CTRL VALUE
+    // A fresh segment follows a pixel reset in the blanking before it. Until then FRAME_COUNT goes on from
+    // the frames above.
+    apb_read(REG_FRAME_COUNT, frames_before);
+    load_case("clock_gating");
+    gating_segment = -1;
+    expect_segment(0);
+    for (int s = 0; s < segment_count; s++) begin
+      if (s > 0 && segment_fresh(s)) begin
+        wait_pix(20);
+        at_random_phase(pix_period);
+        pulse_pix_reset(8.0);
+        wait_loaded();
+        apb_done_time = -1.0;
+        wait_not_busy();
+        frames_before = 0;
+        expect_segment(s);
+      end else begin
+        extend_segment(s);
+      end
+      apply_config(segment_config(s));
+      drive_segment(s);
+      stop_driving();
+      wait_drained(5000, $sformatf("clock_gating segment %0d", s));
+      apb_idle(4);
+      apb_expect(REG_ERROR, segment_errors(s));
+      apb_expect(REG_FRAME_COUNT, segment_frames(s) + frames_before);
+    end
+    wait_pix(20);
+
+    // SCAN SHIFT
+    // In a netlist the shift moves the real chains and scrambles every flop, so the output and pin checks stop
+    // first, and the run ends in reset.
+    close_windows();
+    checks_on = 1'b0;
+    gb_macro_pins::scan_shift = 1'b1;
+    between_edges();
+    test_mode = 1'b1;
+    between_edges();
+    scan_en = 1'b1;
+    clear_counts(window_edges);
+    rule_reported = 1'b0;
+    scan_edges = 0;
+    scan_open = 1'b1;
+    wait (scan_edges == SCAN_EDGES);
+    scan_open = 1'b0;
+    $display("clock_gating: %0d pix_clk edges of scan shift: macro edges %s", scan_edges, kind_counts(window_edges));
+    gating_on = 1'b0;
+    between_edges();
+    scan_en = 1'b0;
+    between_edges();
+    test_mode = 1'b0;
+    pix_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+  endtask
 
   task automatic run_test();
     case (test_name)
@@ -1745,6 +2066,7 @@ module gavelo_bin_tb;
       "apb": test_apb();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "clock_gating": test_clock_gating();
       default: fail({"unknown test ", test_name});
     endcase
 
