@@ -435,6 +435,12 @@ def case_clock_gating():
     for ctrl in (0x7, 0x0, 0x1, 0x3, 0x5, 0x7):
         config = case.config(case.random_config(128, ctrl))
         case.segment(case.frame(128, 8, frame_gap=20), config, fresh=ctrl == 0x3)
+    # four frames cut by a BIST entry during their 4x4 rows, then one after the last BIST exit
+    sweep = case.config(case.random_config(128, 0x5))
+    cut = case.segment(case.frame(128, 8, frame_gap=20), sweep)
+    for _ in range(3):
+        case.segment(None, sweep, reuse=cut, abort=True)
+    case.segment(case.frame(128, 8, frame_gap=20), sweep, abort=True)
     return case
 
 

@@ -1990,8 +1990,13 @@ module gavelo_bin_tb;
     #(pix_period / 4.0);
   endtask
 
+  // The last segments of case clock_gating are the frames that BIST entries cut, and one after them.
+  localparam int BIST_CUTS = 4;
+
   task automatic test_clock_gating();
     logic [31:0] frames_before;
+    int first_cut;
+    int beats_per_row;
     watchdog_us = 400.0;
     gating_on = 1'b1;
     blanking_frames();
@@ -2001,9 +2006,10 @@ module gavelo_bin_tb;
     // the frames above.
     apb_read(REG_FRAME_COUNT, frames_before);
     load_case("clock_gating");
+    first_cut = segment_count - BIST_CUTS - 1;
     gating_segment = -1;
     expect_segment(0);
-    for (int s = 0; s < segment_count; s++) begin
+    for (int s = 0; s < first_cut; s++) begin
       if (s > 0 && segment_fresh(s)) begin
         wait_pix(20);
         at_random_phase(pix_period);
@@ -2026,11 +2032,49 @@ module gavelo_bin_tb;
     end
     wait_pix(20);
 
+    // BIST ENTRIES IN 4x4 ROWS
+    // Each entry comes in the middle of input row 2 or 3, where an accumulator takes an update every other
+    // cycle, and at either parity, so that some entry finds an update request in flight (G7). mbist_en falls
+    // again after four cycles, so each BIST ends during its entry. G1 to G6 do not hold across BIST, so their
+    // checks rest meanwhile.
+    close_windows();
+    gating_on = 1'b0;
+    apply_config(segment_config(first_cut));
+    beats_per_row = config_width(segment_config(first_cut)) / 4;
+    for (int cut = 0; cut < BIST_CUTS; cut++) begin
+      // The driver stopped past the beat where the last entry cut its frame.
+      expect_segment(first_cut + cut);
+      driver_index = segment_first_beat(first_cut + cut);
+      fork
+        drive_segment(first_cut + cut);
+        begin
+          wait (driver_index >= segment_first_beat(first_cut + cut) + (2 + cut / 2) * beats_per_row + beats_per_row / 2);
+          wait_pix(cut % 2);
+          #(DRIVE_DELAY);
+          mbist_en = 1'b1;
+          driver_abort = 1'b1;
+          wait_pix(4);
+          mbist_en = 1'b0;
+          wait_pix(4);
+          wait (px_ready === 1'b1);
+        end
+      join
+      driver_abort = 1'b0;
+    end
+    expect_segment(first_cut + BIST_CUTS);
+    drive_segment(first_cut + BIST_CUTS);
+    stop_driving();
+    wait_drained(5000, "clock_gating frame after the BIST entries");
+    apb_idle(4);
+    apb_expect(REG_ERROR, segment_errors(first_cut + BIST_CUTS));
+    apb_expect(REG_FRAME_COUNT, segment_frames(first_cut + BIST_CUTS) + frames_before);
+    wait_pix(20);
+
     // SCAN SHIFT
     // In a netlist the shift moves the real chains and scrambles every flop, so the output and pin checks stop
     // first, and the run ends in reset.
-    close_windows();
     checks_on = 1'b0;
+    gating_on = 1'b1;
     gb_macro_pins::scan_shift = 1'b1;
     between_edges();
     test_mode = 1'b1;
