@@ -95,3 +95,126 @@ Not run
 - Each reset alone, resets in mid-traffic and resets from a random start state were not run here. The project testbench has reset tests of its own (``+test=resets``, ``+test=reset_sweep``), which this record does not judge.
 - Only the shift is simulated, not the capture cycle (``scan_en`` low with ``test_mode`` high).
 - The shift runs without delays, so it shows the connections and their order, not setup or hold in shift mode.
+
+Clock gating run
+----------------
+
+The testbench run ``+test=clock_gating +seed=7`` checks the macro clock gating rules G1 to G8 of the interface specification at the pins of the twelve SRAM models. The bench already had its twelve runs, so this run took the place of ``+test=blanking`` in ``design.json``. It starts with the blanking run's frames and checks, and the blanking test can still be called on its own. The figures below are from commit ``297666f``.
+
+Each SRAM model counts the rising edges at its A_CLK pin, and those with A_MEN high, in the bench package ``tb/gb_macro_pins.sv``. The sign-off refuses a ``bind`` in the bench as reaching inside the design, so the models report themselves when the bench defines ``GB_MACRO_PINS`` (``design.json``). The scan shift and X check benches build the models without it, and ``make xcheck`` (run in a copy, with its work folder outside the build) still passed on the RTL and the synthesized netlist. Every run checks that ten 256x48 and two 256x64 models registered at time 0. Macros are told apart by their model alone. The bench reads the counts at each falling edge of ``pix_clk``, so every rule sees what each rising edge let through.
+
+The run goes through these steps:
+
+- the blanking run's initial reset and two frames of 12 rows (CTRL 0x7, 256 wide), whose last rows leave in 2,500 cycles of frame blanking;
+- drained frames of 8 rows of 128 pixels with committed CTRL 0x7, 0x0, 0x1, 0x3, 0x5 and 0x7 (case ``clock_gating``), with a pixel reset of 8 cycles in the blanking before the 0x3 frame;
+- four frames of CTRL 0x5 cut by a BIST entry in the middle of input row 2 or 3, at either cycle parity, with ``mbist_en`` low again after 4 cycles, then one full frame;
+- ``test_mode`` and then ``scan_en`` raised a quarter period after a falling edge, 16 edges of shift, both lowered, and both resets held low to the end.
+
+A frame's window runs from the edge that takes its first beat to the next such edge, a pixel reset or the scan shift. A frame has drained at the edge where the last expected beat of each of its planes is accepted, so a 0x0 frame, with no plane, drains at its first beat.
+
+=====  ====================================================================================================
+Rule   Check
+=====  ====================================================================================================
+G1     Every model passes exactly one edge at each ``pix_clk`` edge, from the second edge with ``pix_rst_n``
+       low, because a gate's latch may start unknown.
+G2     After the release, no model passes an edge from the third ``pix_clk`` edge to the next first beat.
+G3     No model passes an edge from the edge that drains a frame to the next first beat.
+G4     With BIN2_EN and BIN4_EN off, no model passes an edge in the frame's window, when the frames before it
+       had drained.
+G5     With BIN4_EN off, the same for the two 256x64 models.
+G6     In frames of 8 rows or more, every 256x48 model has edges and accesses when BIN2_EN or BIN4_EN is on,
+       and both 256x64 models too when BIN4_EN is on.
+G7     In every run, from two edges into the first reset: A_MEN low at the four A_CLK edges before the first
+       with A_BIST_EN high, and at every edge with A_BIST_EN high. It stops for the scan shift.
+G8     Every model passes one edge at each of the 16 ``pix_clk`` edges of the shift.
+=====  ====================================================================================================
+
+G1 to G6 are not checked across the BIST entries, since the specification does not give them there.
+
+Counts per frame
+~~~~~~~~~~~~~~~~
+
+The RTL run printed these counts, and all eight gate-level runs printed the same lines.
+
+=====  ====  ====  ==============  ==============  ===============  ===============  ====================
+Frame  CTRL  Rows  Edges 256x48    Edges 256x64    Accesses 256x48  Accesses 256x64  Fewest edges, 48/64
+=====  ====  ====  ==============  ==============  ===============  ===============  ====================
+1      0x7   12    2,518           256             1,856            192              170 / 128
+2      0x7   12    2,508           256             1,856            192              171 / 128
+3      0x7   8     790             96              608              64               48 / 48
+4      0x0   8     0               0               0                0                0 / 0
+5      0x1   8     0               0               0                0                0 / 0
+6      0x3   8     752             0               576              0                48 / 0
+7      0x5   8     622             96              480              64               23 / 48
+8      0x7   8     790             96              608              64               48 / 48
+=====  ====  ====  ==============  ==============  ===============  ===============  ====================
+
+The blanking windows after frames 1 to 8 lasted 2,454, 2,603, 141, 395, 50, 148, 143 and 50 edges, with no macro edge in any. The resets and the shift gave::
+
+    clock_gating: 20 pix_clk edges in pix_rst_n low: macro edges from the second one 256x48 190 256x64 38
+    clock_gating: 2612 pix_clk edges from the release of pix_rst_n to the next first beat: macro edges at the first two 256x48 20 256x64 4, after them 256x48 0 256x64 0
+    clock_gating: 8 pix_clk edges in pix_rst_n low: macro edges from the second one 256x48 70 256x64 14
+    clock_gating: 142 pix_clk edges from the release of pix_rst_n to the next first beat: macro edges at the first two 256x48 20 256x64 4, after them 256x48 0 256x64 0
+    clock_gating: 16 pix_clk edges of scan shift: macro edges 256x48 160 256x64 32
+
+So every macro passed each edge in reset from the second on (19 and 7 edges for each of the ten and the two), both edges after each release, and none after them.
+
+Results on the design
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/gavelo_bin.toml --only design,bench,gatesim,coverage`` on ``297666f`` passed design, bench (16 of 16), coverage (3 of 3, lines 99.58% and branches 99.51%) and gatesim (24 of 24), with the verdict PARTIAL that ``--only`` gives. The clock_gating run passed on the RTL and on the synthesized and routed netlists, from three random starts and from all ones. No rule of G1 to G8 failed on the design.
+
+=======================  =============  ======================  ======================
+Runs                     RTL            Synthesized, per start  Routed, per start
+=======================  =============  ======================  ======================
+All twelve               2.82 s         11.1 to 14.5 s          87.3 to 89.4 s
+clock_gating             0.08 s         0.60 to 0.82 s          3.6 to 4.3 s
+blanking, replaced       0.08 s         not run                 2.4 s, one start
+=======================  =============  ======================  ======================
+
+The RTL total is the ``rtl_simulation_s`` figure of that run, in which coverage ran alongside. A run of design and bench alone on the same commit gave 2.31 s, against 2.06 s for the twelve runs with blanking on ``33c15e7``. The routed netlist takes over the bench's 40 s per start, mainly in ``apb`` (58 s) and ``reset_sweep`` (13 s). That was so before this run, which adds 1.2 to 1.9 s per start to it.
+
+Mutants
+~~~~~~~
+
+Each mutant was made in a scratch copy of ``297666f`` outside the worktree. The RTL runs are ``signoff run ... --only design,bench`` in the copy. For the gate level we synthesized each copy (``make synth`` into its own build folder, about 5 s) and ran ``signoff run ... --only gatesim`` in the copy with the run list cut to the clock_gating run, so the netlist was flattened, built and run as in the sign-off. Only the synthesized netlist was made, so gatesim's routed item could not run there.
+
+======  ==================================================  ==========================  ==========================
+Mutant  Change                                              RTL                         Synthesized netlist
+======  ==================================================  ==========================  ==========================
+14      ``rtl/gavelo_bin.sv`` line 222, the line buffer's   fails, G3 and G4            fails from every start,
+        ``.enable (1'b1)``                                                              same lines
+15      ``rtl/gb_acc4.sv`` line 111,                        fails, G2, G3, G4, G5 and   fails from every start,
+        ``.test_enable (i == 1 ? ~scan_en : scan_en)``      G8 (16 errors)              same lines
+9       ``rtl/gb_acc4.sv`` line 123,                        fails, G7                   fails from every start,
+        ``.bist_hold (i == 1 ? 1'b0 : bist.hold)``                                      same line
+======  ==================================================  ==========================  ==========================
+
+Mutant 9 is the change as the mutant check states it (``~bist_hold`` stuck at 1 in ACC1's ``macro_men``), made at ACC1's instance, since both accumulators share the wrapper. In all three the other eleven runs passed, so only the clock_gating run catches them. The first lines of the RTL logs::
+
+    mutant 14
+    ERROR at 96810 ns: G3: gavelo_bin_tb.dut.u_linebuf.g_lb[0].u_sram.u_macro passed a clock edge 3 pix_clk edges after the edge that drained frame 4 (CTRL 0x0)
+    ERROR at 99609 ns: G4: frame 4 with BIN2_EN and BIN4_EN off passed macro clock edges 256x48 576 256x64 0
+    ERROR at 101823 ns: G4: frame 5 with BIN2_EN and BIN4_EN off passed macro clock edges 256x48 576 256x64 0
+
+    mutant 15
+    ERROR at 164 ns: G2: gavelo_bin_tb.dut.u_acc4.g_acc[1].u_sram.u_macro passed a clock edge at pix_clk edge 3 after the release of pix_rst_n, before a first beat
+    ERROR at 38360 ns: G3: gavelo_bin_tb.dut.u_acc4.g_acc[1].u_sram.u_macro passed a clock edge 0 pix_clk edges after the edge that drained frame 1 (CTRL 0x7)
+    ERROR at 99609 ns: G5: frame 4 with BIN4_EN off passed 395 clock edges to the 256x64 macros
+    ERROR at 118629 ns: G8: gavelo_bin_tb.dut.u_acc4.g_acc[1].u_sram.u_macro passed 0 clock edges at pix_clk edge 1 of scan shift, expected 1
+
+    mutant 9
+    ERROR at 116000 ns: G7: gavelo_bin_tb.dut.u_acc4.g_acc[1].u_sram.u_macro (256x64) sampled A_MEN high 4 A_CLK edges before it first sampled A_BIST_EN high
+
+The netlist runs gave the same lines at the same times, with the flattened names (``dut.u_u_acc4``). Mutant 9 is caught by the fourth BIST entry alone, in row 3 at odd parity, where ACC1 takes its updates. The entries in row 2 fall among ACC0's updates, whose wrapper is unchanged.
+
+The three were survivors of the sign-off's mutant check (``runs/mutants.rst``). ``signoff run ... --only mutants`` on ``297666f`` drew the same mutants and now passes, with 28 of 30 caught (bar 26) and 18 of 20 in control logic (bar 14). Mutants 9, 14 and 15 fail the clock_gating run there, and 3, 11, 98 and 99 remain survivors. The check notes that nothing fails under the pending row ``gavelo_bin:mutants:all`` any more. That row, ``runs/mutants.rst`` and release 1.1's own row were not changed here.
+
+Not run
+~~~~~~~
+
+- No mutant was placed and routed, so the mutants ran on the synthesized netlist only.
+- G1 is not checked at the first edge after ``pix_rst_n`` falls, and G3 to G6 not across BIST.
+- After the shift the run checks nothing more, since in a netlist the shift scrambles every flop.
+- The design review table still names ``+test=blanking`` for R1. Its frames and checks are now the first part of the clock_gating run.
+- Release 1.1's patch still applies to the changed bench, model and ``design.json`` without fuzz (``patch --dry-run``), but its bench and sign-off were not run.
