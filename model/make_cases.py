@@ -445,7 +445,7 @@ def case_clock_gating():
 
 
 CASES = [case_workload, case_latency, case_backpressure, case_blanking, case_commits, case_markers,
-         case_widths, case_resets, case_reset_sweep, case_apb, case_bist]
+         case_widths, case_resets, case_reset_sweep, case_apb, case_bist, case_clock_gating]
 
 
 def main():
@@ -454,7 +454,7 @@ def main():
                                                       "..", "tests", "cases"))
     args = parser.parse_args()
     total = 0
-    for make in CASES + [case_clock_gating]:
+    for make in CASES:
         case = make()
         case.write(args.out)
         folder = os.path.join(args.out, case.name)
