@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 993484a..bc4bb22 100644
+index dfc060e..2c5e9f5 100644
 --- a/design.json
 +++ b/design.json
-@@ -66,7 +66,7 @@
+@@ -70,7 +70,7 @@
        "+test=commits +seed=2",
        "+test=markers",
        "+test=widths +seed=3",
@@ -12,7 +12,7 @@ index 993484a..bc4bb22 100644
        "+test=apb",
        "+test=bist +seed=6",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 979c710..58b31b4 100644
+index c84a385..e33e537 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -143,8 +143,8 @@ The registers are on APB3 with 12-bit byte addresses and 32-bit data. Every tran
@@ -92,7 +92,7 @@ index 46b354b..f90596c 100644
      REG_COMMIT: 0,
      REG_STATUS: 0,
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 0799827..8ebcabe 100644
+index cc97e00..55551fa 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -365,6 +365,26 @@ def case_reset_sweep():
@@ -122,12 +122,12 @@ index 0799827..8ebcabe 100644
  def case_apb():
      case = Case("apb", 110)
      regs = model.Registers()
-@@ -430,7 +450,7 @@ def case_bist():
+@@ -445,7 +465,7 @@ def case_clock_gating():
  
  
  CASES = [case_workload, case_latency, case_backpressure, case_blanking, case_commits, case_markers,
--         case_widths, case_resets, case_reset_sweep, case_apb, case_bist]
-+         case_widths, case_resets, case_reset_sweep, case_reset_values, case_apb, case_bist]
+-         case_widths, case_resets, case_reset_sweep, case_apb, case_bist, case_clock_gating]
++         case_widths, case_resets, case_reset_sweep, case_reset_values, case_apb, case_bist, case_clock_gating]
  
  
  def main():
@@ -196,7 +196,7 @@ index e0a2092..ce93506 100644
      weight:      {16{5'd4}},
      offset_x:    4'h0,
 diff --git a/tb/gavelo_bin_tb.sv b/tb/gavelo_bin_tb.sv
-index 0e7fa22..d920adb 100644
+index fde7e7c..cd3523f 100644
 --- a/tb/gavelo_bin_tb.sv
 +++ b/tb/gavelo_bin_tb.sv
 @@ -1,3 +1,8 @@
@@ -219,7 +219,7 @@ index 0e7fa22..d920adb 100644
    localparam logic [31:0] STATUS_BUSY = 32'h1;
    localparam logic [31:0] STATUS_LOADED = 32'h2;
    localparam logic [31:0] STATUS_BIST_ACTIVE = 32'h4;
-@@ -178,7 +187,7 @@ module gavelo_bin_tb;
+@@ -179,7 +188,7 @@ module gavelo_bin_tb;
    // A short file leaves the sentinel in its last entry.
    task automatic load_case(input string name);
      string folder;
@@ -228,7 +228,7 @@ index 0e7fa22..d920adb 100644
      for (int i = 0; i < 16; i++)
        info[i] = '0;
      $readmemh({folder, "info.hex"}, info);
-@@ -831,8 +840,8 @@ module gavelo_bin_tb;
+@@ -836,8 +845,8 @@ module gavelo_bin_tb;
    endtask
  
    task automatic check_reset_registers();
@@ -239,7 +239,7 @@ index 0e7fa22..d920adb 100644
      apb_expect(REG_WIDTH, 32'h800);
      apb_expect(REG_COMMIT, 32'h0);
      apb_expect(REG_IRQ_EN, 32'h0);
-@@ -842,13 +851,18 @@ module gavelo_bin_tb;
+@@ -847,13 +856,18 @@ module gavelo_bin_tb;
    endtask
  
    // WATCHDOG
@@ -262,7 +262,7 @@ index 0e7fa22..d920adb 100644
    end
  
    // TEST HELPERS
-@@ -876,7 +890,7 @@ module gavelo_bin_tb;
+@@ -881,7 +895,7 @@ module gavelo_bin_tb;
          check_pixel_status_cleared();
      join
      apb_done_time = -1.0;
@@ -271,7 +271,7 @@ index 0e7fa22..d920adb 100644
      apb_expect(REG_STATUS, 32'h0, 32'h1C);
    endtask
  
-@@ -1247,7 +1261,7 @@ module gavelo_bin_tb;
+@@ -1256,7 +1270,7 @@ module gavelo_bin_tb;
              #(DRIVE_DELAY);
              apb_rst_n = 1'b1;
              apb_done_time = $realtime;
@@ -280,7 +280,7 @@ index 0e7fa22..d920adb 100644
            end
          join
        end
-@@ -1296,7 +1310,7 @@ module gavelo_bin_tb;
+@@ -1305,7 +1319,7 @@ module gavelo_bin_tb;
            end
          endcase
          apb_done_time = -1.0;
@@ -289,7 +289,7 @@ index 0e7fa22..d920adb 100644
  
          case (kind)
            0: begin
-@@ -1326,6 +1340,110 @@ module gavelo_bin_tb;
+@@ -1335,6 +1349,110 @@ module gavelo_bin_tb;
      end
    endtask
  
@@ -400,7 +400,7 @@ index 0e7fa22..d920adb 100644
    // REGISTERS
    task automatic test_apb();
      logic [31:0] flags;
-@@ -1707,6 +1825,7 @@ module gavelo_bin_tb;
+@@ -2107,6 +2225,7 @@ module gavelo_bin_tb;
        "widths": test_widths();
        "resets": test_resets();
        "reset_sweep": test_reset_sweep();
@@ -408,7 +408,7 @@ index 0e7fa22..d920adb 100644
        "apb": test_apb();
        "bist": test_bist();
        "bist_fault": test_bist_fault();
-@@ -1719,17 +1838,29 @@ module gavelo_bin_tb;
+@@ -2120,17 +2239,29 @@ module gavelo_bin_tb;
        fail("expected beats still missing at the end of the run");
    endtask
  
