@@ -9,9 +9,9 @@ Plan review
 ====  ========  ========================================  ============================================  ====================================
 Id    Severity  Failing case                              Fix, or reason for none                       Covered by
 ====  ========  ========================================  ============================================  ====================================
-R1    high      Stages paced only by input beats left a   A valid bit per stage. The last line-buffer   +test=blanking, +test=backpressure
-                row's last beats and the last binned      slot of a row is started by the ingress
-                rows of a frame stuck during blanking,    unit's own row end.
+R1    high      Stages paced only by input beats left a   A valid bit per stage. The last line-buffer   +test=clock_gating (its first two
+                row's last beats and the last binned      slot of a row is started by the ingress       frames are those of
+                rows of a frame stuck during blanking,    unit's own row end.                           +test=blanking), +test=backpressure
                 and a full FIFO with px_ready low
                 deadlocked.
 R2    high      The first half of a full-resolution word  A 96-bit input register loaded half by half,  +test=latency (FIGURE
@@ -185,4 +185,12 @@ H3    low       The GDS and SPEF of two builds of one     The fill writes the GD
                 commit differed in their time stamps      stamps; the manifest sums each SPEF without   commit (runs/signoff_pass6.rst)
                 alone, so a rebuild could not confirm the its *DATE line.
                 hand-off sums.
+H4    medium    No run checked that a clock gate ever     The specification now gives the rules that    +test=clock_gating (G1 to G8 on every
+                closes. Mutants 14 (the line buffer       hold at the macro pins (doc/interface.rst,    macro's A_CLK and A_MEN, at RTL and
+                enabled with both binned planes off) and  "Macro clock gating", G1 to G8), and the      on both netlists); runs/simulation.rst
+                15 (ACC1's gate passing every edge in     clock_gating run checks them on every
+                functional mode) survived, although both  macro. The gates of the full-resolution,
+                waste macro clock power. Mutant 99 (the   2x2 and 4x4 beat registers, the lanes and
+                full-resolution gate forced on) survived  the accumulator logic have no pin rule, so
+                in the control draw.                      mutant 99 still survives.
 ====  ========  ========================================  ============================================  ====================================

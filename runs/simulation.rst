@@ -216,5 +216,5 @@ Not run
 - No mutant was placed and routed, so the mutants ran on the synthesized netlist only.
 - G1 is not checked at the first edge after ``pix_rst_n`` falls, and G3 to G6 not across BIST.
 - After the shift the run checks nothing more, since in a netlist the shift scrambles every flop.
-- The design review table still names ``+test=blanking`` for R1. Its frames and checks are now the first part of the clock_gating run.
-- Release 1.1's patch still applies to the changed bench, model and ``design.json`` without fuzz (``patch --dry-run``), but its bench and sign-off were not run.
+
+Both configurations were then run with ``--only design,bench,gatesim,coverage,mutants`` on commit ``481e30a``, whose release 1.1 patch was regenerated on this bench. All five checks passed for each, and the clock_gating run passed on 1.1's patched RTL and on its resynthesized and ECO netlists too (``runs/mutants.rst``).
