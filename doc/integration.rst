@@ -3,7 +3,7 @@ Gavelo-BIN integration notes
 
 Gavelo-BIN is one hard block, ``gavelo_bin``, on the logic die of the stacked sensor. Its pixel input faces the hybrid-bond field on the south edge and its 96-bit stream leaves toward the CSI-2 packetizer on the north edge. The chip sees a macro of 2,201.28 x 1,375.92 um with its own power grid, clock trees, scan chains and memory BIST. The ports and registers are specified in ``interface.rst``, and the floorplan and clocking in ``plan.rst``.
 
-Two releases are handed off. Release 1.0 is layout L13 (``runs/layout.rst``). Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``), which changes the reset values of ID and CTRL and nothing else at the ports. Both come from sign-off pass 6, P6 (``runs/signoff_pass6.rst``), one ``make signoff`` from a clean checkout that built both, signed off each and wrote each release's views. Its hand-off steps are runs H4 (1.0) and H5 (1.1) (``runs/handoff.rst``). Neither release is signed off, and what is open is listed at the end.
+Two releases are handed off. Release 1.0 is layout L13 (``runs/layout.rst``). Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``), which changes the reset values of ID and CTRL and nothing else at the ports. Both come from sign-off pass 6, P6 (``runs/signoff_pass6.rst``), one ``make signoff`` from a clean checkout that built both, signed off each and wrote each release's views. Its hand-off steps are runs H4 (1.0) and H5 (1.1) (``runs/handoff.rst``). Sign-off pass 7, P7 (``runs/signoff_pass7.rst``), made the same files from commit ``6386162`` and signed both releases off, and its hand-off steps H6 and H7 wrote the same views. What was not checked is listed at the end.
 
 Release 1.1
 -----------
@@ -200,7 +200,7 @@ Every spare flop is clocked by ``pix_clk``, and every spare clock gate is tied o
 What was not checked
 --------------------
 
-- P6 gives SIGNOFF OPEN for both releases, with a mutant score of 25 of 30 against a bar of 26 (``signoff/pending``). The score can read 24 of 30 on a busier machine, where the check's proof of mutant 18 runs out of its fixed CPU limit (``runs/mutants.rst``).
+- The mutant score of P7 is 28 of 30 against a bar of 26 in both releases. It can read 27 of 30 on a busier machine, where the check's proof of mutant 18 runs out of its fixed CPU limit (``runs/mutants.rst``).
 - The kit's DRC deck, run alone, reports 9,728 off-grid Metal1 pin shapes inside the SRAM layouts. DRC and LVS at sign-off treat the SRAMs as black boxes.
 - There is no typical-corner model. The models were compared with flat timing at one input transition and one load per port.
 - The SPEF copies come from one extraction with a capacitance scale of its own a corner (1.12 and 0.88), and the same wire resistance at both corners.

@@ -132,6 +132,8 @@ The sign-off of E1 in P6 (``gavelo_bin_eco1``), in its own folder ``build/signof
 
 The mutant draw on the patched RTL has the survivors of 1.0 (3, 9, 11, 14 and 15, and 98 and 99 in control), and mutants 10 and 18 were proved equivalent. The row ``gavelo_bin_eco1:mutants:all`` of ``signoff/pending`` gives the cause (``runs/mutants.rst``). The release run on the same build (``signoff run signoff/gavelo_bin_eco1.toml --release``) gave SIGNOFF FAIL, failed: mutants (``runs/signoff_pass6.rst``).
 
+Pass 7 signed E1 off with the same files, once the ``clock_gating`` run caught survivors 9, 14 and 15 (``runs/signoff_pass7.rst``).
+
 In P6 the stage ran a second time within the own checks of 1.1, after the sign-off had read the layout, because its plan depended on the netlist of the folder that those checks name. It gave the same routed DEF, and the hand-off of 1.1 confirmed the sums that the sign-off read. The Makefile of commit ``0dd4bf9`` keeps the stage on the layout's own views, and a clean ``make signoff`` of that commit ran it once (``runs/signoff_pass6.rst``).
 
 Not checked: the kit's own DRC deck on the SRAM layouts (as for 1.0), and a chip that reads the views of 1.1.

@@ -1,4 +1,4 @@
-Hand-off views, runs H1 to H5
+Hand-off views, runs H1 to H7
 =============================
 
 ``make handoff`` wrote the hand-off views of layout L10 (``runs/layout.rst``) into
@@ -282,3 +282,8 @@ fast     +6.34 ps, ``apb_paddr[1]``   +5.98 ps, ``apb_paddr[1]``
 =======  ==========================  ==========================
 
 In both, the worst is a setup arc and the model is the pessimistic side. Clock-to-output, hold, clock tree, pulse width and period arcs gave the figures of H3 to 0.01 ps. The chip-level read of 1.1 routed all 261 pins and met all twenty taps, and its timed paths gave the slacks of 1.0 (``doc/integration.rst``).
+
+Runs H6 and H7
+--------------
+
+Sign-off pass 7 (``runs/signoff_pass7.rst``), a clean ``make signoff`` of commit ``6386162``, wrote the views of 1.0 (H6) and 1.1 (H7) again. Every file in both manifests has the sum of H4 and H5 above, the models against flat timing gave the same worst differences (+11.70 and +6.34 ps for 1.0, +11.20 and +5.98 ps for 1.1), and the constraint read-back, view checks and host read passed for both.
