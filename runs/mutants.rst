@@ -11,6 +11,7 @@ F2, release 1.1            28 of 30     18 of 20     3, 11; 98, 99              
 P7, release 1.0            28 of 30     18 of 20     3, 11; 98, 99               set aside, 31 instead
 P7, release run of 1.0     28 of 30     18 of 20     3, 11; 98, 99               set aside, 31 instead
 P7, release 1.1            28 of 30     18 of 20     3, 11; 98, 99               proved equivalent
+P7, release run of 1.1     28 of 30     18 of 20     3, 11; 98, 99               proved equivalent
 =========================  ===========  ===========  ==========================  ========================
 
 Bars: 26 of 30 and 14 of 20. Where mutant 18 is left a survivor, no mutant is drawn in its place, so the first draw gives 27 of 30 with survivors 3, 11 and 18, which still meets the bar.
@@ -65,7 +66,7 @@ busier machine
 F1, release 1.0, run beside F2              set aside, 31 instead
 F2, release 1.1                             proved equivalent, 31 instead
 P7, release 1.0 and its release run         set aside, 31 instead
-P7, release 1.1                             proved equivalent, 31 instead
+P7, release 1.1 and its release run         proved equivalent, 31 instead
 ==========================================  ==============================================
 
 The strict proof's exact command, run on a copy of its input outside the sign-off, proved the mutant in 10.34 s of CPU on an idle core and was killed at 11.93 s with one busy loop beside it. ``patience`` does not reach this limit (the ``.cmd`` files show ``--cpu=12`` at any patience), and no key of the configuration does. The figure of the first draw therefore moves between 27 and 28 of 30 with the machine's load, and both meet the bar.
