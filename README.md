@@ -6,13 +6,13 @@ Gavelo-BIN is the pixel binning and multi-resolution output engine of a stacked 
 
 The picture is the routed layout of run L13 (`runs/layout.rst`) with the signal wiring left out: the line-buffer (LB0 to LB7), accumulator (ACC0, ACC1) and staging (STG0, STG1) SRAM macros in blue, the logic cells as a light fill, the TopMetal1 (orange) and TopMetal2 (magenta) ring and straps with the supply taps in yellow on the north and south edges, and the signal pins in cyan with their spans named outside each edge.
 
-**Release 1.1: not signed off.** Release 1.1 is the metal-only change E1 on the routed database of release 1.0 (`runs/eco1.rst`): CTRL resets to `0x00000001`, so the block sends the full-resolution plane alone until firmware commits another CTRL, and ID reads `0x47420002`. Nothing else changes at the ports or in the registers. Eight spare cells and 39 nets changed, on Metal1 to Metal4, with no cell added, removed or moved. `make signoff` from a clean checkout of commit `e759d81` (sign-off pass 6, `runs/signoff_pass6.rst`) built both releases and gave SIGNOFF OPEN for each: 29 checks pass for 1.1, among them the frozen layout of 1.0, and the mutant score stays open in `signoff/pending`. The `--release` run of 1.1 on the same build gives SIGNOFF FAIL, with 30 checks passed and the mutant score as its only failure.
+**Release 1.1: signed off.** Release 1.1 is the metal-only change E1 on the routed database of release 1.0 (`runs/eco1.rst`): CTRL resets to `0x00000001`, so the block sends the full-resolution plane alone until firmware commits another CTRL, and ID reads `0x47420002`. Nothing else changes at the ports or in the registers. Eight spare cells and 39 nets changed, on Metal1 to Metal4, with no cell added, removed or moved. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `6386162` (sign-off pass 7, `runs/signoff_pass7.rst`) built both releases and gave SIGNOFF PASS for 1.1 with 30 checks passed, among them the frozen layout of 1.0. The `--release` run of 1.1 on the same build gave SIGNOFF PASS with 31 checks passed, the record among them.
 
-**Release 1.0: not signed off.** Release 1.0 is layout L13. Pass 6 rebuilt it with the netlist and routed DEF of pass 5 (`runs/signoff_pass5.rst`) and gave SIGNOFF OPEN, with 28 checks passed and every slack, drop, decap, spare and clock figure of pass 5. The `--release` run of pass 5 gave SIGNOFF FAIL, with the mutant score as its only failure. The project's own checks pass for both releases in pass 6, and both runs' figures are recorded in `runs/signoff.csv`.
+**Release 1.0: signed off.** Release 1.0 is layout L13. Pass 7 rebuilt it with the netlist, routed DEF and GDS of pass 6 and gave SIGNOFF PASS with 29 checks passed, and the `--release` run on the same build gave SIGNOFF PASS with 30 checks passed, the record among them. The project's own checks pass for both releases in pass 7, and both runs' figures are recorded in `runs/signoff.csv`.
 
 ## Targets and results
 
-Release 1.0. Figures from sign-off pass 5 on layout L13, made from the frozen RTL of `aaa9bd6` with the testbench, constraints, flow and sign-off configuration of commit `e5b5c61`, unless the row names another source. Pass 6 (commit `e759d81`) rebuilt L13 with the same netlist and routed DEF and repeated every figure of this table (`runs/signoff_pass6.rst`).
+Release 1.0. Figures from sign-off pass 5 on layout L13, made from the frozen RTL of `aaa9bd6` with the testbench, constraints, flow and sign-off configuration of commit `e5b5c61`, unless the row names another source. Passes 6 and 7 (commits `e759d81` and `6386162`) rebuilt L13 with the same netlist and routed DEF and repeated every figure of this table (`runs/signoff_pass6.rst`, `runs/signoff_pass7.rst`). The mutant row and the clock gating row come from pass 7.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -24,7 +24,8 @@ Release 1.0. Figures from sign-off pass 5 on layout L13, made from the frozen RT
 | Row time, sustained workload | at most 512 cycles a row | 512 | sign-off bench |
 | Full-resolution latency | at most 5 cycles | 5 | sign-off bench |
 | RTL coverage | 90% lines and branches | 99.6% lines, 98.8% branches | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83% (25 of 30), 90% (18 of 20) in passes 5 and 6; 24 of 30 in a rebuild on a busier machine | sign-off mutants; open, `runs/mutants.rst` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93% (28 of 30), 90% (18 of 20); 27 of 30 where the check leaves mutant 18 a survivor | sign-off mutants, `runs/mutants.rst` |
+| Macro clock gating | rules G1 to G8 at the macro pins | every rule holds at RTL and on both netlists; mutants 9, 14 and 15 fail the run | sign-off bench and gatesim, `+test=clock_gating` |
 | Static IR drop per rail | 2% at 1.25 times the workload power | 0.271% on VDD, 0.217% on VSS (0.216% and 0.173% at 52.4 mW); estimates, SRAMs as abstracts | sign-off ir, `make measure-ir-drop` |
 | Antenna, DRC and LVS after fill | clean, no waivers | 0 antenna, 0 DRC markers with density, LVS clean (SRAMs as black boxes) | sign-off antenna, drc, lvs |
 | Metal and active fill | within the density rules | density deck clean | sign-off drc |
@@ -39,9 +40,9 @@ Release 1.0. Figures from sign-off pass 5 on layout L13, made from the frozen RT
 
 ## Release 1.1
 
-Release 1.1 is the metal-only change E1 on the routed database of 1.0 (`runs/eco1.rst`), built and signed off in pass 6 from commit `e759d81` (`runs/signoff_pass6.rst`). The RTL, model, testbench and specification changes are the patch `eco/release_1_1.patch`, which `make` applies to a copy of 1.0; the frozen design of 1.0 stays as it was. The sign-off configuration `signoff/gavelo_bin_eco1.toml` includes the locked limits of 1.0 and freezes 1.0's layout.
+Release 1.1 is the metal-only change E1 on the routed database of 1.0 (`runs/eco1.rst`), built in pass 6 from commit `e759d81` (`runs/signoff_pass6.rst`) and signed off in pass 7 from commit `6386162` (`runs/signoff_pass7.rst`), which made the same files. The RTL, model, testbench and specification changes are the patch `eco/release_1_1.patch`, which `make` applies to a copy of 1.0; the frozen design of 1.0 stays as it was. The sign-off configuration `signoff/gavelo_bin_eco1.toml` includes the locked limits of 1.0 and freezes 1.0's layout.
 
-| Target | Limit | Release 1.1 (pass 6) | Source |
+| Target | Limit | Release 1.1 (passes 6 and 7) | Source |
 |---|---|---|---|
 | ID and CTRL reset | `0x47420002`, `0x00000001` | read after every reset; a frame after both resets with no COMMIT leaves on the full-resolution plane alone, and a COMMIT of 0x7 brings all three planes back | sign-off bench, `+test=resets,reset_values` |
 | Metal-only change | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0; base layers, placement, pins, outline, clock tree and Via4 to TopMetal2 unchanged; 39 nets rerouted on Metal1 to Metal4 | sign-off frozen and goals |
@@ -53,13 +54,13 @@ Release 1.1 is the metal-only change E1 on the routed database of 1.0 (`runs/eco
 | Static IR drop per rail | 2% at 1.25 times | 0.271% VDD, 0.217% VSS | sign-off ir |
 | Antenna, DRC, LVS | clean | 0 antenna, 0 DRC markers with density, LVS clean | sign-off |
 | Own checks | pass | scan shift, reset X checks, outline, decap 91.91%, spares 3.81%, TopMetal2, supply points, macro clock lead 1.178 to 1.249 ns | `make signoff` |
-| Mutants caught | 85% of 30 | 83% (25 of 30), the same survivors as 1.0 | open, `signoff/pending` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; survivors 3, 11 and 98, 99 | sign-off mutants (pass 7) |
 
-Verdict: SIGNOFF OPEN, 29 checks passed; open: mutants. The `--release` run on the same build: SIGNOFF FAIL, 30 checks passed (the record among them), failed: mutants alone.
+Verdict (pass 7): SIGNOFF PASS, 30 checks passed. The `--release` run on the same build: SIGNOFF PASS, 31 checks passed.
 
 ## Hand-off views
 
-`make handoff` writes the views of 1.0 into `build/handoff/` and `make handoff-eco` those of 1.1 into `build/handoff_eco1/`, each with `gavelo_bin_manifest.txt` giving every file's sha256 and source. The sums below are those of pass 6 (runs H4 and H5, `runs/handoff.rst`), and a second clean clone of the same commit gave the same GDS, DEF and netlist sums. The fill writes the GDS with zero time stamps, and the SPEF sums and sizes leave out the `*DATE` line, so they repeat from build to build. The GDS of release 1.0 in pass 5, `f34ff187be78b5b7`, carried the time of writing and differs from pass 6's in those records alone. `doc/integration.rst` tells the chip team how to use the views.
+`make handoff` writes the views of 1.0 into `build/handoff/` and `make handoff-eco` those of 1.1 into `build/handoff_eco1/`, each with `gavelo_bin_manifest.txt` giving every file's sha256 and source. The sums below are those of pass 6 (runs H4 and H5, `runs/handoff.rst`). A second clean clone of the same commit, and pass 7 from commit `6386162`, gave the same GDS, DEF and netlist sums. The fill writes the GDS with zero time stamps, and the SPEF sums and sizes leave out the `*DATE` line, so they repeat from build to build. The GDS of release 1.0 in pass 5, `f34ff187be78b5b7`, carried the time of writing and differs from pass 6's in those records alone. `doc/integration.rst` tells the chip team how to use the views.
 
 | File | 1.0, sha256 (first 16) | 1.1, sha256 (first 16) |
 |---|---|---|
@@ -85,11 +86,13 @@ Verdict: SIGNOFF OPEN, 29 checks passed; open: mutants. The `--release` run on t
 
 RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a die of 2,201.28 x 1,375.92 um and a core of 2,140.80 x 1,315.44 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench, constraints for the func, shift, capture and bist modes, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, and CI. `make signoff` rebuilds both releases from a clean checkout and runs each one's sign-off, own checks and hand-off. Both sign-offs pass the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, crossings, power and drop, DRC with density, LVS, antennas and the outline goals, and 1.1's passes the frozen layout of 1.0. Their figures are recorded, and two clean builds of one commit give the same GDS sums.
+Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, and CI. `make signoff` rebuilds both releases from a clean checkout and runs each one's sign-off, own checks and hand-off. Both releases give SIGNOFF PASS in pass 7, and their `--release` runs pass: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0. Their figures are recorded, and three clean builds give the same GDS sums.
 
-Open:
+Open, with both releases signed off:
 
-- Mutants, in both releases: 25 of 30 in the first draw against 26 in passes 5 and 6, and 24 of 30 in a rebuild of 1.0 on a slower and busier machine. Survivors 3, 9, 11, 14 and 15 change no output under any input the specification allows, and the check leaves them undecided. Three attempts have missed the 26th: directed tests, `patience = 4` and `patience = 16`. Their proofs stop on bounds that patience leaves as they are. Mutant 18 is decided by a proof under a fixed 12 s CPU limit that it needs 10 to 12 s of, so it is proved, set aside or left a survivor as the machine's load goes, and no setting of the configuration lengthens that limit (`runs/mutants.rst`). The rows in `signoff/pending` are marked as a limit of the check (`tool:`), with both figures. This is the only item that keeps either release from SIGNOFF PASS.
+- Mutant 18's verdict moves with the machine's load: the check's proof of it runs under a fixed 12 s CPU limit that it needs 10 to 12 s of, so it is proved, set aside or left a survivor, and no setting of the configuration lengthens that limit. The first draw then gives 28 or 27 of 30, both above the bar (`runs/mutants.rst`). Survivors 3 and 11, and 98 and 99 in the control draw, have a reading against the RTL there, not a proof.
+- The gates of the beat registers, the lanes and the accumulator logic have no rule that can be seen at the macro pins, so nothing checks that they close (`doc/design_review.rst`, H4).
+- The bench's gate-level runs take 87 to 89 s a start on the routed netlist, over the 40 s that the bench keeps at RTL (`runs/simulation.rst`).
 - A metal-only change has no spare flop on `apb_clk`: every spare flop is clocked by `pix_clk`, so a later register-bus register needs a base-layer change (`doc/design_review.rst`, H1).
 - The change of 1.1 touches Metal4 and Via3 as well as Metal1 to Metal3: three touched nets had Metal4 wire, and the router moved one untouched net onto Via3 (`runs/eco1.rst`).
 - The kit's DRC deck run alone reports 9,728 off-grid Metal1 pin shapes inside the kit's SRAM layouts, which the sign-off treats as black boxes.
@@ -128,7 +131,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and fo
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | floorplan generator, power grid, scan and placement scripts and settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of both releases, the specification's locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both releases and the specification's locked limits |
 | `eco/` | the patch of release 1.1 to the RTL, model, testbench and specification of 1.0 |
 | `doc/` | specification, plan, review table, integration notes |
 | `runs/` | run records |
