@@ -183,8 +183,8 @@ H2    low       The first mutant draw's figure moves      None in the project: t
                 busier machine where it runs out.
 H3    low       The GDS and SPEF of two builds of one     The fill writes the GDS with zero time        two clean-checkout builds of one
                 commit differed in their time stamps      stamps; the manifest sums each SPEF without   commit (runs/signoff_pass6.rst)
-                alone, so a rebuild could not confirm the its *DATE line.
-                hand-off sums.
+                alone, so a rebuild could not confirm     its ``*DATE`` line.
+                the hand-off sums.
 H4    medium    No run checked that a clock gate ever     The specification now gives the rules that    +test=clock_gating (G1 to G8 on every
                 closes. Mutants 14 (the line buffer       hold at the macro pins (doc/interface.rst,    macro's A_CLK and A_MEN, at RTL and
                 enabled with both binned planes off) and  "Macro clock gating", G1 to G8), and the      on both netlists); runs/simulation.rst

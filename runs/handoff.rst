@@ -274,12 +274,12 @@ The SPEF sums and sizes leave out the ``*DATE`` line. The abstract of 1.1 is the
 
 Models against flat timing, worst difference (model less flat) over every arc:
 
-=======  ==========================  ==========================
-Corner   1.0 (H4)                    1.1 (H5)
-=======  ==========================  ==========================
+=======  ===========================  ===========================
+Corner   1.0 (H4)                     1.1 (H5)
+=======  ===========================  ===========================
 slow     +11.70 ps, ``apb_paddr[1]``  +11.20 ps, ``apb_paddr[1]``
 fast     +6.34 ps, ``apb_paddr[1]``   +5.98 ps, ``apb_paddr[1]``
-=======  ==========================  ==========================
+=======  ===========================  ===========================
 
 In both, the worst is a setup arc and the model is the pessimistic side. Clock-to-output, hold, clock tree, pulse width and period arcs gave the figures of H3 to 0.01 ps. The chip-level read of 1.1 routed all 261 pins and met all twenty taps, and its timed paths gave the slacks of 1.0 (``doc/integration.rst``).
 
