@@ -25,7 +25,11 @@ if {$timing_mode in {shift capture}} {
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs [get_ports {scan_out[*] mbist_done mbist_fail}]
 set test_clock [at_mean_arrival pix_clk]
-set test_budget [expr {0.50 * $pix_period}]
+if {$timing_mode in {func bist} && [info exists test_grade_budget]} {
+    set test_budget $test_grade_budget
+} else {
+    set test_budget [expr {0.50 * $pix_period}]
+}
 
 set_input_delay {*}$test_clock -max $test_budget $test_inputs
 set_input_delay {*}$test_clock -min 0.0 $test_inputs

@@ -3,7 +3,9 @@ set pixel_inputs [get_ports {px_valid px_data[*] px_sof px_eol}]
 set pixel_outputs [get_ports px_ready]
 set pixel_clock [at_mean_arrival pix_clk]
 
-if {$timing_mode in {func bist}} {
+if {$timing_mode in {func bist} && [info exists pixel_grade_budget]} {
+    set pixel_budget $pixel_grade_budget
+} elseif {$timing_mode in {func bist}} {
     set pixel_budget [expr {0.65 * $pix_period}]
 } else {
     set pixel_budget [expr {0.50 * $pix_period}]
