@@ -48,7 +48,12 @@ set_keep_hierarchy {
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out_dir/stages
+# The speed grade builds at a higher effort, which the design's deep adder trees repay.
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+    set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/stages
 
 report_results > $out_dir/reports/results.txt
 report_cell_usage > $out_dir/reports/cell_usage.txt

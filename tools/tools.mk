@@ -27,13 +27,13 @@ synth: $(SYNTH_NETLIST)
 # The settings file changes, and so starts a new run, only when its text does.
 $(SYNTH_SETTINGS): synth-settings
 	@mkdir -p $(dir $@)
-	@echo "NUM_LANES=$(NUM_LANES) SDC=$(SYNTH_SDC) RTL=$(RTL_FILES)" | cmp -s - $@ \
-	    || echo "NUM_LANES=$(NUM_LANES) SDC=$(SYNTH_SDC) RTL=$(RTL_FILES)" > $@
+	@echo "NUM_LANES=$(NUM_LANES) SDC=$(SYNTH_SDC)$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(SYNTH_EFFORT), SYNTH_EFFORT=$(SYNTH_EFFORT)) RTL=$(RTL_FILES)" | cmp -s - $@ \
+	    || echo "NUM_LANES=$(NUM_LANES) SDC=$(SYNTH_SDC)$(if $(SPEED_GRADE), SPEED_GRADE=$(SPEED_GRADE))$(if $(SYNTH_EFFORT), SYNTH_EFFORT=$(SYNTH_EFFORT)) RTL=$(RTL_FILES)" > $@
 
 $(SYNTH_NETLIST): $(synth_inputs)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) NUM_LANES=$(NUM_LANES) RTL_FILES="$(RTL_FILES)" \
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) NUM_LANES=$(NUM_LANES) RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) tools/synth_counts.py $(SYNTH_DIR)/reports/cell_usage.txt > $(SYNTH_DIR)/reports/unit_counts.txt
 	cat $(SYNTH_DIR)/reports/unit_counts.txt
