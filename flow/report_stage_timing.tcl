@@ -11,7 +11,10 @@ foreach lib $::env(TIMING_LIBS) {
 }
 read_db $::env(STAGE_DB)
 set ::clock_tree_built [expr {$stage ne "3_5_place_dp"}]
-read_sdc $::env(TIMING_SDC)
+set sdc_after_parasitics [expr {[info exists ::env(SDC_AFTER_PARASITICS)] && $::env(SDC_AFTER_PARASITICS)}]
+if {!$sdc_after_parasitics} {
+  read_sdc $::env(TIMING_SDC)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
@@ -25,6 +28,12 @@ switch $stage {
   default {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
+}
+
+# The port delays' reference register is chosen on the wires known when the constraints are
+# read, as in the sign-off.
+if {$sdc_after_parasitics} {
+  read_sdc $::env(TIMING_SDC)
 }
 
 # SUMMARY

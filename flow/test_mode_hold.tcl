@@ -12,8 +12,17 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(STAGE_DB)
 set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The port delays count from a reference register that the constraints choose by the wires
+# known when they are read. The 160 MHz grade estimates the wires first, so that the
+# reference is the register at the mean arrival and not one picked on unloaded nets.
+if {[info exists ::env(SDC_AFTER_PARASITICS)] && $::env(SDC_AFTER_PARASITICS)} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -global_routing
+  read_sdc $::env(TIMING_SDC)
+} else {
+  read_sdc $::env(TIMING_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 # The platform's barred cells, as in the flow's own steps.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -global_routing
