@@ -3,7 +3,8 @@
 # flops take the pixel clock, so a later metal change finds them on the tree, and the
 # clock gate is tied off. Groups stand on a grid over the standard-cell area. A point
 # on a macro or its halo moves to the nearest free place, and a group is added wherever
-# a cell stays more than the reach from every group.
+# a cell stays more than the reach from every group. With SPARE_APB_FLOPS set, the groups
+# near the register block also hold that many scan flops on the register block's clock.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set pitch [ord::microns_to_dbu 175.0]
@@ -166,6 +167,83 @@ while {1} {
   set nearest $updated
 }
 
+# APB FLOPS
+set apb_flops 0
+if {[info exists ::env(SPARE_APB_FLOPS)] && $::env(SPARE_APB_FLOPS) ne ""} {
+  if {![regexp {^[0-9]+$} $::env(SPARE_APB_FLOPS)]} {
+    utl::error FLW 962 "SPARE_APB_FLOPS must be a whole number, not '$::env(SPARE_APB_FLOPS)'"
+  }
+  scan $::env(SPARE_APB_FLOPS) %d apb_flops
+}
+set apb_groups {}
+set apb_cells {}
+if {$apb_flops > 0} {
+  for {set index 0} {$index < $apb_flops} {incr index} {
+    lappend apb_cells apb_flop$index sg13g2_sdfrbpq_1
+  }
+
+  # The clock is the net that most register block flops take, other than the pixel clock.
+  # It is read behind the clock mux, so the flops follow the block's registers in every mode.
+  set pixel_clock [[$block findBTerm pix_clk] getNet]
+  set register_clocks {}
+  set register_box ""
+  foreach inst [$block getInsts] {
+    if {![string match u_regs.* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$register_box eq ""} {
+      set register_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $register_box x1 y1 x2 y2
+    set register_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"
+          && [$iterm getNet] ne $pixel_clock} {
+        dict incr register_clocks [$iterm getNet]
+      }
+    }
+  }
+  set apb_clock_net ""
+  set register_flops 0
+  dict for {net count} $register_clocks {
+    if {$count > $register_flops} {
+      set apb_clock_net $net
+      set register_flops $count
+    }
+  }
+  if {$apb_clock_net eq ""} {
+    utl::error FLW 963 "SPARE_APB_FLOPS is $apb_flops, but no u_regs flop has a clock other than pix_clk"
+  }
+
+  # Coverage puts a point within the reach of every cell, so taking each point within the
+  # reach of the register block's box gives every u_regs cell a group with APB flops. The
+  # two nearest points count whatever their distance.
+  lassign $register_box x1 y1 x2 y2
+  set ranked {}
+  set group 0
+  foreach point $points {
+    lassign $point x y
+    set dx [expr {max($x1 - $x, 0, $x - $x2)}]
+    set dy [expr {max($y1 - $y, 0, $y - $y2)}]
+    lappend ranked [list $group [expr {hypot($dx, $dy)}]]
+    incr group
+  }
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set distances {}
+  foreach entry [lsort -real -index 1 $ranked] {
+    lassign $entry group distance
+    if {$distance <= $reach || [llength $apb_groups] < 2} {
+      lappend apb_groups $group
+      lappend distances [format "%d at %.0f um" $group [expr {$distance / $microns}]]
+    }
+  }
+  utl::info FLW 961 [format "spare APB flops: %d a group on %s (clock of %d u_regs flops), u_regs box (%.0f %.0f) (%.0f %.0f) um, groups %s" \
+    $apb_flops [$apb_clock_net getName] $register_flops [expr {$x1 / $microns}] [expr {$y1 / $microns}] \
+    [expr {$x2 / $microns}] [expr {$y2 / $microns}] [join $distances ", "]]
+}
+
 # GROUPS
 set tie_low [$db findMaster sg13g2_tielo]
 set tie_high [$db findMaster sg13g2_tiehi]
@@ -179,7 +257,11 @@ foreach point $points {
   set low_inputs {}
   set high_inputs {}
   set offset [expr {-[ord::microns_to_dbu 40.0]}]
-  foreach {role master_name} $group_cells {
+  set cells $group_cells
+  if {$group in $apb_groups} {
+    lappend cells {*}$apb_cells
+  }
+  foreach {role master_name} $cells {
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master "${prefix}_$role"]
     $inst setLocation [expr {$x + $offset}] $y
@@ -194,6 +276,8 @@ foreach point $points {
       set pin [[$iterm getMTerm] getName]
       if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [regexp {^flop} $role]} {
         $iterm connect $clock_net
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [regexp {^apb_flop} $role]} {
+        $iterm connect $apb_clock_net
       } elseif {$pin in $high_pins} {
         lappend high_inputs $iterm
       } else {

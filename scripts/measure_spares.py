@@ -14,6 +14,8 @@ LINK = 15.0            # um between outlines of cells of one group
 GROUP = {"scan flop": 2, "clock gate": 1, "gate": 6}   # least of each kind in a group
 SPARE_NAME = re.compile(r"spare", re.I)
 CLOCK_PINS = {"CLK"}
+APB_CLOCK_PORT = "apb_clk"
+APB_GROUPS = 2         # least groups with the expected APB flops
 
 
 def kind_of(master):
@@ -59,6 +61,9 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--map", required=True, help="spare-cell map to write")
+    parser.add_argument("--clock-map", help="map of the spare flops and their clock nets to write")
+    parser.add_argument("--expect-apb-flops", type=int, default=0, metavar="N",
+                        help=f"fail unless {APB_GROUPS} groups each hold N free spare flops on the APB clock")
     args = parser.parse_args()
 
     try:
@@ -197,6 +202,63 @@ def main():
     Path(args.map).parent.mkdir(parents=True, exist_ok=True)
     Path(args.map).write_text("\n".join(lines) + "\n")
 
+    # CLOCKS
+    # A flop's clock net is found by walking back from its clock pin through the tree's
+    # buffers and inverters. The ports behind that net, through one more cell such as the
+    # clock mux, tell whether it carries the APB clock.
+    driver = {}
+    ports = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                ports.setdefault(net, set()).add(pin)
+            elif instance in masters and cells[masters[instance]]["pins"].get(pin, ("",))[0] == "OUTPUT":
+                driver[net] = instance
+
+    def signal_inputs(instance):
+        pins = cells[masters[instance]]["pins"]
+        return [pin for pin, (direction, use) in pins.items() if direction == "INPUT" and use not in ("POWER", "GROUND")]
+
+    def tree_root(net):
+        seen = set()
+        while net in driver and net not in seen:
+            seen.add(net)
+            inputs = signal_inputs(driver[net])
+            if len(inputs) != 1 or (driver[net], inputs[0]) not in pin_net:
+                break
+            net = pin_net[(driver[net], inputs[0])]
+        return net
+
+    def ports_behind(net):
+        found = set(ports.get(net, ()))
+        if net in driver:
+            for pin in signal_inputs(driver[net]):
+                if (driver[net], pin) in pin_net:
+                    found |= ports.get(tree_root(pin_net[(driver[net], pin)]), set())
+        return found
+
+    group_of = {member: label for label, members in zip(labels, all_groups) for member in members}
+    spare_flops = sorted((name for name in spares if kind_of(masters[name]) == "scan flop"), key=unescape)
+    clock_of, per_clock, apb_free = {}, {}, {}
+    for name in spare_flops:
+        pin = next((pin for pin in cells[masters[name]]["pins"] if pin in CLOCK_PINS), None)
+        if pin is None or (name, pin) not in pin_net:
+            continue
+        root = tree_root(pin_net[(name, pin)])
+        clock_of[name] = (root, pin_net[(name, pin)])
+        per_clock[root] = per_clock.get(root, 0) + 1
+        if APB_CLOCK_PORT in ports_behind(root) and name not in in_use:
+            apb_free.setdefault(group_of[name], []).append(name)
+    apb_labels = [label for label in labels if label in apb_free]
+    if args.clock_map:
+        lines = [f"# Spare flops and their clock nets in {args.layout}, written by scripts/measure_spares.py",
+                 "# group  instance  master  clock_net  pin_net"]
+        for name in sorted(clock_of, key=lambda member: (labels.index(group_of[member]), unescape(member))):
+            root, leaf = clock_of[name]
+            lines.append(f"{group_of[name]}  {unescape(name)}  {masters[name]}  {unescape(root)}  {unescape(leaf)}")
+        Path(args.clock_map).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.clock_map).write_text("\n".join(lines) + "\n")
+
     # REPORT
     kinds = {}
     for name in spares:
@@ -213,10 +275,20 @@ def main():
           f"{beyond} cells beyond {REACH:.0f} um")
     print(f"  map: {args.map}")
     print(f"  spare cells in use, counted as logic: {len(in_use)}")
-    group_of = {member: label for label, members in zip(labels, all_groups) for member in members}
     for name in sorted(in_use, key=lambda member: unescape(member)):
         print(f"    {unescape(name)} ({masters[name]}, {group_of[name]}): {in_use[name]}")
     print(f"  groups that keep a full set: {full_sets} of {len(all_groups)}")
+    print("  spare flops by clock net: " + (", ".join(f"{unescape(net)} {count}" for net, count in sorted(per_clock.items()))
+                                          or "none"))
+    if apb_free:
+        apb_nets = sorted({unescape(clock_of[name][0]) for members in apb_free.values() for name in members})
+        print(f"  apb clock flops: {sum(len(members) for members in apb_free.values())} free in groups "
+              + ", ".join(apb_labels)
+              + f" (clock net {', '.join(apb_nets)}, behind port {APB_CLOCK_PORT})")
+    else:
+        print(f"  apb clock flops: none behind port {APB_CLOCK_PORT}")
+    if args.clock_map:
+        print(f"  clock map: {args.clock_map}")
 
     failures = []
     if share < AREA_SHARE:
@@ -229,6 +301,11 @@ def main():
                         f"such as {short[0][0]} with {short[0][1]}")
     if floating:
         failures.append(f"{len(floating)} spare inputs are unconnected, such as {floating[:3]}")
+    if args.expect_apb_flops > 0:
+        holding = [label for label in apb_labels if len(apb_free[label]) >= args.expect_apb_flops]
+        if len(holding) < APB_GROUPS:
+            failures.append(f"{len(holding)} groups hold {args.expect_apb_flops} free spare flops on the APB clock, "
+                            f"at least {APB_GROUPS} expected")
     if failures:
         for failure in failures:
             print(f"  {failure}")
