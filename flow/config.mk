@@ -63,7 +63,17 @@ export HOLD_SLACK_MARGIN = 0.1
 # reports from ending.
 export SKIP_REPORT_METRICS = 1
 
+# The 160 MHz grade repairs setup to 0.2 ns, the margin by which the flow's timing can be
+# kinder than the sign-off's, and hold to 0.05 ns. The south inputs' hold is about 0.05 ns
+# without padding, and each delay cell that a 0.1 ns margin adds there costs 0.15 ns of
+# setup at the slow corner.
+ifeq ($(SPEED_GRADE),160)
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.05
+endif
+
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 # Decap goes in before detailed routing, and plain fill cells take the rest after it.

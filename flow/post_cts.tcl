@@ -170,7 +170,13 @@ if {[llength $removed] > 0} {
 estimate_parasitics -placement
 source $flow_sdc
 repair_design
-repair_timing_helper
+# The 160 MHz grade pads no end that already meets the hold margin, since the padding on the
+# south inputs costs the setup that they lack.
+set hold_options {}
+if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
+  lappend hold_options -hold_missed_only
+}
+repair_timing_helper {*}$hold_options
 detailed_placement
 check_placement
 estimate_parasitics -placement
