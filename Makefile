@@ -57,7 +57,7 @@ $(SRAM_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 # hashes of a stage's own inputs and the key of the stage before it, and is rewritten
 # only when that text changes, so make's dates follow content.
 define update_key
-	@mkdir -p $(KEYS)
+	@mkdir -p $(KEYS) $(dir $(1))
 	@sha256sum $(2) /dev/null > $(1).new
 	@echo "$(3)" >> $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "key changed: $(notdir $(1))"; fi
@@ -69,6 +69,9 @@ $(KEYS)/floorplan_generator.key: FORCE $(FLOW_NETLIST) $(SLOW_LIBS)
 $(addprefix $(GENERATED)/,floorplan.json outline.mk macros.tcl pins.tcl) &: $(KEYS)/floorplan_generator.key
 	python3 flow/floorplan.py --netlist $(FLOW_NETLIST) --liberty $(word 1,$(SLOW_LIBS)) \
 	    $(addprefix --macro-lef ,$(SRAM_LEFS)) --out $(GENERATED) $(FLOORPLAN_OPTIONS)
+
+# Settings that the grade passes to the flow beside its files, in every stage's key.
+FLOW_KEY_SETTINGS = $(if $(SPEED_GRADE), grade $(SPEED_GRADE) spare_apb_flops $(SPARE_APB_FLOPS) sdc_after_parasitics $(SDC_AFTER_PARASITICS) test_hold_margin $(TEST_HOLD_MARGIN) hold_missed_only $(HOLD_MISSED_ONLY))
 
 # STAGES
 # Stage name, its own inputs, the stage before it, and the steps of the stock flow that
@@ -88,7 +91,7 @@ inputs_3_3_place_gp := flow/pin_flops.tcl flow/macro_pin_cells.tcl
 inputs_3_4_place_resized :=
 inputs_3_5_place_dp := flow/repair_setup.tcl
 inputs_4_1_cts := flow/pre_cts.tcl flow/spare_cells.tcl flow/macro_clock_gates.tcl flow/post_cts.tcl
-inputs_5_1_grt := flow/post_grt.tcl
+inputs_5_1_grt := flow/pre_grt.tcl flow/post_grt.tcl
 inputs_5_1_test_hold := flow/test_mode_hold.tcl constraints/shift.sdc constraints/capture.sdc
 inputs_5_2_route := flow/decap.tcl
 inputs_5_3_fillcell :=
@@ -123,17 +126,20 @@ steps_6_final := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 # stage's database so that make sees both as current.
 command_5_1_grt = $(ORFS) do-5_1_grt && cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_routes.odb
 command_5_1_test_hold = cp $(RESULTS)/5_1_grt_routes.odb $(RESULTS)/5_1_test_hold.odb && \
-    $(foreach mode,capture shift,STAGE_DB=$(RESULTS)/5_1_test_hold.odb TIMING_SDC=constraints/$(mode).sdc \
+    $(foreach mode,capture shift,STAGE_DB=$(RESULTS)/5_1_test_hold.odb TIMING_SDC=constraints/$(mode).sdc TEST_HOLD_MARGIN=$(TEST_HOLD_MARGIN) \
         SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
         $(PNR) flow/test_mode_hold.tcl > $(DEFS)/5_1_test_hold_$(mode).log 2>&1 &&) \
     cp -p $(RESULTS)/5_1_test_hold.odb $(RESULTS)/5_1_grt.odb
+
+# The test modes keep the functional repair's hold margin (flow/config.mk).
+TEST_HOLD_MARGIN ?= 0.1
 
 # Detailed routing is the one step that runs on eight threads.
 threads_5_2_route := 8
 
 define stage
 $(KEYS)/$(1).key: FORCE $(if $(previous_$(1)),$(KEYS)/$(previous_$(1)).key) $(filter $(FLOW_NETLIST) $(GENERATED)/% $(SRAM_LIB_DIR)/%,$(inputs_$(1)))
-	$$(call update_key,$$@,$(inputs_$(1)) $(if $(previous_$(1)),$(KEYS)/$(previous_$(1)).key),$(1))
+	$$(call update_key,$$@,$(inputs_$(1)) $(if $(previous_$(1)),$(KEYS)/$(previous_$(1)).key),$(1)$(FLOW_KEY_SETTINGS))
 
 $(RESULTS)/$(1).odb: $(KEYS)/$(1).key $(if $(previous_$(1)),$(RESULTS)/$(previous_$(1)).odb)
 	@mkdir -p $(DEFS)
@@ -185,9 +191,10 @@ $(LAYOUT_FINAL)/gavelo_bin.gds: $(RESULTS)/6_final.gds flow/metal_fill.py
 	@echo "fill: $$(( $$(date +%s) - $$(cat $(DEFS)/fill.start) )) s" | tee $(DEFS)/fill.time
 
 # PICTURE OF THE ROUTED LAYOUT
-layout-picture: doc/layout.png
+LAYOUT_PICTURE ?= doc/layout.png
+layout-picture: $(LAYOUT_PICTURE)
 
-doc/layout.png: $(LAYOUT_FINAL)/gavelo_bin.def flow/layout_picture.py
+$(LAYOUT_PICTURE): $(LAYOUT_FINAL)/gavelo_bin.def flow/layout_picture.py
 	@mkdir -p $(REPORTS)
 	python3 flow/layout_picture.py --def $(LAYOUT_FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --out $@ \
 	    > $(REPORTS)/layout_picture.log 2>&1 || (tail -10 $(REPORTS)/layout_picture.log; exit 1)
@@ -323,6 +330,51 @@ check-constraints-bad: $(SYNTH_NETLIST)
 	    tail -5 $(REPORTS)/constraints_bad.log; echo "check_constraints.tcl passed a bad constraint file"; exit 1; \
 	else grep -m1 "CONSTRAINTS FAIL" $(REPORTS)/constraints_bad.log && echo "check_constraints.tcl failed the bad constraint file, as it must"; fi
 
+# PATH CLASSES
+# Every setup endpoint of the final database under PATH_CLASSES_THRESHOLD ns of slack, by class
+# (south inputs, px_ready, north ports, reset release and recovery, gate enables, SRAM reads and
+# writes, west ports, register to register), for func and bist at the slow corner with the
+# flow's extraction. Each mode leaves the raw list (paths_MODE_slow.raw), the full paths under
+# the threshold (paths_MODE_slow.rpt), the class table (classes_MODE_slow.txt) and one line per
+# endpoint under the threshold (detail_MODE_slow.txt). It needs the layout (make layout).
+PATH_CLASSES_THRESHOLD ?= 1.07
+PATH_CLASSES_MODES := func bist
+PATH_CLASSES_DB ?= $(RESULTS)/6_final.odb
+# extraction, or a SPEF file such as the sign-off run's
+PATH_CLASSES_PARASITICS ?= extraction
+PATH_CLASSES_DIR ?= $(REPORTS)/path_classes
+PATH_CLASSES_CASE := tests/cases/path_classes_bad
+
+.PHONY: path-classes path-classes-bad
+path-classes:
+	@test -f $(PATH_CLASSES_DB) || { echo "path-classes: no $(PATH_CLASSES_DB); make layout first"; exit 1; }
+	@mkdir -p $(PATH_CLASSES_DIR)
+	@for mode in $(PATH_CLASSES_MODES); do \
+	    name=$(PATH_CLASSES_DIR)/paths_$${mode}_slow; \
+	    STAGE_DB=$(PATH_CLASSES_DB) TIMING_SDC=constraints/$$mode.sdc TIMING_MODE=$$mode TIMING_CORNER=slow \
+	        TIMING_LIBS="$(SLOW_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(PATH_CLASSES_PARASITICS) \
+	        PATH_THRESHOLD_NS=$(PATH_CLASSES_THRESHOLD) PATH_REPORT=$$name.raw \
+	        $(PNR) flow/report_path_classes.tcl > $$name.log 2>&1 || { tail -20 $$name.log; exit 1; }; \
+	    grep "^PATHS" $$name.log; \
+	    python3 scripts/path_classes.py $$name.raw --threshold $(PATH_CLASSES_THRESHOLD) \
+	        --table $(PATH_CLASSES_DIR)/classes_$${mode}_slow.txt --detail $(PATH_CLASSES_DIR)/detail_$${mode}_slow.txt \
+	        > /dev/null || exit 1; \
+	    cat $(PATH_CLASSES_DIR)/classes_$${mode}_slow.txt; echo; \
+	done
+
+# The classifier must give the good list's classes, line for line, and refuse the list with
+# a line cut off (exit 2), naming that line. Neither needs a layout.
+path-classes-bad:
+	@mkdir -p $(MEASURE)
+	python3 scripts/path_classes.py $(PATH_CLASSES_CASE)/good.raw --threshold 100 \
+	    --detail $(MEASURE)/path_classes_good.txt > $(MEASURE)/path_classes_good.log 2>&1 \
+	    || { cat $(MEASURE)/path_classes_good.log; echo "path_classes_good: the good list failed"; exit 1; }
+	diff $(PATH_CLASSES_CASE)/expected_detail.txt $(MEASURE)/path_classes_good.txt \
+	    || { echo "path_classes_good: classes differ from $(PATH_CLASSES_CASE)/expected_detail.txt"; exit 1; }
+	@echo "path_classes_good: the good list gives its classes, as it must"
+	$(call expect_exit,path_classes_bad,python3 scripts/path_classes.py $(PATH_CLASSES_CASE)/bad.raw,2)
+	grep -q "CANNOT READ: line 10: no start" $(MEASURE)/path_classes_bad.log
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/run_ci.sh
@@ -358,7 +410,8 @@ measure-decap-fill:
 # The map is copied only when its text changes, since the metal-only change reads it.
 measure-spares:
 	@mkdir -p $(MEASURE)
-	python3 scripts/measure_spares.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --map $(MEASURE)/gavelo_bin.spares.txt
+	python3 scripts/measure_spares.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --map $(MEASURE)/gavelo_bin.spares.txt \
+	    --clock-map $(MEASURE)/gavelo_bin.spare_clocks.txt $(if $(SPARE_APB_FLOPS),--expect-apb-flops $(SPARE_APB_FLOPS))
 	cmp -s $(MEASURE)/gavelo_bin.spares.txt $(FINAL)/gavelo_bin.spares.txt || cp $(MEASURE)/gavelo_bin.spares.txt $(FINAL)/gavelo_bin.spares.txt
 
 measure-topmetal2:
@@ -389,6 +442,9 @@ measure-bad:
 	$(call expect_exit,power_sources_bad,python3 scripts/check_power_sources.py --def tests/cases/power_sources_bad/taps.def --config tests/cases/power_sources_bad/sources.toml,1)
 	$(call expect_exit,decap_fill_bad,python3 scripts/measure_decap_fill.py --def tests/cases/decap_fill_bad/window.def --lef $(CELL_LEFS),1)
 	$(call expect_exit,spares_bad,python3 scripts/measure_spares.py --def tests/cases/spares_bad/window.def --lef $(CELL_LEFS) --map $(MEASURE)/spares_bad.txt,1)
+	python3 scripts/measure_spares.py --def tests/cases/spares_bad/no_apb_flops.def --lef $(CELL_LEFS) --map $(MEASURE)/no_apb_flops.txt > $(MEASURE)/no_apb_flops_plain.log
+	$(call expect_exit,no_apb_flops,python3 scripts/measure_spares.py --def tests/cases/spares_bad/no_apb_flops.def --lef $(CELL_LEFS) --map $(MEASURE)/no_apb_flops.txt --expect-apb-flops 2,1)
+	grep -q "free spare flops on the APB clock" $(MEASURE)/no_apb_flops.log && echo "no_apb_flops: the APB flop count failed"
 	$(call expect_exit,topmetal2_bad,python3 scripts/measure_topmetal2.py --def tests/cases/topmetal2_bad/ring_4um.def,1)
 	$(call expect_exit,clock_bad,python3 scripts/measure_clock.py --def tests/cases/clock_bad/small.def --lef $(CELL_LEFS) --slow-libs $(MEASURE_SLOW_LIBS) --fast-libs $(MEASURE_FAST_LIBS) --slow-spef tests/cases/clock_bad/small.spef --fast-spef tests/cases/clock_bad/small.spef --constraints tests/cases/clock_bad --modes func --work $(MEASURE)/clock_bad,1)
 	$(call expect_exit,ir_drop_bad,python3 scripts/measure_ir_drop.py --report tests/cases/ir_drop_bad/report_without_ir.json,2)
@@ -404,7 +460,7 @@ ECO_OWN_CHECKS = FINAL=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_CONFI
     SCAN_DEF=$(ECO_FINAL)/gavelo_bin.def SIM_DIR=build/v3_eco1 MEASURE=build/measure_eco1 \
     XCHECK_NETLIST=$(ECO_SYNTH) SIM_RTL_FILES="$(eco_rtl)"
 
-signoff: layout eco
+signoff: layout eco grade-layout
 	status=0; \
 	signoff run signoff/gavelo_bin.toml -D layout=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-sim xcheck xcheck-layout measure SCAN_DEF=$(FINAL)/gavelo_bin.def || status=1; \
@@ -413,6 +469,10 @@ signoff: layout eco
 	$(MAKE) -k eco-check scan-sim xcheck xcheck-layout measure $(ECO_OWN_CHECKS) || status=1; \
 	$(MAKE) eco-paths || status=1; \
 	$(MAKE) handoff-eco || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -D layout=$(GRADE_FLOW) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k scan-sim xcheck xcheck-layout measure $(GRADE_OWN_CHECKS) || status=1; \
+	$(MAKE) handoff-grade || status=1; \
+	$(MAKE) compare-abstract || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -732,3 +792,116 @@ eco-check-bad:
 	@echo "eco_check_good: the same netlist passes, as it must"
 	$(call expect_exit,eco_check_bad,python3 scripts/eco_register_diff.py --before $(ECO_CHECK_CASE)/frozen.v --after $(ECO_CHECK_CASE)/edited.v --liberty $(word 1,$(SLOW_LIBS)) --by-storage --expect-none,1)
 	grep -q "CHANGED r1: next state differs" $(MEASURE)/eco_check_bad.log
+
+# SPEED GRADE: 160 MHZ, RELEASE 2.0
+# A new base-layer build of release 1.1's function with pix_clk at 6.25 ns, on release 1.0's
+# floorplan. Its sources are the patched copy of 1.1 with the grade's own patches after it,
+# if any, and every constraint file, synthesis and layout step reads SPEED_GRADE=160.
+GRADE := 160mhz
+GRADE_SPEED := 160
+GRADE_PATCHES :=
+GRADE_DIR := build/grade_$(GRADE)
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_SYNTH := $(GRADE_SYNTH_DIR)/gavelo_bin.synth.v
+GRADE_SYNTH_STAMP := $(GRADE_DIR)/synth.stamp
+# The highest effort, about two minutes, gave 29,614 cells against 30,465 at the default and
+# the same estimated slack (runs/grade_160mhz.rst).
+GRADE_SYNTH_EFFORT := max
+GRADE_FLOW := build/flow_$(GRADE)
+GRADE_RESULTS := $(abspath $(GRADE_FLOW))/orfs/results/ihp-sg13g2/gavelo_bin/base
+GRADE_FINAL := $(GRADE_FLOW)/final
+GRADE_SIGNOFF_CONFIG := signoff/gavelo_bin_$(GRADE).toml
+GRADE_SIGNOFF_OUT ?= build/signoff/gavelo_bin_$(GRADE)
+GRADE_HANDOFF := build/handoff_$(GRADE)
+GRADE_PICTURE := doc/layout_$(GRADE).png
+# The spare groups beside the register block get two flops on the register clock.
+GRADE_SPARE_APB_FLOPS := 2
+# The grade's timing sessions read the constraints once the wires are known (flow/test_mode_hold.tcl).
+GRADE_FLOW_SETTINGS = FLOW_BUILD=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE_SYNTH) SPEED_GRADE=$(GRADE_SPEED) \
+    SPARE_APB_FLOPS=$(GRADE_SPARE_APB_FLOPS) LAYOUT_PICTURE=$(GRADE_PICTURE) SDC_AFTER_PARASITICS=1 TEST_HOLD_MARGIN=0.05 HOLD_MISSED_ONLY=1
+
+.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-global-route grade-route grade-layout grade-ci-place
+
+# The key stays beside the copy, whatever layout folder the call names.
+$(GRADE_DIR)/grade_src.key: FORCE
+	$(call update_key,$@,$(GRADE_PATCHES) scripts/eco_design_json.py,grade source $(GRADE))
+
+$(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_DIR)/grade_src.key
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_SRC)/. $(GRADE_SRC)/
+	$(foreach patch,$(GRADE_PATCHES),patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(GRADE_SRC) < $(patch) &&) true
+	python3 scripts/eco_design_json.py --copy $(GRADE_SRC) --out $@ --bench-paths $(GRADE_DIR)/bench_paths.sv \
+	    --period pix_clk=6.25
+
+grade-src: $(GRADE_DESIGN)
+
+grade_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['files']))")
+
+$(GRADE_SYNTH_STAMP): $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(GRADE_SYNTH_DIR) RTL_FILES="$(grade_rtl)" SPEED_GRADE=$(GRADE_SPEED) \
+	    SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT)
+	touch $@
+
+grade-synth: $(GRADE_SYNTH_STAMP)
+
+grade-floorplan grade-place grade-cts grade-global-route grade-route grade-layout grade-ci-place: grade-%: $(GRADE_SYNTH_STAMP)
+	$(MAKE) --no-print-directory $* $(GRADE_FLOW_SETTINGS)
+
+# SIGN-OFF AND HAND-OFF OF THE GRADE
+# The own checks and the hand-off read the grade's layout, extraction and constraints.
+GRADE_OWN_CHECKS = FINAL=$(GRADE_FINAL) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+    SCAN_DEF=$(GRADE_FINAL)/gavelo_bin.def SIM_DIR=build/v3_$(GRADE) MEASURE=build/measure_$(GRADE) \
+    XCHECK_NETLIST=$(GRADE_SYNTH) SIM_RTL_FILES="$(grade_rtl)" $(GRADE_FLOW_SETTINGS)
+
+.PHONY: handoff-grade
+handoff-grade:
+	$(MAKE) --no-print-directory handoff FINAL=$(GRADE_FINAL) HANDOFF_DB=$(GRADE_RESULTS)/6_final.odb SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
+	    HANDOFF=$(GRADE_HANDOFF) HANDOFF_LOGS=$(GRADE_HANDOFF)_logs MEASURE=build/measure_$(GRADE) $(GRADE_FLOW_SETTINGS)
+
+# The placed netlist of the grade against the grade's RTL.
+GRADE_EQ_NETLIST ?= $(GRADE_FLOW)/def/3_3_place_gp.def
+
+.PHONY: grade-eq
+grade-eq: $(GRADE_SYNTH_STAMP)
+	$(MAKE) --no-print-directory eq SYNTH_DIR=$(GRADE_SYNTH_DIR) RTL_FILES="$(grade_rtl)" SPEED_GRADE=$(GRADE_SPEED) \
+	    SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) EQ_NETLIST=$(GRADE_EQ_NETLIST)
+# ABSTRACT AGAINST THE RELEASE IN THE CHIP
+# The grade takes release 1.0's place in the chip, so its abstract and its floorplan's supply
+# taps must be those of 1.0, from 1.0's hand-off and floorplan.
+ABSTRACT_REFERENCE ?= $(HANDOFF)/gavelo_bin.lef
+TAPS_REFERENCE ?= $(RESULTS)/power_taps.txt
+ABSTRACT_LEF ?= $(GRADE_HANDOFF)/gavelo_bin.lef
+TAPS ?= $(GRADE_RESULTS)/power_taps.txt
+
+.PHONY: compare-abstract compare-abstract-bad
+
+compare-abstract:
+	python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) --lef $(ABSTRACT_LEF) \
+	    --reference-taps $(TAPS_REFERENCE) --taps $(TAPS)
+
+# The comparison must pass the good case against itself, fail on a moved pin rectangle, a
+# renamed pin and a moved tap (exit 1), and stop on a LEF cut off inside a PIN (exit 2).
+ABSTRACT_BAD := tests/cases/abstract_bad
+abstract_case = python3 scripts/compare_abstract.py --reference $(ABSTRACT_BAD)/good.lef --lef $(ABSTRACT_BAD)/$(1) \
+    --reference-taps $(ABSTRACT_BAD)/taps.txt --taps $(ABSTRACT_BAD)/$(2)
+
+compare-abstract-bad:
+	@mkdir -p $(MEASURE)
+	@$(call abstract_case,good.lef,taps.txt) > $(MEASURE)/abstract_good.log 2>&1 \
+	    || { cat $(MEASURE)/abstract_good.log; echo "abstract_good: the good case failed"; exit 1; }
+	@echo "abstract_good: $$(tail -1 $(MEASURE)/abstract_good.log)"
+	$(call expect_exit,abstract_moved_rect,$(call abstract_case,moved_rect.lef,taps.txt),1)
+	@grep -q "DIFFERENT pin px_data\[3\]: Metal2 rect 1206.14 0 1206.34 0.72 against Metal2 rect 1206.62" $(MEASURE)/abstract_moved_rect.log \
+	    || { echo "abstract_moved_rect: no difference at px_data[3]"; exit 1; }
+	$(call expect_exit,abstract_renamed_pin,$(call abstract_case,renamed_pin.lef,taps.txt),1)
+	@grep -q "DIFFERENT pin px_valid: in the reference only" $(MEASURE)/abstract_renamed_pin.log \
+	    && grep -q "DIFFERENT pin px_vld: in the grade only" $(MEASURE)/abstract_renamed_pin.log \
+	    || { echo "abstract_renamed_pin: px_valid and px_vld not both reported"; exit 1; }
+	$(call expect_exit,abstract_moved_tap,$(call abstract_case,good.lef,taps_moved.txt),1)
+	@grep -q "DIFFERENT tap VSS: TopMetal2 (672.48, 22.24) against TopMetal2 (682.48, 22.24)" $(MEASURE)/abstract_moved_tap.log \
+	    || { echo "abstract_moved_tap: no difference at the VSS tap"; exit 1; }
+	$(call expect_exit,abstract_cut_off,$(call abstract_case,cut_off.lef,taps.txt),2)
+	@grep -q "ends inside .*PIN px_ready" $(MEASURE)/abstract_cut_off.log || { echo "abstract_cut_off: not stopped inside px_ready"; exit 1; }
+	@echo "compare-abstract-bad: every bad case failed for its own fault"

@@ -41,6 +41,13 @@ step constraints_check_bad_input make check-constraints-bad
 step equivalence make eq EQ_NETLIST=build/flow/def/3_3_place_gp.def
 step early signoff run signoff/gavelo_bin.toml --early build/flow/def/3_3_place_gp.def --out build/ci/signoff_early
 
+# THE 160 MHZ GRADE
+step grade_function sh -c "make grade-src && signoff run signoff/gavelo_bin_160mhz.toml --only lock,design,bench --out build/ci/signoff_grade_function"
+step grade_placement make grade-ci-place
+step grade_equivalence make grade-eq
+step grade_early signoff run signoff/gavelo_bin_160mhz.toml --early build/flow_160mhz/def/3_3_place_gp.def --out build/ci/signoff_grade_early
+step abstract_check_bad_input make compare-abstract-bad
+
 # OWN SIMULATIONS AND MEASUREMENT CHECKS
 step scan_shift make scan-sim SCAN_DEF=build/flow/def/3_3_place_gp.def
 step scan_shift_bad_input make scan-sim-bad SCAN_DEF=build/flow/def/3_3_place_gp.def
