@@ -10,6 +10,9 @@ SYNTH_SDC ?= constraints/func.sdc
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 NUM_LANES ?=
+# The 160 MHz grade synthesizes at the highest effort, which gave 29,614 cells against
+# 30,465 at the default and the same estimated slack.
+GRADE_SYNTH_EFFORT := max
 LANE_COUNTS := 2 3 4 5 6
 
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -92,6 +95,9 @@ PNR_EXE ?= /usr/local/bin/laypnr
 
 # Routing steps of the metal-only change that use the executable's own commands.
 export ECO_ROUTE_HOOK := $(CURDIR)/tools/eco_route.tcl
+
+# Hold repair options of the layout's own repair steps.
+export HOLD_REPAIR_HOOK := $(CURDIR)/tools/hold_repair.tcl
 
 # The executable's tree builder spends skew on timing unless -max_skew bounds it. The
 # stock flow's tree options are given again here, since this list replaces them.
