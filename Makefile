@@ -90,9 +90,9 @@ inputs_3_2_place_iop := $(GENERATED)/pins.tcl
 inputs_3_3_place_gp := flow/pin_flops.tcl flow/macro_pin_cells.tcl
 inputs_3_4_place_resized :=
 inputs_3_5_place_dp := flow/repair_setup.tcl
-inputs_4_1_cts := flow/pre_cts.tcl flow/spare_cells.tcl flow/macro_clock_gates.tcl flow/post_cts.tcl
-inputs_5_1_grt := flow/pre_grt.tcl flow/post_grt.tcl
-inputs_5_1_test_hold := flow/test_mode_hold.tcl constraints/shift.sdc constraints/capture.sdc
+inputs_4_1_cts := flow/pre_cts.tcl flow/spare_cells.tcl flow/macro_clock_gates.tcl flow/post_cts.tcl tools/hold_repair.tcl
+inputs_5_1_grt := flow/pre_grt.tcl flow/post_grt.tcl tools/hold_repair.tcl
+inputs_5_1_test_hold := flow/test_mode_hold.tcl tools/hold_repair.tcl constraints/shift.sdc constraints/capture.sdc
 inputs_5_2_route := flow/decap.tcl
 inputs_5_3_fillcell :=
 inputs_6_final :=
@@ -806,9 +806,6 @@ GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
 GRADE_SYNTH := $(GRADE_SYNTH_DIR)/gavelo_bin.synth.v
 GRADE_SYNTH_STAMP := $(GRADE_DIR)/synth.stamp
-# The highest effort, about two minutes, gave 29,614 cells against 30,465 at the default and
-# the same estimated slack (runs/grade_160mhz.rst).
-GRADE_SYNTH_EFFORT := max
 GRADE_FLOW := build/flow_$(GRADE)
 GRADE_RESULTS := $(abspath $(GRADE_FLOW))/orfs/results/ihp-sg13g2/gavelo_bin/base
 GRADE_FINAL := $(GRADE_FLOW)/final

@@ -172,11 +172,8 @@ source $flow_sdc
 repair_design
 # The 160 MHz grade pads no end that already meets the hold margin, since the padding on the
 # south inputs costs the setup that they lack.
-set hold_options {}
-if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
-  lappend hold_options -hold_missed_only
-}
-repair_timing_helper {*}$hold_options
+source $::env(HOLD_REPAIR_HOOK)
+repair_timing_helper {*}$::hold_repair_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -28,11 +28,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-set hold_options {}
-if {[info exists ::env(HOLD_MISSED_ONLY)] && $::env(HOLD_MISSED_ONLY)} {
-  lappend hold_options -hold_missed_only
-}
-repair_timing -hold -hold_margin $::env(TEST_HOLD_MARGIN) {*}$hold_options
+source $::env(HOLD_REPAIR_HOOK)
+repair_timing -hold -hold_margin $::env(TEST_HOLD_MARGIN) {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental
 check_placement
