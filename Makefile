@@ -86,7 +86,7 @@ inputs_2_2_floorplan_macro := $(GENERATED)/macros.tcl flow/channel_regions.tcl f
 inputs_2_3_floorplan_tapcell := flow/macro_rows.tcl
 inputs_2_4_floorplan_pdn := flow/pdn.tcl flow/power_taps.tcl
 inputs_3_1_place_gp_skip_io := flow/scan_stitch.tcl
-inputs_3_2_place_iop := $(GENERATED)/pins.tcl
+inputs_3_2_place_iop := $(GENERATED)/pins.tcl $(PIN_PLACEMENT)
 inputs_3_3_place_gp := flow/pin_flops.tcl flow/macro_pin_cells.tcl
 inputs_3_4_place_resized :=
 inputs_3_5_place_dp := flow/repair_setup.tcl
@@ -470,7 +470,7 @@ signoff: layout eco grade-layout
 	$(MAKE) eco-paths || status=1; \
 	$(MAKE) handoff-eco || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) -D layout=$(GRADE_FLOW) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan-sim xcheck xcheck-layout measure $(GRADE_OWN_CHECKS) || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
 	$(MAKE) handoff-grade || status=1; \
 	$(MAKE) compare-abstract || status=1; \
 	exit $$status
@@ -815,8 +815,10 @@ GRADE_HANDOFF := build/handoff_$(GRADE)
 GRADE_PICTURE := doc/layout_$(GRADE).png
 # The spare groups beside the register block get two flops on the register clock.
 GRADE_SPARE_APB_FLOPS := 2
-# The grade's timing sessions read the constraints once the wires are known (flow/test_mode_hold.tcl).
-GRADE_FLOW_SETTINGS = FLOW_BUILD=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE_SYNTH) SPEED_GRADE=$(GRADE_SPEED) \
+# The grade's timing sessions read the constraints once the wires are known (flow/test_mode_hold.tcl),
+# and its pins are placed as release 1.0's layout placed them.
+GRADE_PIN_PLACEMENT := $(RESULTS)/3_2_place_iop.tcl
+GRADE_FLOW_SETTINGS = FLOW_BUILD=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE_SYNTH) SPEED_GRADE=$(GRADE_SPEED) PIN_PLACEMENT=$(GRADE_PIN_PLACEMENT) \
     SPARE_APB_FLOPS=$(GRADE_SPARE_APB_FLOPS) LAYOUT_PICTURE=$(GRADE_PICTURE) SDC_AFTER_PARASITICS=1 TEST_HOLD_MARGIN=0.05 HOLD_MISSED_ONLY=1
 
 .PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-global-route grade-route grade-layout grade-ci-place
@@ -843,7 +845,7 @@ $(GRADE_SYNTH_STAMP): $(GRADE_DESIGN)
 
 grade-synth: $(GRADE_SYNTH_STAMP)
 
-grade-floorplan grade-place grade-cts grade-global-route grade-route grade-layout grade-ci-place: grade-%: $(GRADE_SYNTH_STAMP)
+grade-floorplan grade-place grade-cts grade-global-route grade-route grade-layout grade-ci-place: grade-%: $(GRADE_SYNTH_STAMP) $(RESULTS)/3_2_place_iop.odb
 	$(MAKE) --no-print-directory $* $(GRADE_FLOW_SETTINGS)
 
 # SIGN-OFF AND HAND-OFF OF THE GRADE
@@ -852,7 +854,10 @@ GRADE_OWN_CHECKS = FINAL=$(GRADE_FINAL) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) SIGNOFF
     SCAN_DEF=$(GRADE_FINAL)/gavelo_bin.def SIM_DIR=build/v3_$(GRADE) MEASURE=build/measure_$(GRADE) \
     XCHECK_NETLIST=$(GRADE_SYNTH) SIM_RTL_FILES="$(grade_rtl)" $(GRADE_FLOW_SETTINGS)
 
-.PHONY: handoff-grade
+.PHONY: grade-own-checks handoff-grade
+grade-own-checks:
+	$(MAKE) --no-print-directory -k scan-sim xcheck xcheck-layout measure $(GRADE_OWN_CHECKS)
+
 handoff-grade:
 	$(MAKE) --no-print-directory handoff FINAL=$(GRADE_FINAL) HANDOFF_DB=$(GRADE_RESULTS)/6_final.odb SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
 	    HANDOFF=$(GRADE_HANDOFF) HANDOFF_LOGS=$(GRADE_HANDOFF)_logs MEASURE=build/measure_$(GRADE) $(GRADE_FLOW_SETTINGS)

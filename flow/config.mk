@@ -42,6 +42,11 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/power_taps.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(GENERATED_DIR)/pins.tcl
+# A speed grade places every pin where release 1.0's layout placed it, so that the two
+# abstracts are the same.
+ifneq ($(PIN_PLACEMENT),)
+export PRE_IO_PLACEMENT_TCL = $(PIN_PLACEMENT)
+endif
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pin_flops.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
