@@ -194,3 +194,42 @@ H4    medium    No run checked that a clock gate ever     The specification now 
                 full-resolution gate forced on) survived  the accumulator logic have no pin rule, so
                 in the control draw.                      mutant 99 still survives.
 ====  ========  ========================================  ============================================  ====================================
+
+Speed grade review
+------------------
+
+Findings on the plan of the 160 MHz grade (release 2.0), which keeps release 1.0's outline and place in the chip.
+
+====  ========  ========================================  ============================================  ====================================
+Id    Severity  Failing case                              Fix, or reason for none                       Covered by
+====  ========  ========================================  ============================================  ====================================
+S1    high      Port budgets count from the mean clock    The insertion delay at both corners is a      make measure-clock on the grade's
+                arrival at the port registers. A shorter  hand-off figure that the chip balances to.    final layout (2.35 ns slow, 0.97 ns
+                tree (2.00 ns for 2.50 ns) with the chip  make measure-clock gives it, the timing       fast); doc/integration.rst;
+                kept at release 1.0's balance would give  models carry it and the integration notes     doc/interface.rst
+                the south inputs 0.5 ns more outside and  give it beside release 1.0's. It is no
+                fail in the chip by 0.2 ns while the      sign-off limit, since the sign-off measures
+                block signs off.                          one level's registers.
+S2    medium    A copy of the synchronizer's second       gb_reset_sync stays whole. The reset reaches  the grade's sign-off crossings and
+                stage in the packer, fed over the 4.3 ns  the regions through the tree builder's tree   slack (reset release +0.28 ns,
+                route of release 1.0, leaves the first    of the kit's fanout, and the gate enables     recovery +1.76 ns); the locked
+                stage about 1.05 ns to settle, and        through the repair's buffers, with the        testbench's reset runs
+                copies can leave reset in different       delays per region given in doc/plan.rst. No
+                cycles.                                   register stage per region was needed.
+S3    medium    The west test ports on pix_clk kept 50%   The locked limits give scan_*, test_* and     the grade's sign-off sdc and slack
+                of the period, 3.125 ns outside at 6.25   mbist_* 3.571 ns outside in func and bist,    checks (west ports +1.11 ns)
+                ns against the chip's 3.571 ns, so a      and the grade's constraints set it
+                bist-mode mbist_fail path could sign off  (constraints/ports_apb_test.sdc).
+                and fail in the chip by 0.45 ns.
+S4    medium    The carried-over outline goals admit      The locked limits bind the die to 2,201.28 x  the sign-off goals; make
+                widths of 2,194.5 to 2,212.8 um, and the  1,375.92 um. scripts/compare_abstract.py      compare-abstract in make signoff;
+                pin spans follow the outline, so a die    compares the grade's abstract and floorplan   make compare-abstract-bad (a moved
+                that does not fit release 1.0's place in  taps with release 1.0's and fails on any      pin rectangle, a renamed pin and a
+                the chip could sign off.                  difference.                                   moved tap fail)
+S5    medium    px_ready, the north ports and the other   Release 1.0's flow paths below +1.07 ns were  runs/grade_160mhz.rst (run A1 and
+                register paths were projected at at       listed by class from its final database       the classes of the grade's layouts);
+                least +0.10 ns in the flow, inside the    before the grade's layout (make               the grade's sign-off slack
+                flow's own 0.2 ns margin, with no step    path-classes), each class with its recovery
+                that recovers them.                       step. The grade's flow repairs setup to 0.2
+                                                          ns.
+====  ========  ========================================  ============================================  ====================================

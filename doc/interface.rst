@@ -273,3 +273,23 @@ COMMIT and ``px_sof``              See Configuration commit: old or new configur
 ``mbist_en`` during a COMMIT       The commit finishes normally.
 Pixel reset during BIST            BIST is abandoned, ``mbist_done`` and ``mbist_fail`` are low.
 =================================  ================================================================================
+
+Speed grade 160 MHz
+-------------------
+
+Release 2.0 has the function of release 1.1 and the ports, pins and abstract of release 1.0. Only the pixel clock's period and the insertion delay change at the ports.
+
+========================================  =====================  =====================
+Item                                      Release 1.0 and 1.1    Release 2.0
+========================================  =====================  =====================
+``pix_clk`` period, func and bist         7.1429 ns (140 MHz)    6.25 ns (160 MHz)
+``pix_clk`` period, shift and capture     40 ns                  40 ns
+``px_*`` input and output delay outside   4.643 ns               4.643 ns
+``m_axis_*`` delay outside                3.214 ns               3.214 ns
+``scan_*``, ``test_*``, ``mbist_*``       3.571 ns               3.571 ns
+``apb_*``, ``irq``                        10 ns                  10 ns
+Insertion delay, slow corner              2.50 ns                2.35 ns
+Insertion delay, fast corner              1.04 ns                0.97 ns
+========================================  =====================  =====================
+
+The outside delays count from the mean ``pix_clk`` arrival at the block's registers, so the chip must clock its registers on these ports one insertion delay after the block's ``pix_clk`` pin. Every cycle count, register and reset length is the same in both releases.

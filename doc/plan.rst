@@ -217,3 +217,98 @@ Macro input hold cells        up to 1,400
 ============================  ==============
 
 The locked ceiling is 62,000 cells, twice the 31,000 estimate, because synthesis settings alone move the count by half. The size itself is the count at the first synthesis, with ``NUM_LANES`` set within 2 to 6 to come nearest 31,000; ``runs/synthesis.rst`` records it.
+
+Speed grade: 160 MHz
+--------------------
+
+Release 2.0 is a faster grade of the block for a higher frame rate. It is a new base-layer build of release 1.1's function (CTRL resets to ``0x00000001`` and ID reads ``0x47420002``) with ``pix_clk`` at 6.25 ns at the slow corner. It takes release 1.0's place in the chip, so it keeps the ports, the die of 2,201.28 x 1,375.92 um, the pin positions, the supply taps and the twelve macros. Its sign-off level is ``gavelo_bin_160mhz``. Releases 1.0 and 1.1 stay as they are and are rebuilt by the same ``make``.
+
+The grade is selected by ``SPEED_GRADE=160``, which the constraints read (``constraints/clocks.sdc``), and which the Makefile passes to synthesis and to every layout step of the grade. Release 1.0 leaves it unset, and its mode SDCs come out byte for byte as before.
+
+Clocks
+~~~~~~
+
+========  ==========  ===========  ==========
+Mode      pix_clk     Setup unc.   apb_clk
+========  ==========  ===========  ==========
+func      6.25 ns     0.1875 ns    20 ns
+bist      6.25 ns     0.1875 ns    20 ns
+shift     40 ns       1.2 ns       on pix_clk
+capture   40 ns       1.2 ns       on pix_clk
+========  ==========  ===========  ==========
+
+Hold uncertainty stays 50 ps and the derates stay 5%.
+
+Port budgets
+~~~~~~~~~~~~
+
+The grade sits in the same place in the same chip, so the wire from the bond field's receivers across the die, the wire to the packetizer and the test wiring are the same as at 140 MHz. Their share is therefore kept in nanoseconds, and only the block's own share of the cycle shrinks.
+
+=====================================  ===============  ==============================
+Ports                                  Outside          Inside at 6.25 ns
+=====================================  ===============  ==============================
+``px_*`` (south)                       4.643 ns         1.420 ns
+``m_axis_*`` (north)                   3.214 ns         2.849 ns
+``scan_*``, ``test_*``, ``mbist_*``    3.571 ns         2.492 ns
+``apb_*``, ``irq``                     50% of 20 ns     9.4 ns
+=====================================  ===============  ==============================
+
+The inside column is the period less the outside delay and the setup uncertainty. The budgets count from the mean clock arrival at the port registers, so the chip balances its own registers to the grade's insertion delay. That delay is a hand-off figure at both corners (``doc/integration.rst``), because a change is work for the chip's clock tree.
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+The period shrinks by 0.893 ns and the setup uncertainty by 0.027 ns, so every register path and every port path loses 0.866 ns. Release 1.0's final database, timed at 140 MHz as its flow's reports time it, had 102 flow paths below +1.07 ns (``runs/grade_160mhz.rst``, run A1). They fall into three classes, and every other class kept more than 1.07 ns:
+
+=======================  =========  =========  ===================================================
+Class                    Paths      Worst      Step that recovers it at 6.25 ns
+=======================  =========  =========  ===================================================
+South inputs             100        +0.881     no padding on ends that meet hold, setup repair
+                                               with 0.2 ns in hand
+Reset release to the     1          +0.943     repair of the gate-enable branch on the grade's
+clock-gate enables                             own wires, with 0.2 ns in hand
+Register to register     1          +1.003     setup repair with 0.2 ns in hand, synthesis at the
+                                               highest effort
+=======================  =========  =========  ===================================================
+
+Those reports read the constraints before the wires, so the port delays counted from a register clocked 0.07 ns later than the one at the mean arrival. Read after the wires, as the sign-off reads them, 35 paths stay under +1.07 ns, 33 of them south inputs from +0.953 ns. The south inputs had 0.10 to 0.37 ns of hold padding on 98 of the 100 paths, out of a data path of about 0.63 ns. The padding came from the hold repair, which pads ends that meet hold narrowly, and from the test-mode hold sessions, which read the constraints before the wires, so that their port delays counted from a register far from the mean arrival. The grade reads the constraints after the wires and pads no end that already meets the margin. Hold at the fast corner is met with a 0.05 ns margin in the flow, since the south inputs have about 0.05 ns of hold without padding.
+
+The flow's timing was up to 0.2 ns kinder than the sign-off's on release 1.0. Read with the constraints after the wires, release 1.0's classes differ between the flow's extraction and the sign-off's by 0.01 to 0.06 ns on the south inputs, ``px_ready`` and the north ports, by 0.21 ns on the reset release to the staging gate over 2.5 mm of route, and by 0.32 ns on the SRAM writes, which keep more than 1.6 ns. The grade's flow therefore repairs setup to 0.2 ns, so that every class keeps that margin, and the classes with long wires keep more.
+
+The SRAM Liberty gives A_CLK a 0.4 ns minimum pulse width and no minimum period, so the macros set no cycle limit of their own. A read needs about 6.2 ns from A_CLK to the capture register, which the macro clock lead of about 1 ns turns into about 1 ns of margin at 6.25 ns.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``gb_reset_sync`` stays whole, with its two stages side by side, because a copy of the second stage far from the first would cut the first stage's settling time (about 5.35 ns at 6.25 ns with both stages together). The synchronized reset passes the test-mode mux. After the clock tree, the flow takes out the repair buffers behind every reset root of over 256 reset pins and builds the root as a balanced tree of the kit's fanout of 8, as for release 1.0. The clock-gate enables that read the reset stay on the root and are buffered by the timing repair, which at 6.25 ns builds that branch for the tighter target. The delays from the second stage's output on the grade's final layout, at the slow corner with the sign-off's extraction, are:
+
+=================  ==================  ===============  ==============
+Region             Loads               Delay            Worst slack
+=================  ==================  ===============  ==============
+Ingress            125 reset pins      0.64 to 2.59 ns  +2.72 ns
+Registers          140 reset pins      0.90 to 2.62 ns  +2.63 ns
+Window             93 reset pins       0.92 to 2.18 ns  +3.10 ns
+Lanes              16 reset pins       1.07 to 2.81 ns  +2.47 ns
+Accumulator        21 reset pins       1.27 to 3.02 ns  +2.36 ns
+                   4 gate enables      2.68 to 2.70 ns  +1.29 ns
+Line buffers       80 reset pins       1.28 to 3.60 ns  +1.76 ns
+                   8 gate enables      2.36 to 2.66 ns  +0.97 ns
+Packer             132 reset pins      1.18 to 3.44 ns  +1.96 ns
+                   2 gate enables      3.70 ns          +0.28 ns
+Memory BIST        54 reset pins       1.18 to 2.10 ns  +3.14 ns
+=================  ==================  ===============  ==============
+
+No register stage per region is needed, so the RTL fallback that the review names is not used.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the tree builder's, from the ``pix_clk`` pin, with leaf clusters of 8, buffers every 100 um and a skew bound of 0.2 ns, and with the early branch for the macro clock gates, as for release 1.0. We kept it at 6.25 ns because every class closes with it and because the insertion delay is what the chip balances to. On the grade's layout ``pix_clk`` reaches the registers 2.35 ns after the pin at the slow corner with 0.33 ns of skew, and 0.97 ns after it at the fast corner with 0.12 ns of skew (1.0: 2.50 and 0.29 ns, 1.04 and 0.11 ns). A centre-fed trunk, which would shorten both, was not tried.
+
+Synthesis and layout
+~~~~~~~~~~~~~~~~~~~~
+
+- Synthesis runs at 6.25 ns at the highest effort, which gave 29,614 cells against 30,465 at the default effort and the same estimated slack.
+- Placement uses release 1.0's floorplan as its generator writes it: outline, pins, macros, halos, grid and taps come out identical, and the supply tap list equals 1.0's.
+- Setup is repaired to 0.2 ns and hold to 0.05 ns, and no end that meets the hold margin is padded (``flow/config.mk``, ``flow/post_cts.tcl``, ``flow/pre_grt.tcl``, ``flow/test_mode_hold.tcl``).
+- The spare groups within the cell reach of the register block, and at least the two nearest, gain two scan flops each on the register clock (the net that clocks the ``u_regs`` flops, behind the clock mux), so that a metal-only change can add a register-bus register.
