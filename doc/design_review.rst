@@ -204,15 +204,15 @@ Findings on the plan of the 160 MHz grade (release 2.0), which keeps release 1.0
 Id    Severity  Failing case                              Fix, or reason for none                       Covered by
 ====  ========  ========================================  ============================================  ====================================
 S1    high      Port budgets count from the mean clock    The insertion delay at both corners is a      make measure-clock on the grade's
-                arrival at the port registers. A shorter  hand-off figure that the chip balances to.    final layout (2.35 ns slow, 0.97 ns
+                arrival at the port registers. A shorter  hand-off figure that the chip balances to.    final layout (2.58 ns slow, 1.07 ns
                 tree (2.00 ns for 2.50 ns) with the chip  make measure-clock gives it, the timing       fast); doc/integration.rst;
                 kept at release 1.0's balance would give  models carry it and the integration notes     doc/interface.rst
                 the south inputs 0.5 ns more outside and  give it beside release 1.0's. It is no
                 fail in the chip by 0.2 ns while the      sign-off limit, since the sign-off measures
                 block signs off.                          one level's registers.
 S2    medium    A copy of the synchronizer's second       gb_reset_sync stays whole. The reset reaches  the grade's sign-off crossings and
-                stage in the packer, fed over the 4.3 ns  the regions through the tree builder's tree   slack (reset release +0.28 ns,
-                route of release 1.0, leaves the first    of the kit's fanout, and the gate enables     recovery +1.76 ns); the locked
+                stage in the packer, fed over the 4.3 ns  the regions through the tree builder's tree   slack (reset release +0.64 ns,
+                route of release 1.0, leaves the first    of the kit's fanout, and the gate enables     recovery +1.84 ns); the locked
                 stage about 1.05 ns to settle, and        through the repair's buffers, with the        testbench's reset runs
                 copies can leave reset in different       delays per region given in doc/plan.rst. No
                 cycles.                                   register stage per region was needed.
@@ -233,3 +233,5 @@ S5    medium    px_ready, the north ports and the other   Release 1.0's flow pat
                 that recovers them.                       step. The grade's flow repairs setup to 0.2
                                                           ns.
 ====  ========  ========================================  ============================================  ====================================
+
+Finding H1 is answered in release 2.0. The 15 spare groups within the cell reach of the register block hold two scan flops each on the register clock, 30 in all, and the hand-off's spare clock map lists them with their clock net. The script of the metal-only change (``flow/eco.tcl``) still takes only inverters and XOR gates, so a register-bus register added from these flops also needs that script extended.

@@ -288,8 +288,8 @@ Item                                      Release 1.0 and 1.1    Release 2.0
 ``m_axis_*`` delay outside                3.214 ns               3.214 ns
 ``scan_*``, ``test_*``, ``mbist_*``       3.571 ns               3.571 ns
 ``apb_*``, ``irq``                        10 ns                  10 ns
-Insertion delay, slow corner              2.50 ns                2.35 ns
-Insertion delay, fast corner              1.04 ns                0.97 ns
+Insertion delay, slow corner              2.50 ns                2.58 ns
+Insertion delay, fast corner              1.04 ns                1.07 ns
 ========================================  =====================  =====================
 
 The outside delays count from the mean ``pix_clk`` arrival at the block's registers, so the chip must clock its registers on these ports one insertion delay after the block's ``pix_clk`` pin. Every cycle count, register and reset length is the same in both releases.

@@ -285,30 +285,29 @@ Reset distribution
 =================  ==================  ===============  ==============
 Region             Loads               Delay            Worst slack
 =================  ==================  ===============  ==============
-Ingress            125 reset pins      0.64 to 2.59 ns  +2.72 ns
-Registers          140 reset pins      0.90 to 2.62 ns  +2.63 ns
-Window             93 reset pins       0.92 to 2.18 ns  +3.10 ns
-Lanes              16 reset pins       1.07 to 2.81 ns  +2.47 ns
-Accumulator        21 reset pins       1.27 to 3.02 ns  +2.36 ns
-                   4 gate enables      2.68 to 2.70 ns  +1.29 ns
-Line buffers       80 reset pins       1.28 to 3.60 ns  +1.76 ns
-                   8 gate enables      2.36 to 2.66 ns  +0.97 ns
-Packer             132 reset pins      1.18 to 3.44 ns  +1.96 ns
-                   2 gate enables      3.70 ns          +0.28 ns
-Memory BIST        54 reset pins       1.18 to 2.10 ns  +3.14 ns
+Ingress            125 reset pins      1.22 to 2.31 ns  +2.83 ns
+Registers          140 reset pins      1.86 to 2.65 ns  +2.60 ns
+Window             93 reset pins       1.20 to 2.31 ns  +2.83 ns
+Lanes              16 reset pins       1.20 to 2.09 ns  +3.15 ns
+Accumulator        21 reset pins       1.96 to 3.52 ns  +1.84 ns
+                   4 gate enables      3.00 to 3.11 ns  +0.66 ns
+Line buffers       80 reset pins       1.43 to 3.34 ns  +2.00 ns
+                   8 gate enables      2.36 to 3.02 ns  +0.64 ns
+Packer             132 reset pins      0.89 to 2.83 ns  +2.33 ns
+Memory BIST        54 reset pins       2.03 to 2.30 ns  +2.86 ns
 =================  ==================  ===============  ==============
 
-No register stage per region is needed, so the RTL fallback that the review names is not used.
+The tree on the pixel reset has 126 cells, 96 of them ``sg13g2_inv_1``, with four ``sg13g2_buf_16`` and three ``sg13g2_buf_8`` among the rest. No register stage per region is needed, so the RTL fallback that the review names is not used.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is the tree builder's, from the ``pix_clk`` pin, with leaf clusters of 8, buffers every 100 um and a skew bound of 0.2 ns, and with the early branch for the macro clock gates, as for release 1.0. We kept it at 6.25 ns because every class closes with it and because the insertion delay is what the chip balances to. On the grade's layout ``pix_clk`` reaches the registers 2.35 ns after the pin at the slow corner with 0.33 ns of skew, and 0.97 ns after it at the fast corner with 0.12 ns of skew (1.0: 2.50 and 0.29 ns, 1.04 and 0.11 ns). A centre-fed trunk, which would shorten both, was not tried.
+The tree is the tree builder's, from the ``pix_clk`` pin, with leaf clusters of 8, buffers every 100 um and a skew bound of 0.2 ns, and with the early branch for the macro clock gates, as for release 1.0. We kept it at 6.25 ns because every class closes with it and because the insertion delay is what the chip balances to. On the grade's layout ``pix_clk`` reaches the registers 2.58 ns after the pin at the slow corner with 0.38 ns of skew, and 1.07 ns after it at the fast corner with 0.14 ns of skew (1.0: 2.50 and 0.29 ns, 1.04 and 0.11 ns). A centre-fed trunk, which would shorten both, was not tried.
 
 Synthesis and layout
 ~~~~~~~~~~~~~~~~~~~~
 
 - Synthesis runs at 6.25 ns at the highest effort, which gave 29,614 cells against 30,465 at the default effort and the same estimated slack.
-- Placement uses release 1.0's floorplan as its generator writes it: outline, pins, macros, halos, grid and taps come out identical, and the supply tap list equals 1.0's.
+- Placement uses release 1.0's floorplan as its generator writes it, so outline, pin spans, macros, halos, grid and taps come out identical, and the supply tap list equals 1.0's. Every pin is then placed where release 1.0's layout placed it, from that layout's own pin placement.
 - Setup is repaired to 0.2 ns and hold to 0.05 ns, and no end that meets the hold margin is padded (``flow/config.mk``, ``flow/post_cts.tcl``, ``flow/pre_grt.tcl``, ``flow/test_mode_hold.tcl``).
 - The spare groups within the cell reach of the register block, and at least the two nearest, gain two scan flops each on the register clock (the net that clocks the ``u_regs`` flops, behind the clock mux), so that a metal-only change can add a register-bus register.

@@ -50,7 +50,9 @@ G2      test-mode hold and stage timing read the constraints      +0.169, +0.050
         after the wires
 G3      G2, setup repaired to 0.2 ns and hold to 0.05 ns          +0.117, +0.061  not run         161, 167, 128
 G4      G3, no padding of ends that meet the hold margin          +0.238, +0.043  +0.231, +0.033  145, 6, 9
-L1      G4 in the grade's own folder                              +0.238, +0.043  see below       145, 6, 9
+L1      G4 in the grade's own folder                              +0.238, +0.043  +0.231, +0.033  145, 6, 9
+L3      L1, every pin placed where release 1.0's layout placed    +0.315, +0.035  +0.235, +0.003  see below
+        it
 ======  ========================================================  ==============  ==============  ==============
 
 The three hold counts are those of the repair after the tree, the repair on the global routes and the test-mode sessions.
@@ -87,10 +89,40 @@ Register to register     +0.354          +0.365
 
 The worst hold at sign-off is +0.033 ns, from ``u_window.job_frame_first`` to a lane's ``products[61]``, in every mode.
 
-**L1.** The same settings in ``build/flow_160mhz`` gave the same routed DEF (``c8c3615672bdec6f``) and filled GDS (``0f995f6c3cd635c0``) as G4.
+**L1.** The same settings in ``build/flow_160mhz`` gave the same routed DEF (``c8c3615672bdec6f``) and filled GDS (``0f995f6c3cd635c0``) as G4. Its whole sign-off run gave SIGNOFF PASS with 29 checks passed (26 min), and the grade's own checks and hand-off passed. The abstract comparison with release 1.0 then failed:
+
+::
+
+    DIFFERENT pin scan_out[6]: Metal3 rect 0 980.6 0.72 980.8 against Metal3 rect 0 983.12 0.72 983.32
+    DIFFERENT pin test_mode: Metal3 rect 0 843.68 0.72 843.88 against Metal3 rect 0 809.24 0.72 809.44
+    ABSTRACT DIFFER: 259 differences
+
+The floorplan gives each edge's span, and the pin placer sets the pins within it by the netlist's placement, so the grade's pins moved. The same comparison on release 1.1, a metal-only change, matches.
+
+**L3.** The grade now places every pin from release 1.0's own pin placement (``3_2_place_iop.tcl`` of 1.0's layout), and the abstracts match (263 pins, 20 tap shapes). The new placement gave the flow +0.315 ns. At sign-off every class keeps at least +0.23 ns:
+
+=======================  ==============  ==============
+Class                    Flow            Sign-off
+=======================  ==============  ==============
+South inputs             +0.315          +0.290
+``px_ready``             +0.543          +0.525
+North ports              +0.424          +0.360
+Reset release to gates   +0.791          +0.635
+Reset recovery           +1.933          +1.844
+SRAM reads               +1.101          +1.110
+SRAM writes              +1.382          +1.124
+West ports               +1.177          +1.110
+Register to register     +0.421          +0.235
+=======================  ==============  ==============
+
+Hold is +0.0033 ns at sign-off, from ``scan_in[6]`` to the head of chain 6 (``u_bin2.g_lane[2].u_lane.pixel[9]``, SCD pin), in the shift mode at the fast corner, and +0.0047 ns on the same path in func. The flow saw +0.035 ns on its own extraction. That path moved with the pins. The likely cause of the gap, not measured on its own, is that the sign-off's fast corner takes minimum RC where the flow's repair takes nominal RC, which shortens the data path on its long wire from the west edge by more than the repair's 0.05 ns margin allowed for. Raising the test modes' margin would pad the south inputs again. The figure is positive, and the layout repeats it exactly, but it leaves almost nothing in hand.
+
+``pix_clk`` reaches the registers at 2.58 ns (slow, 0.38 ns skew) and 1.07 ns (fast, 0.14 ns skew), against 2.50 and 1.04 ns for release 1.0, so the chip balances to a 0.08 ns later insertion at the slow corner.
 
 What was not tried
 ------------------
+
+- A hold repair on the routed database for the one path under 0.03 ns, and flow corners with the sign-off's minimum and maximum RC.
 
 - The port registers of the south inputs are still clocked about 0.15 ns before the reference register at the slow corner and about 0.12 ns after it at the fast corner, so a delay in their clock would buy setup with hold that they do not have. A tree that brings them to the mean at both corners, such as a centre-fed trunk, was not tried.
 - No RTL change was needed, so the grade has no patch of its own.
