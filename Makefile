@@ -500,6 +500,7 @@ HANDOFF_SPEF_slow := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 HANDOFF_SPEF_fast := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 HANDOFF_INPUTS := $(HANDOFF_DB) $(FINAL)/gavelo_bin.def $(FINAL)/gavelo_bin.gds $(FINAL)/gavelo_bin.v \
     $(FINAL)/gavelo_bin.spares.txt $(FINAL)/spare_cells.txt $(SIGNOFF_OUT)/report.json \
+    $(if $(SPARE_APB_FLOPS),$(MEASURE)/gavelo_bin.spare_clocks.txt) \
     $(HANDOFF_SPEF_slow) $(HANDOFF_SPEF_fast) $(SLOW_LIBS) $(FAST_LIBS) $(CELL_LEFS)
 view_session = VIEW_DB=$(HANDOFF_DB) VIEW_LIBS="$(HANDOFF_LIBS_$(1))" VIEW_SPEF=$(HANDOFF_SPEF_$(1))
 final_db := $(HANDOFF_DB:$(CURDIR)/%=%)
@@ -520,6 +521,7 @@ handoff:
 	cp $(HANDOFF_SPEF_fast) $(HANDOFF)/gavelo_bin_fast.spef
 	cp $(FINAL)/gavelo_bin.spares.txt $(HANDOFF)/gavelo_bin_spares.txt
 	cp $(FINAL)/spare_cells.txt $(HANDOFF)/gavelo_bin_spare_groups.txt
+	$(if $(SPARE_APB_FLOPS),cp $(MEASURE)/gavelo_bin.spare_clocks.txt $(HANDOFF)/gavelo_bin_spare_clocks.txt)
 	python3 scripts/measure_ir_drop.py --report $(SIGNOFF_OUT)/report.json > $(HANDOFF)/gavelo_bin_ir_drop.txt \
 	    || { cat $(HANDOFF)/gavelo_bin_ir_drop.txt; exit 1; }
 
@@ -550,6 +552,7 @@ handoff:
 	    $(foreach mode,$(HANDOFF_MODES),--entry gavelo_bin_$(mode).sdc "write_sdc after constraints/$(mode).sdc on $(final_db) (flow/write_mode_sdc.tcl)") \
 	    --entry gavelo_bin_spares.txt "copy of $(FINAL)/gavelo_bin.spares.txt, one line a spare cell (scripts/measure_spares.py)" \
 	    --entry gavelo_bin_spare_groups.txt "copy of $(FINAL)/spare_cells.txt, one line a spare group (flow/report_layout.tcl)" \
+	    $(if $(SPARE_APB_FLOPS),--entry gavelo_bin_spare_clocks.txt "copy of $(MEASURE)/gavelo_bin.spare_clocks.txt with the clock net of every spare flop (scripts/measure_spares.py)") \
 	    --entry gavelo_bin_ir_drop.txt "scripts/measure_ir_drop.py on $(SIGNOFF_OUT)/report.json"
 
 	python3 scripts/check_views.py --lef $(HANDOFF)/gavelo_bin.lef --netlist $(HANDOFF)/gavelo_bin.v \
