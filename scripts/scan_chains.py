@@ -152,17 +152,22 @@ def trace(netlist, outputs, scan_in="scan_in", scan_out="scan_out"):
                 drivers[net] = (name, pin)
     assigned = {left: right for left, right in assigns}
 
-    # The source of a net through assigns and buffers, for the test_mode input of the
-    # gate in front of each scan_out.
+    # The source of a net through assigns, buffers and inverters, for the test_mode input of
+    # the gate in front of each scan_out. Repair may drive that input through a pair of
+    # inverters, so an even count of them still passes test_mode itself.
     def source(net):
+        inverted = False
         for _ in range(64):
             if net in assigned:
                 net = assigned[net]
             elif net in drivers and BUFFER.match(instances[drivers[net][0]][0]):
                 net = instances[drivers[net][0]][1].get("A")
+            elif net in drivers and INVERTER.match(instances[drivers[net][0]][0]):
+                net = instances[drivers[net][0]][1].get("A")
+                inverted = not inverted
             else:
-                return net
-        return net
+                break
+        return "~" + str(net) if inverted else net
 
     inputs = bus_bits(ports, scan_in)
     chains = []

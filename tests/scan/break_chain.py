@@ -49,7 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description="Copy a netlist with one scan chain fault.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain report of the good netlist")
-    parser.add_argument("--fault", choices=["swap", "enable"], required=True)
+    parser.add_argument("--fault", choices=["swap", "enable", "gate"], required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -74,6 +74,17 @@ def main():
         flop = chains[3][middle]
         text = reconnect(text, flop, "SCE", "1'b0")
         print(f"tied SCE of {flop} (chain 3, flop {middle}) low")
+
+    # The gate in front of scan_out[4] takes test_mode through one added inverter, so the
+    # port stays low in test mode.
+    if args.fault == "gate":
+        gate = "scan_out_gate_4"
+        test_net = connection(text, gate, "B")
+        text = reconnect(text, gate, "B", "bad_test_mode_n")
+        cut = text.rindex("endmodule")
+        text = (text[:cut] + "  wire bad_test_mode_n;\n"
+                + f"  sg13g2_inv_1 bad_test_mode_inverter (.A({test_net}), .Y(bad_test_mode_n));\n" + text[cut:])
+        print(f"{gate} takes {test_net} through an added inverter")
 
     with open(args.out, "w") as handle:
         handle.write(text)
