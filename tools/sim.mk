@@ -57,7 +57,8 @@ scan-sim: $(SCAN_WORK)/chains.f
 	@grep -q "^SCAN SHIFT PASS" $(SCAN_WORK)/shift.log && ! grep -q "^ERROR\|^FATAL" $(SCAN_WORK)/shift.log
 
 # Each bad netlist must fail in the simulation itself, with the chains of the good one. The
-# crossed chains are also refused by the chain trace; the cut scan enable is not.
+# crossed chains are also refused by the chain trace; the cut scan enable is not. A scan_out gate
+# that takes test_mode through one inverter must be refused by the trace itself.
 SCAN_FAULTS := swap enable
 
 scan-sim-bad: $(SCAN_WORK)/chains.f
@@ -74,6 +75,13 @@ scan-sim-bad: $(SCAN_WORK)/chains.f
 	    grep "length\|^SCAN SHIFT FAIL: [0-9]" $(SCAN_WORK)/bad_$$fault.log; \
 	    echo "scan shift failed the bad netlist ($$fault), as it must"; \
 	done
+	@python3 tests/scan/break_chain.py --netlist $(SCAN_WORK)/layout.v --chains $(SCAN_WORK)/chains.txt \
+	    --fault gate --out $(SCAN_WORK)/bad_gate.v
+	@if python3 scripts/scan_chains.py --netlist $(SCAN_WORK)/bad_gate.v --models $(KIT_CELL_MODELS) $(SRAM_MODELS) \
+	    --allow-outside '$(SCAN_OFF_CHAIN)' > $(SCAN_WORK)/bad_gate.log 2>&1; then \
+	    tail -3 $(SCAN_WORK)/bad_gate.log; echo "chain trace passed a scan_out gate on inverted test_mode"; exit 1; fi
+	@grep "^SCAN CHAINS FAIL: chain 4: .*scan_out_gate_4" $(SCAN_WORK)/bad_gate.log \
+	    && echo "chain trace failed the scan_out gate on inverted test_mode, as it must"
 
 # RESET X CHECK
 # Both resets at their minimum length, both clocks running, inputs held. The synthesized
