@@ -3,7 +3,7 @@ Gavelo-BIN integration notes
 
 Gavelo-BIN is one hard block, ``gavelo_bin``, on the logic die of the stacked sensor. Its pixel input faces the hybrid-bond field on the south edge and its 96-bit stream leaves toward the CSI-2 packetizer on the north edge. The chip sees a macro of 2,201.28 x 1,375.92 um with its own power grid, clock trees, scan chains and memory BIST. The ports and registers are specified in ``interface.rst``, and the floorplan and clocking in ``plan.rst``.
 
-Two releases are handed off. Release 1.0 is layout L13 (``runs/layout.rst``). Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``), which changes the reset values of ID and CTRL and nothing else at the ports. Both come from sign-off pass 6, P6 (``runs/signoff_pass6.rst``), one ``make signoff`` from a clean checkout that built both, signed off each and wrote each release's views. Its hand-off steps are runs H4 (1.0) and H5 (1.1) (``runs/handoff.rst``). Sign-off pass 7, P7 (``runs/signoff_pass7.rst``), made the same files from commit ``6386162`` and signed both releases off, and its hand-off steps H6 and H7 wrote the same views. What was not checked is listed at the end.
+Three releases are handed off. Release 1.0 is layout L13 (``runs/layout.rst``). Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``), which changes the reset values of ID and CTRL and nothing else at the ports. Release 2.0 is the 160 MHz grade, a new base-layer build of 1.1's function that takes 1.0's place in the chip (``runs/grade_160mhz.rst``). Sign-off pass 8, P8 (``runs/signoff_pass8.rst``), one ``make signoff`` from a clean checkout of commit ``0fb2903``, built all three, signed each off and wrote each release's views. Releases 1.0 and 1.1 came out with every hand-off sum of passes 6 and 7. The grade's own scan chain trace stopped in that pass on an inverter pair in front of a scan-out gate, and passed on the same build once mended (``runs/signoff_pass8.rst``). What was not checked is listed at the end.
 
 Release 1.1
 -----------
@@ -21,6 +21,26 @@ CTRL      ``0x00000007``  ``0x00000001``  reset value; after reset only the full
 The reset value of CTRL is also the configuration that the pixel side loads after a pixel reset when nothing was committed since the last register reset. A block that leaves reset and sees frames before firmware has written CTRL therefore sends the full-resolution plane alone, at most 4 pixels a cycle, which suits a CSI-2 link brought up at that plane's rate. A COMMIT of CTRL = 0x7 brings the binned planes back from the next frame on. Ports, pins, outline, supply taps, clocks, modes, scan chains and timing budgets are those of 1.0.
 
 The views of 1.1 have the names of 1.0's and are written by ``make handoff-eco`` into ``build/handoff_eco1/``. The GDS, netlist, SPEF, models and spare map differ from 1.0's. The abstract is the same file as 1.0's, since no pin, obstruction or outline moved. The worst slack of every mode and corner is that of 1.0 to the picosecond (P6), so a chip timed with 1.0's models keeps its margins, but it should read 1.1's.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 160 MHz grade, layout L3 of ``runs/grade_160mhz.rst``. It is a new build of release 1.1's function on release 1.0's floorplan with ``pix_clk`` at 6.25 ns, and it takes release 1.0's place in the chip. Its abstract equals 1.0's in size, pin names, layers and rectangles, and its supply taps are 1.0's (``make compare-abstract``, which reads both releases' LEF and floorplan tap lists). Only antenna areas and obstructions differ, since the wiring inside is new. The register values are those of 1.1.
+
+What changes for the chip is the clock:
+
+==============================  ==============  ==============
+Figure                          Release 1.0     Release 2.0
+==============================  ==============  ==============
+``pix_clk``, func and bist      7.1429 ns       6.25 ns
+Insertion delay, slow corner    2.50 ns         2.58 ns
+Insertion delay, fast corner    1.04 ns         1.07 ns
+Skew, slow and fast corners     0.29, 0.11 ns   0.38, 0.14 ns
+==============================  ==============  ==============
+
+The insertion delay is the mean ``pix_clk`` arrival at the block's registers in func mode (``make measure-clock`` on the sign-off's extraction). The port budgets count from it, so the chip's registers on the block's ``pix_clk`` ports must be balanced to the grade's figure, 0.08 ns later at the slow corner than for release 1.0. The outside budgets are the same nanoseconds as at 140 MHz (``interface.rst``, "Speed grade 160 MHz"), which leaves the block 1.42 ns inside on the south ports at 6.25 ns.
+
+The views have the names of 1.0's and are written by ``make handoff-grade`` into ``build/handoff_160mhz/``, with ``gavelo_bin_spare_clocks.txt`` beside the spare map. The mode SDCs carry the grade's period and budgets. The block's workload power rises from 52.4 to 60.6 mW, and its static drop at 1.25 times that power from 0.271% to 0.336% on VDD and from 0.217% to 0.252% on VSS (P8, estimates with the SRAMs as abstracts).
 
 Views
 -----
@@ -195,7 +215,9 @@ Spare cells and metal-only changes
 
 A metal-only change is made on the block's own final database, not in the chip. Release 1.1 shows the steps (``flow/eco.tcl``): pick the spare cells nearest the logic from the map, start an incremental global route, take the spare inputs off their tie nets and connect them, end the incremental route, route the touched nets in detail with antennas cured by metal bridges, draw the fill again and keep every base layer as it was. The sign-off is then run on the changed layout against the frozen one, and ``make handoff`` writes new views. 1.1 used six inverters and two XOR gates from seven groups, and 78 groups keep a full set (``gavelo_bin_spares.txt`` of 1.1 lists the rest).
 
-Every spare flop is clocked by ``pix_clk``, and every spare clock gate is tied off. A metal-only change can therefore add pixel-side state, any gate logic, a new decode or a new reset value, but not a register on ``apb_clk``: a new APB register, or any state of the register domain, needs a flop on the ``apb_clk`` tree, which only a change of the base layers can give. A pixel-side flop read over APB crosses the clocks, and would need the synchronizers that the existing status registers have.
+In releases 1.0 and 1.1 every spare flop is clocked by ``pix_clk``, and every spare clock gate is tied off. A metal-only change can therefore add pixel-side state, any gate logic, a new decode or a new reset value, but not a register on ``apb_clk``: a new APB register, or any state of the register domain, needs a flop on the ``apb_clk`` tree, which only a change of the base layers can give. A pixel-side flop read over APB crosses the clocks, and would need the synchronizers that the existing status registers have.
+
+Release 2.0 has the same 85 groups, and the 15 groups within 140 um of the register block, with at least the two nearest, hold two more scan flops each on the register clock, the net behind the clock mux that clocks the ``u_regs`` flops. ``gavelo_bin_spare_clocks.txt`` gives every spare flop's clock net: 30 flops in groups 20 to 22, 33, 34, 40 to 44 and 53 to 57 are on that net and free. They run on ``apb_clk`` in func and bist and on ``pix_clk`` in the test modes, as the register file does, so a metal-only change can add a register-bus register there. The change script of 1.1 (``flow/eco.tcl``) takes only inverters and XOR gates, so such a change also needs that script taught to take a flop.
 
 What was not checked
 --------------------
@@ -204,5 +226,6 @@ What was not checked
 - The kit's DRC deck, run alone, reports 9,728 off-grid Metal1 pin shapes inside the SRAM layouts. DRC and LVS at sign-off treat the SRAMs as black boxes.
 - There is no typical-corner model. The models were compared with flat timing at one input transition and one load per port.
 - The SPEF copies come from one extraction with a capacitance scale of its own a corner (1.12 and 0.88), and the same wire resistance at both corners.
+- Release 2.0's worst hold is +0.003 ns at the fast corner in the shift mode, from ``scan_in[6]`` to the head of chain 6, and +0.005 ns on that path in func (P8). It is positive and repeats exactly from build to build, but it leaves almost nothing for a chip driver that is faster than the sign-off's ``sg13g2_buf_4``.
 - No chip has been placed and routed with the block. The host read routes only the block's pins and times four paths.
 - The static drop is the block's own, with the SRAMs as abstracts. No dynamic drop and no electromigration check were run.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something, from the first synthesis to the seventh sign-off pass, which signed both releases off, and the metal-only change of release 1.1. WNS, TNS and hold are the worst of the func and bist modes at the slow corner for setup and the fast corner for hold (placement runs: slow corner with ideal clocks, hold unrepaired). Overflow is global routing's, on the real tracks. DRC counts router markers for layout runs and the kit's deck markers for sign-off passes. Cell area leaves out macros, decap and fill. Each record gives paths, causes, fixes and the run's inputs. The whole sign-off attempts on L8 and L9 are described with those runs.
+One line for each run that decided something, from the first synthesis to the eighth sign-off pass, with the metal-only change of release 1.1 and the 160 MHz grade, release 2.0. The grade's rows G1 to L3 are func at 6.25 ns; the G1 row reads the constraints before the wires, as release 1.0's stage reports did, and the later rows read them after. A1 is release 1.0's final database at 140 MHz, timed by class. WNS, TNS and hold are the worst of the func and bist modes at the slow corner for setup and the fast corner for hold (placement runs: slow corner with ideal clocks, hold unrepaired). Overflow is global routing's, on the real tracks. DRC counts router markers for layout runs and the kit's deck markers for sign-off passes. Cell area leaves out macros, decap and fill. Each record gives paths, causes, fixes and the run's inputs. The whole sign-off attempts on L8 and L9 are described with those runs.
 
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 Run     Stage reached     WNS (ns)   TNS (ns)  Hold (ns)  Overflow    DRC             Cell area (um2)  Record
@@ -33,6 +33,16 @@ P6      sign-off, 1.0     +0.739     0.00      +0.085                 0 deck    
 P6      sign-off, 1.1     +0.739     0.00      +0.085                 0 deck          668,928          runs/signoff_pass6.rst
 P7      sign-off, 1.0     +0.739     0.00      +0.085                 0 deck          668,928          runs/signoff_pass7.rst
 P7      sign-off, 1.1     +0.739     0.00      +0.085                 0 deck          668,928          runs/signoff_pass7.rst
+A1      1.0 paths, 140    +0.881     0.00                                                              runs/grade_160mhz.rst
+G1      routed, 2.0       -0.131     -1.48     +0.094     none        0 router        not read         runs/grade_160mhz.rst
+G2      sign-off, 2.0     +0.138     0.00      +0.039     none        0 deck          678,290          runs/grade_160mhz.rst
+G3      routed, 2.0       +0.117     0.00      +0.061     none        0 router        not read         runs/grade_160mhz.rst
+G4      routed, 2.0       +0.238     0.00      +0.043     none        0 router        not read         runs/grade_160mhz.rst
+L1      sign-off, 2.0     +0.231     0.00      +0.033     none        0 deck          676,340          runs/grade_160mhz.rst
+L3      routed, 2.0       +0.315     0.00      +0.035     none        0 router        not read         runs/grade_160mhz.rst
+P8      sign-off, 1.0     +0.739     0.00      +0.085                 0 deck          668,928          runs/signoff_pass8.rst
+P8      sign-off, 1.1     +0.739     0.00      +0.085                 0 deck          668,928          runs/signoff_pass8.rst
+P8      sign-off, 2.0     +0.235     0.00      +0.003                 0 deck          678,328          runs/signoff_pass8.rst
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 
-``runs/signoff.csv`` holds the main figures of the recorded sign-off runs (pass 6, a ``make signoff`` from a clean checkout, under ``gavelo_bin`` for release 1.0 and ``gavelo_bin_eco1`` for release 1.1), which the sign-off's ``record`` check compares with later runs. Pass 7 wrote them again with the same values. E1's slacks are those of its sign-off in pass 6, and its router count is that of the change's own detailed route. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors, and ``runs/handoff.rst`` the hand-off views of L10 (run H1), of pass 4 (run H2), of pass 5 (run H3) and of pass 6 (runs H4 for release 1.0 and H5 for release 1.1).
+``runs/signoff.csv`` holds the main figures of the recorded sign-off runs (pass 8 for release 2.0 under ``gavelo_bin_160mhz``, and pass 6, a ``make signoff`` from a clean checkout, under ``gavelo_bin`` for release 1.0 and ``gavelo_bin_eco1`` for release 1.1), which the sign-off's ``record`` check compares with later runs. Pass 7 wrote them again with the same values. E1's slacks are those of its sign-off in pass 6, and its router count is that of the change's own detailed route. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors, and ``runs/handoff.rst`` the hand-off views of L10 (run H1), of pass 4 (run H2), of pass 5 (run H3) and of pass 6 (runs H4 for release 1.0 and H5 for release 1.1).

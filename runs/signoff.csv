@@ -15,6 +15,21 @@ gavelo_bin,setup_slack_ns,0.739272
 gavelo_bin,synth_cells,30372
 gavelo_bin,timed_endpoints,56070
 gavelo_bin,wire_length_um,3.30255e+06
+gavelo_bin_160mhz,bench_fullres_latency,5
+gavelo_bin_160mhz,bench_row_cycles,512
+gavelo_bin_160mhz,cell_area_um2,678328
+gavelo_bin_160mhz,core_area_um2,2.81609e+06
+gavelo_bin_160mhz,die_area_um2,3.02879e+06
+gavelo_bin_160mhz,excepted_endpoints,920
+gavelo_bin_160mhz,exceptions,21
+gavelo_bin_160mhz,hold_slack_ns,0.003304
+gavelo_bin_160mhz,max_delays_ns,6.25
+gavelo_bin_160mhz,period_ns,6.25
+gavelo_bin_160mhz,power_mw,60.5611
+gavelo_bin_160mhz,setup_slack_ns,0.234718
+gavelo_bin_160mhz,synth_cells,29602
+gavelo_bin_160mhz,timed_endpoints,56070
+gavelo_bin_160mhz,wire_length_um,3.24634e+06
 gavelo_bin_eco1,bench_fullres_latency,5
 gavelo_bin_eco1,bench_row_cycles,512
 gavelo_bin_eco1,cell_area_um2,668928
