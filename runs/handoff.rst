@@ -287,3 +287,17 @@ Runs H6 and H7
 --------------
 
 Sign-off pass 7 (``runs/signoff_pass7.rst``), a clean ``make signoff`` of commit ``6386162``, wrote the views of 1.0 (H6) and 1.1 (H7) again. Every file in both manifests has the sum of H4 and H5 above, the models against flat timing gave the same worst differences (+11.70 and +6.34 ps for 1.0, +11.20 and +5.98 ps for 1.1), and the constraint read-back, view checks and host read passed for both.
+
+Run H8, release 2.0
+-------------------
+
+The views of the 160 MHz grade were written in sign-off pass 8 (``runs/signoff_pass8.rst``) and again by ``make handoff-grade`` on the same build from commit ``128661b``, after the scan trace was mended. The manifest gives the sums of the README. Beside 1.0's views it holds ``gavelo_bin_spare_clocks.txt``, the clock net of every spare flop.
+
+=======  ======================================  ======================================
+Corner   Models against flat, worst difference   Host read, func
+=======  ======================================  ======================================
+slow     +13.79 ps, setup, ``apb_pwdata[14]``    ``px_valid`` in: setup +0.330, hold +0.586 ns
+fast     +8.79 ps, setup, ``apb_pwdata[5]``      ``m_axis_tvalid`` out: setup +2.615, hold +0.032 ns
+=======  ======================================  ======================================
+
+As for 1.0 and 1.1, the worst model arc is a setup arc and the model is the pessimistic side. The host read routed all 261 pins and met all twenty taps. The abstract equals 1.0's in size, pins, layers and rectangles (``make compare-abstract``: 263 pins, 20 tap shapes); its antenna areas differ.
