@@ -119,7 +119,7 @@ Verdict (pass 8): SIGNOFF PASS, 29 checks passed, the lock among them. The `--re
 
 RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a die of 2,201.28 x 1,375.92 um and a core of 2,140.80 x 1,315.44 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, and CI (23 steps, 7 min 13 s on a clean clone of `d484289`). `make signoff` rebuilds all three releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 8 (commit `0fb2903`) all three gave SIGNOFF PASS and their `--release` runs passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0. Releases 1.0 and 1.1 kept the netlist, routed DEF, GDS and every hand-off sum of passes 6 and 7.
+Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, and CI (23 steps, 7 min 4 s on a clean clone of `684d281`). `make signoff` rebuilds all three releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 8 (commit `0fb2903`) all three gave SIGNOFF PASS and their `--release` runs passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0. Releases 1.0 and 1.1 kept the netlist, routed DEF, GDS and every hand-off sum of passes 6 and 7.
 
 Open:
 
