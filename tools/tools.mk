@@ -103,3 +103,8 @@ export HOLD_REPAIR_HOOK := $(CURDIR)/tools/hold_repair.tcl
 # stock flow's tree options are given again here, since this list replaces them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
     -distance_between_buffers 100 -max_skew 0.2
+# Release 2.1 spaces the tree's buffers at 300 um (doc/plan.rst, the tree plan of release 2.1).
+ifeq ($(LOW_POWER),1)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+    -distance_between_buffers 300 -max_skew 0.2
+endif
