@@ -71,7 +71,7 @@ $(addprefix $(GENERATED)/,floorplan.json outline.mk macros.tcl pins.tcl) &: $(KE
 	    $(addprefix --macro-lef ,$(SRAM_LEFS)) --out $(GENERATED) $(FLOORPLAN_OPTIONS)
 
 # Settings that the grade passes to the flow beside its files, in every stage's key.
-FLOW_KEY_SETTINGS = $(if $(SPEED_GRADE), grade $(SPEED_GRADE) spare_apb_flops $(SPARE_APB_FLOPS) sdc_after_parasitics $(SDC_AFTER_PARASITICS) test_hold_margin $(TEST_HOLD_MARGIN) hold_missed_only $(HOLD_MISSED_ONLY))
+FLOW_KEY_SETTINGS = $(if $(SPEED_GRADE), grade $(SPEED_GRADE) spare_apb_flops $(SPARE_APB_FLOPS) sdc_after_parasitics $(SDC_AFTER_PARASITICS) test_hold_margin $(TEST_HOLD_MARGIN) hold_missed_only $(HOLD_MISSED_ONLY))$(if $(LOW_POWER), low_power $(LOW_POWER) spare_flop_clock $(SPARE_FLOP_CLOCK))
 
 # STAGES
 # Stage name, its own inputs, the stage before it, and the steps of the stock flow that
@@ -89,10 +89,10 @@ inputs_3_1_place_gp_skip_io := flow/scan_stitch.tcl
 inputs_3_2_place_iop := $(GENERATED)/pins.tcl $(PIN_PLACEMENT)
 inputs_3_3_place_gp := flow/pin_flops.tcl flow/macro_pin_cells.tcl
 inputs_3_4_place_resized :=
-inputs_3_5_place_dp := flow/repair_setup.tcl
-inputs_4_1_cts := flow/pre_cts.tcl flow/spare_cells.tcl flow/macro_clock_gates.tcl flow/post_cts.tcl tools/hold_repair.tcl
-inputs_5_1_grt := flow/pre_grt.tcl flow/post_grt.tcl tools/hold_repair.tcl
-inputs_5_1_test_hold := flow/test_mode_hold.tcl tools/hold_repair.tcl constraints/shift.sdc constraints/capture.sdc
+inputs_3_5_place_dp := flow/repair_setup.tcl flow/layer_rc_signoff.tcl
+inputs_4_1_cts := flow/layer_rc_signoff.tcl flow/pre_cts.tcl flow/spare_cells.tcl flow/macro_clock_gates.tcl flow/post_cts.tcl tools/hold_repair.tcl
+inputs_5_1_grt := flow/layer_rc_signoff.tcl flow/pre_grt.tcl flow/post_grt.tcl tools/hold_repair.tcl
+inputs_5_1_test_hold := flow/layer_rc_signoff.tcl flow/test_mode_hold.tcl tools/hold_repair.tcl constraints/shift.sdc constraints/capture.sdc
 inputs_5_2_route := flow/decap.tcl
 inputs_5_3_fillcell :=
 inputs_6_final :=
@@ -375,6 +375,77 @@ path-classes-bad:
 	$(call expect_exit,path_classes_bad,python3 scripts/path_classes.py $(PATH_CLASSES_CASE)/bad.raw,2)
 	grep -q "CANNOT READ: line 10: no start" $(MEASURE)/path_classes_bad.log
 
+# PORT PATHS
+# The least setup and hold slack of the paths to and from the ports in every mode and
+# corner, timed on the sign-off run's extraction. Release 2.1 keeps 0.05 ns on each, so
+# that the chip's balance to its timing models may err by that much.
+PORT_PATHS_LEAST ?= 0.05
+PORT_PATHS_DIR ?= $(MEASURE)/port_paths
+PORT_PATHS_MODES := func shift bist capture
+PORT_PATHS_CASE := tests/cases/port_paths_bad
+
+.PHONY: port-paths port-paths-bad
+port-paths:
+	@test -f $(HANDOFF_DB) || { echo "port-paths: no $(HANDOFF_DB)"; exit 1; }
+	@mkdir -p $(PORT_PATHS_DIR)
+	@for mode in $(PORT_PATHS_MODES); do for corner in slow fast; do \
+	    name=$(PORT_PATHS_DIR)/$${mode}_$$corner; \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(HANDOFF_SPEF_slow); else libs="$(FAST_LIBS)"; spef=$(HANDOFF_SPEF_fast); fi; \
+	    STAGE_DB=$(HANDOFF_DB) TIMING_SDC=constraints/$$mode.sdc TIMING_MODE=$$mode TIMING_LIBS="$$libs" PARASITICS=$$spef \
+	        PORT_REPORT=$$name.txt $(PNR) flow/report_port_paths.tcl > $$name.log 2>&1 || { tail -20 $$name.log; exit 1; }; \
+	done; done
+	python3 scripts/port_paths.py $(foreach mode,$(PORT_PATHS_MODES),$(PORT_PATHS_DIR)/$(mode)_slow.txt $(PORT_PATHS_DIR)/$(mode)_fast.txt) \
+	    --least $(PORT_PATHS_LEAST) > $(PORT_PATHS_DIR)/summary.txt; status=$$?; cat $(PORT_PATHS_DIR)/summary.txt; exit $$status
+
+# The check must pass the good report, fail the one with a port path at +0.003 ns (exit 1)
+# and refuse the one cut off before its END line (exit 2).
+port-paths-bad:
+	@mkdir -p $(MEASURE)
+	python3 scripts/port_paths.py $(PORT_PATHS_CASE)/good_fast.txt > $(MEASURE)/port_paths_good.log 2>&1 \
+	    || { cat $(MEASURE)/port_paths_good.log; echo "port_paths_good: the good report failed"; exit 1; }
+	$(call expect_exit,port_paths_thin,python3 scripts/port_paths.py $(PORT_PATHS_CASE)/thin_fast.txt,1)
+	grep -q "below 0.05 ns: func fast hold 0.0030 ns: scan_in\[6\]" $(MEASURE)/port_paths_thin.log
+	$(call expect_exit,port_paths_cut,python3 scripts/port_paths.py $(PORT_PATHS_CASE)/cut_fast.txt,2)
+	grep -q "no END line" $(MEASURE)/port_paths_cut.log
+
+# INSERTION DELAY
+# Release 2.1's mean pix_clk insertion delay at the slow corner in func may exceed release
+# 2.0's by 0.15 ns at most, both as make measure-clock gives them on the sign-off extraction.
+INSERTION_REFERENCE ?= build/measure_160mhz/clock.txt
+INSERTION_LONGER := 0.15
+INSERTION_CASE := tests/cases/insertion_bad
+
+.PHONY: insertion-check insertion-check-bad
+insertion-check:
+	python3 scripts/check_insertion.py --report $(MEASURE)/clock.txt --reference $(INSERTION_REFERENCE) --longer $(INSERTION_LONGER)
+
+# The check must pass a layout 0.1 ns longer, fail one 0.2 ns longer (exit 1) and refuse a
+# clock report without its verdict line (exit 2).
+insertion-check-bad:
+	@mkdir -p $(MEASURE)
+	python3 scripts/check_insertion.py --report $(INSERTION_CASE)/longer_0p10.txt --reference $(INSERTION_CASE)/reference.txt \
+	    --longer $(INSERTION_LONGER) > $(MEASURE)/insertion_good.log 2>&1 \
+	    || { cat $(MEASURE)/insertion_good.log; echo "insertion_good: the good case failed"; exit 1; }
+	$(call expect_exit,insertion_long,python3 scripts/check_insertion.py --report $(INSERTION_CASE)/longer_0p20.txt --reference $(INSERTION_CASE)/reference.txt --longer $(INSERTION_LONGER),1)
+	grep -q "INSERTION FAIL: +0.200 ns longer" $(MEASURE)/insertion_long.log
+	$(call expect_exit,insertion_cut,python3 scripts/check_insertion.py --report $(INSERTION_CASE)/cut.txt --reference $(INSERTION_CASE)/reference.txt --longer $(INSERTION_LONGER),2)
+	grep -q "no verdict line" $(MEASURE)/insertion_cut.log
+
+# WIRE VALUES OF RELEASE 2.1
+# flow/layer_rc_signoff.tcl is fitted to release 2.0's sign-off extraction by the command in
+# its second line. The fit must refuse a SPEF of another block and a DEF too small to fit.
+LAYER_RC_CASE := tests/cases/layer_rc_bad
+layer_rc_case = python3 scripts/fit_layer_rc.py --def $(LAYER_RC_CASE)/small.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+    --spef slow=$(LAYER_RC_CASE)/$(1) --platform-rc $(PLATFORM_DIR)/setRC.tcl --out $(MEASURE)/layer_rc_bad.tcl
+
+.PHONY: layer-rc-bad
+layer-rc-bad:
+	@mkdir -p $(MEASURE)
+	$(call expect_exit,layer_rc_other_block,$(call layer_rc_case,other_block.spef),1)
+	grep -q "do not belong together" $(MEASURE)/layer_rc_other_block.log
+	$(call expect_exit,layer_rc_too_few,$(call layer_rc_case,small.spef),1)
+	grep -q "too few data nets to fit" $(MEASURE)/layer_rc_too_few.log
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/run_ci.sh
@@ -411,7 +482,8 @@ measure-decap-fill:
 measure-spares:
 	@mkdir -p $(MEASURE)
 	python3 scripts/measure_spares.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) --map $(MEASURE)/gavelo_bin.spares.txt \
-	    --clock-map $(MEASURE)/gavelo_bin.spare_clocks.txt $(if $(SPARE_APB_FLOPS),--expect-apb-flops $(SPARE_APB_FLOPS))
+	    --clock-map $(MEASURE)/gavelo_bin.spare_clocks.txt $(if $(SPARE_APB_FLOPS),--expect-apb-flops $(SPARE_APB_FLOPS)) \
+	    $(if $(SPARE_FLOP_CLOCK),--use-column)
 	cmp -s $(MEASURE)/gavelo_bin.spares.txt $(FINAL)/gavelo_bin.spares.txt || cp $(MEASURE)/gavelo_bin.spares.txt $(FINAL)/gavelo_bin.spares.txt
 
 measure-topmetal2:
@@ -421,7 +493,8 @@ measure-clock:
 	@mkdir -p $(MEASURE)
 	python3 scripts/measure_clock.py --def $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) \
 	    --slow-libs $(MEASURE_SLOW_LIBS) --fast-libs $(MEASURE_FAST_LIBS) \
-	    --slow-spef $(MEASURE_SLOW_SPEF) --fast-spef $(MEASURE_FAST_SPEF) --work $(MEASURE)/clock
+	    --slow-spef $(MEASURE_SLOW_SPEF) --fast-spef $(MEASURE_FAST_SPEF) --work $(MEASURE)/clock > $(MEASURE)/clock.txt; \
+	    status=$$?; cat $(MEASURE)/clock.txt; exit $$status
 
 measure-ir-drop:
 	python3 scripts/measure_ir_drop.py --report $(SIGNOFF_OUT)/report.json
@@ -452,15 +525,17 @@ measure-bad:
 # SIGN-OFF
 # The whole sign-off of release 1.0 on the filled GDS, then the project's own simulations and
 # measurements and the hand-off views; then the same for release 1.1, the metal-only change
-# on 1.0's routed database, into folders of its own. The own checks run even where the
-# command fails, and any failure fails the target.
+# on 1.0's routed database, into folders of its own; then release 2.0, the 160 MHz grade,
+# and release 2.1, its low-power build, each with its own checks, hand-off and abstract
+# comparison. The own checks run even where the command fails, and any failure fails the
+# target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, each release under its own name.
 SIGNOFF_FLAGS ?=
 ECO_OWN_CHECKS = FINAL=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_CONFIG=signoff/gavelo_bin_eco1.toml \
     SCAN_DEF=$(ECO_FINAL)/gavelo_bin.def SIM_DIR=build/v3_eco1 MEASURE=build/measure_eco1 \
     XCHECK_NETLIST=$(ECO_SYNTH) SIM_RTL_FILES="$(eco_rtl)"
 
-signoff: layout eco grade-layout
+signoff: layout eco grade-layout lp-layout
 	status=0; \
 	signoff run signoff/gavelo_bin.toml -D layout=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-sim xcheck xcheck-layout measure SCAN_DEF=$(FINAL)/gavelo_bin.def || status=1; \
@@ -473,6 +548,13 @@ signoff: layout eco grade-layout
 	$(MAKE) grade-own-checks || status=1; \
 	$(MAKE) handoff-grade || status=1; \
 	$(MAKE) compare-abstract || status=1; \
+	signoff run signoff/gavelo_bin_$(LP_GRADE).toml -D layout=build/flow_$(LP_GRADE) --out build/signoff/gavelo_bin_$(LP_GRADE) \
+	    $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) lp-own-checks || status=1; \
+	$(MAKE) lp-port-paths || status=1; \
+	$(MAKE) lp-insertion-check || status=1; \
+	$(MAKE) handoff-lp || status=1; \
+	$(MAKE) compare-abstract-lp || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -800,9 +882,9 @@ eco-check-bad:
 # A new base-layer build of release 1.1's function with pix_clk at 6.25 ns, on release 1.0's
 # floorplan. Its sources are the patched copy of 1.1 with the grade's own patches after it,
 # if any, and every constraint file, synthesis and layout step reads SPEED_GRADE=160.
-GRADE := 160mhz
+GRADE ?= 160mhz
 GRADE_SPEED := 160
-GRADE_PATCHES :=
+GRADE_PATCHES ?=
 GRADE_DIR := build/grade_$(GRADE)
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_DESIGN := $(GRADE_DIR)/design.json
@@ -822,7 +904,8 @@ GRADE_SPARE_APB_FLOPS := 2
 # and its pins are placed as release 1.0's layout placed them.
 GRADE_PIN_PLACEMENT := $(RESULTS)/3_2_place_iop.tcl
 GRADE_FLOW_SETTINGS = FLOW_BUILD=$(GRADE_FLOW) FLOW_NETLIST=$(GRADE_SYNTH) SPEED_GRADE=$(GRADE_SPEED) PIN_PLACEMENT=$(GRADE_PIN_PLACEMENT) \
-    SPARE_APB_FLOPS=$(GRADE_SPARE_APB_FLOPS) LAYOUT_PICTURE=$(GRADE_PICTURE) SDC_AFTER_PARASITICS=1 TEST_HOLD_MARGIN=0.05 HOLD_MISSED_ONLY=1
+    SPARE_APB_FLOPS=$(GRADE_SPARE_APB_FLOPS) LAYOUT_PICTURE=$(GRADE_PICTURE) SDC_AFTER_PARASITICS=1 TEST_HOLD_MARGIN=0.05 HOLD_MISSED_ONLY=1 \
+    $(GRADE_FLOW_EXTRA)
 
 .PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-global-route grade-route grade-layout grade-ci-place
 
@@ -857,7 +940,17 @@ GRADE_OWN_CHECKS = FINAL=$(GRADE_FINAL) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) SIGNOFF
     SCAN_DEF=$(GRADE_FINAL)/gavelo_bin.def SIM_DIR=build/v3_$(GRADE) MEASURE=build/measure_$(GRADE) \
     XCHECK_NETLIST=$(GRADE_SYNTH) SIM_RTL_FILES="$(grade_rtl)" $(GRADE_FLOW_SETTINGS)
 
-.PHONY: grade-own-checks handoff-grade
+.PHONY: grade-own-checks handoff-grade grade-xcheck grade-port-paths grade-insertion-check
+grade-port-paths:
+	$(MAKE) --no-print-directory port-paths HANDOFF_DB=$(GRADE_RESULTS)/6_final.odb SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) \
+	    MEASURE=build/measure_$(GRADE) $(GRADE_FLOW_SETTINGS)
+
+grade-insertion-check:
+	$(MAKE) --no-print-directory insertion-check MEASURE=build/measure_$(GRADE)
+
+grade-xcheck: $(GRADE_SYNTH_STAMP)
+	$(MAKE) --no-print-directory xcheck SIM_DIR=build/v3_$(GRADE) XCHECK_NETLIST=$(GRADE_SYNTH) SIM_RTL_FILES="$(grade_rtl)"
+
 grade-own-checks:
 	$(MAKE) --no-print-directory -k scan-sim xcheck xcheck-layout measure $(GRADE_OWN_CHECKS)
 
@@ -873,6 +966,27 @@ grade-eq: $(GRADE_SYNTH_STAMP)
 	$(MAKE) --no-print-directory eq SYNTH_DIR=$(GRADE_SYNTH_DIR) RTL_FILES="$(grade_rtl)" SPEED_GRADE=$(GRADE_SPEED) \
 	    SYNTH_EFFORT=$(GRADE_SYNTH_EFFORT) EQ_NETLIST=$(GRADE_EQ_NETLIST)
 # ABSTRACT AGAINST THE RELEASE IN THE CHIP
+# LOW-POWER GRADE: RELEASE 2.1
+# The 160 MHz grade with its idle register banks behind clock gates (eco/release_2_1.patch,
+# after release 1.1's patch). It runs every grade target in folders of its own, with
+# LOW_POWER=1 for the settings that only this release's flow reads (flow/config.mk).
+LP_GRADE := 160mhz_lp
+LP_SPARE_FLOP_CLOCK := tied
+LP_TEST_HOLD_MARGIN := 0.065
+LP_SETTINGS = GRADE=$(LP_GRADE) GRADE_PATCHES=eco/release_2_1.patch GRADE_FLOW_EXTRA="LOW_POWER=1 SPARE_FLOP_CLOCK=$(LP_SPARE_FLOP_CLOCK) TEST_HOLD_MARGIN=$(LP_TEST_HOLD_MARGIN)"
+LP_TARGETS := src synth floorplan place cts global-route route layout ci-place eq own-checks xcheck port-paths insertion-check
+
+.PHONY: $(addprefix lp-,$(LP_TARGETS)) handoff-lp compare-abstract-lp
+
+$(addprefix lp-,$(LP_TARGETS)): lp-%:
+	$(MAKE) --no-print-directory grade-$* $(LP_SETTINGS)
+
+handoff-lp:
+	$(MAKE) --no-print-directory handoff-grade $(LP_SETTINGS)
+
+compare-abstract-lp:
+	$(MAKE) --no-print-directory compare-abstract $(LP_SETTINGS)
+
 # The grade takes release 1.0's place in the chip, so its abstract and its floorplan's supply
 # taps must be those of 1.0, from 1.0's hand-off and floorplan.
 ABSTRACT_REFERENCE ?= $(HANDOFF)/gavelo_bin.lef

@@ -11,6 +11,9 @@ proc slow_arrival {pin} {
   return ""
 }
 
+# Release 2.1's flow times each corner with the wire values fitted to the sign-off's
+# extraction (FLOW_RC_TCL), so that repair sees the parasitics that the sign-off times.
+if {[info exists ::env(FLOW_RC_TCL)] && $::env(FLOW_RC_TCL) ne ""} { source $::env(FLOW_RC_TCL) }
 estimate_parasitics -placement
 source $flow_sdc
 set mean [mean_clock_arrival pix_clk slow]
@@ -24,8 +27,16 @@ utl::info FLW 980 [format "clock tree: mean register arrival %.3f ns at the slow
 set lead 1.0
 set gate_delay 0.4
 set stage_delay 0.15
-set segment [ord::microns_to_dbu 300.0]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set segment_um 300.0
+set buffer_name sg13g2_buf_8
+# Release 2.1's shallower tree leaves less time for the chains to the far macros' gates, so
+# its chains take stronger buffers farther apart (MACRO_CHAIN_SEGMENT, in um).
+if {[info exists ::env(MACRO_CHAIN_SEGMENT)] && $::env(MACRO_CHAIN_SEGMENT) ne ""} {
+  set segment_um $::env(MACRO_CHAIN_SEGMENT)
+  set buffer_name sg13g2_buf_16
+}
+set segment [ord::microns_to_dbu $segment_um]
+set buffer_master [[ord::get_db] findMaster $buffer_name]
 set clock_port [$block findBTerm pix_clk]
 
 # Tree nets on the rising edge, each with its arrival and pin places.

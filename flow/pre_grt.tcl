@@ -1,4 +1,5 @@
 # REPAIR ON THE GLOBAL ROUTES
+if {[info exists ::env(FLOW_RC_TCL)] && $::env(FLOW_RC_TCL) ne ""} { source $::env(FLOW_RC_TCL) }
 # The stock step repairs timing through its own helper, with no options from the design. The
 # grade's hold options are added to it, as after the clock tree.
 source $::env(HOLD_REPAIR_HOOK)

@@ -16,6 +16,7 @@ if {!$sdc_after_parasitics} {
   read_sdc $::env(TIMING_SDC)
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(FLOW_RC_TCL)] && $::env(FLOW_RC_TCL) ne ""} { source $::env(FLOW_RC_TCL) }
 
 # PARASITICS
 switch $stage {

@@ -5,6 +5,10 @@
 # on a macro or its halo moves to the nearest free place, and a group is added wherever
 # a cell stays more than the reach from every group. With SPARE_APB_FLOPS set, the groups
 # near the register block also hold that many scan flops on the register block's clock.
+# SPARE_FLOP_CLOCK takes the pixel clock's spare flops off the live tree: 'tied' ties their
+# clock pins low, and 'gated' hangs them on the group's clock gate, whose enable stays tied
+# low. A metal change then moves the clock pin to a leaf net of the tree, or ties the
+# gate's enable high.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set pitch [ord::microns_to_dbu 175.0]
@@ -248,6 +252,13 @@ if {$apb_flops > 0} {
 set tie_low [$db findMaster sg13g2_tielo]
 set tie_high [$db findMaster sg13g2_tiehi]
 set clock_net [[$block findBTerm pix_clk] getNet]
+set flop_clock ""
+if {[info exists ::env(SPARE_FLOP_CLOCK)]} {
+  set flop_clock $::env(SPARE_FLOP_CLOCK)
+}
+if {$flop_clock ni {"" tied gated}} {
+  utl::error FLW 964 "SPARE_FLOP_CLOCK must be tied or gated, not '$flop_clock'"
+}
 set spare_area 0
 set spare_names {}
 set group 0
@@ -261,9 +272,17 @@ foreach point $points {
   if {$group in $apb_groups} {
     lappend cells {*}$apb_cells
   }
+  set group_clock $clock_net
+  if {$flop_clock eq "gated"} {
+    set group_clock [odb::dbNet_create $block "${prefix}_clock"]
+    $group_clock setSigType CLOCK
+  }
   foreach {role master_name} $cells {
     set master [$db findMaster $master_name]
     set inst [odb::dbInst_create $block $master "${prefix}_$role"]
+    if {$role eq "gate" && $flop_clock eq "gated"} {
+      [$inst findITerm GCLK] connect $group_clock
+    }
     $inst setLocation [expr {$x + $offset}] $y
     $inst setPlacementStatus PLACED
     set offset [expr {$offset + [$master getWidth]}]
@@ -274,7 +293,9 @@ foreach point $points {
         continue
       }
       set pin [[$iterm getMTerm] getName]
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [regexp {^flop} $role]} {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [regexp {^flop} $role] && $flop_clock ne "tied"} {
+        $iterm connect $group_clock
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && $role eq "gate" && $flop_clock eq "gated"} {
         $iterm connect $clock_net
       } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [regexp {^apb_flop} $role]} {
         $iterm connect $apb_clock_net
@@ -319,4 +340,5 @@ foreach name $spare_names {
   }
 }
 set spare_um2 [expr {$spare_area / double([$block getDbUnitsPerMicron]) ** 2}]
-utl::info FLW 960 [format "spare cells: %d groups, %d cells, %.0f um2" $group [llength $spare_names] $spare_um2]
+utl::info FLW 960 [format "spare cells: %d groups, %d cells, %.0f um2, pixel clock flops %s" $group [llength $spare_names] $spare_um2 \
+  [dict get {"" "on the tree" tied "tied low" gated "behind the group's gate"} $flop_clock]]

@@ -17,11 +17,13 @@ set ::clock_tree_built 1
 # reference is the register at the mean arrival and not one picked on unloaded nets.
 if {[info exists ::env(SDC_AFTER_PARASITICS)] && $::env(SDC_AFTER_PARASITICS)} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(FLOW_RC_TCL)] && $::env(FLOW_RC_TCL) ne ""} { source $::env(FLOW_RC_TCL) }
   estimate_parasitics -global_routing
   read_sdc $::env(TIMING_SDC)
 } else {
   read_sdc $::env(TIMING_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(FLOW_RC_TCL)] && $::env(FLOW_RC_TCL) ne ""} { source $::env(FLOW_RC_TCL) }
 }
 # The platform's barred cells, as in the flow's own steps.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

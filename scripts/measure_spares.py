@@ -62,6 +62,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--map", required=True, help="spare-cell map to write")
     parser.add_argument("--clock-map", help="map of the spare flops and their clock nets to write")
+    parser.add_argument("--use-column", action="store_true",
+                        help="add to the clock map how a metal-only change brings each flop into use")
     parser.add_argument("--expect-apb-flops", type=int, default=0, metavar="N",
                         help=f"fail unless {APB_GROUPS} groups each hold N free spare flops on the APB clock")
     args = parser.parse_args()
@@ -252,10 +254,15 @@ def main():
     apb_labels = [label for label in labels if label in apb_free]
     if args.clock_map:
         lines = [f"# Spare flops and their clock nets in {args.layout}, written by scripts/measure_spares.py",
-                 "# group  instance  master  clock_net  pin_net"]
+                 "# group  instance  master  clock_net  pin_net" + ("  use" if args.use_column else "")]
         for name in sorted(clock_of, key=lambda member: (labels.index(group_of[member]), unescape(member))):
             root, leaf = clock_of[name]
-            lines.append(f"{group_of[name]}  {unescape(name)}  {masters[name]}  {unescape(root)}  {unescape(leaf)}")
+            line = f"{group_of[name]}  {unescape(name)}  {masters[name]}  {unescape(root)}  {unescape(leaf)}"
+            if args.use_column:
+                # A clock pin on a tie cell's net is off the tree: the change moves it to a leaf net.
+                tied = root in driver and masters[driver[root]].startswith("sg13g2_tie")
+                line += "  move CLK to the nearest pix_clk leaf net, then connect D and Q" if tied else "  connect D and Q"
+            lines.append(line)
         Path(args.clock_map).parent.mkdir(parents=True, exist_ok=True)
         Path(args.clock_map).write_text("\n".join(lines) + "\n")
 

@@ -48,6 +48,16 @@ step grade_equivalence make grade-eq
 step grade_early signoff run signoff/gavelo_bin_160mhz.toml --early build/flow_160mhz/def/3_3_place_gp.def --out build/ci/signoff_grade_early
 step abstract_check_bad_input make compare-abstract-bad
 
+# THE LOW-POWER GRADE, RELEASE 2.1
+step lp_function sh -c "make lp-src && signoff run signoff/gavelo_bin_160mhz_lp.toml --only lock,design,bench --out build/ci/signoff_lp_function"
+step lp_reset_xcheck make lp-xcheck
+step lp_placement make lp-ci-place
+step lp_equivalence make lp-eq
+step lp_early signoff run signoff/gavelo_bin_160mhz_lp.toml --early build/flow_160mhz_lp/def/3_3_place_gp.def --out build/ci/signoff_lp_early
+step layer_rc_bad_input make layer-rc-bad
+step port_paths_bad_input make port-paths-bad
+step insertion_check_bad_input make insertion-check-bad
+
 # OWN SIMULATIONS AND MEASUREMENT CHECKS
 step scan_shift make scan-sim SCAN_DEF=build/flow/def/3_3_place_gp.def
 step scan_shift_bad_input make scan-sim-bad SCAN_DEF=build/flow/def/3_3_place_gp.def
