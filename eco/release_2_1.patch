@@ -511,7 +511,18 @@ diff -ruN a/rtl/gb_lane.sv b/rtl/gb_lane.sv
  endmodule
 diff -ruN a/rtl/gb_linebuf.sv b/rtl/gb_linebuf.sv
 --- a/rtl/gb_linebuf.sv	2026-12-26 21:26:58.411743513 +0000
-+++ b/rtl/gb_linebuf.sv	2026-12-26 21:30:16.018135708 +0000
++++ b/rtl/gb_linebuf.sv	2026-12-26 23:03:28.825813483 +0000
+@@ -43,8 +43,8 @@
+   logic [3:0]  wen_q;
+   logic [3:0]  ren_q;
+   logic [3:0]  capture_q;
+-  logic [7:0]  addr_q [4];
+-  logic [95:0] din_q [4];
++  logic [3:0][7:0]  addr_q;                    // packed, since each slot loads on a clock of its own
++  logic [3:0][95:0] din_q;
+   logic [95:0] dout_q [4];
+   logic [3:0]  slot_clk;
+ 
 @@ -107,18 +107,31 @@
        end
      end
@@ -575,9 +586,20 @@ diff -ruN a/rtl/gb_linebuf.sv b/rtl/gb_linebuf.sv
 -      stage1_row_phase   <= row_phase;
 -      stage1_first_block <= first_block;
 -    end
+-  end
 +  logic stage1_clk;
 +  logic stage2_clk;
-+
+ 
+-  always_ff @(posedge clk) begin
+-    if (stage1_valid) begin
+-      stage2_slot        <= stage1_slot;
+-      stage2_top         <= stage1_top;
+-      column_word        <= stage1_word;
+-      column_first       <= stage1_word == '0;
+-      column_last        <= stage1_last;
+-      column_row_phase   <= stage1_row_phase;
+-      column_first_block <= stage1_first_block;
+-    end
 +  gb_clock_gate u_stage1_gate (
 +    .clk         (clk),
 +    .enable      (word_valid),
@@ -599,18 +621,8 @@ diff -ruN a/rtl/gb_linebuf.sv b/rtl/gb_linebuf.sv
 +    stage1_last        <= word_eol;
 +    stage1_row_phase   <= row_phase;
 +    stage1_first_block <= first_block;
-   end
- 
--  always_ff @(posedge clk) begin
--    if (stage1_valid) begin
--      stage2_slot        <= stage1_slot;
--      stage2_top         <= stage1_top;
--      column_word        <= stage1_word;
--      column_first       <= stage1_word == '0;
--      column_last        <= stage1_last;
--      column_row_phase   <= stage1_row_phase;
--      column_first_block <= stage1_first_block;
--    end
++  end
++
 +  always_ff @(posedge stage2_clk) begin
 +    stage2_slot        <= stage1_slot;
 +    stage2_top         <= stage1_top;

@@ -60,10 +60,16 @@ GATES += [
                                                "u_window.job_phase", "u_window.job_second", "u_window.job_half", "u_window.job_word",
                                                "u_window.job_frame_first", "u_window.job_last")),
 ]
+# Release 2.1 packs the line buffer's address and write data registers, so their flops are
+# named by one flat index there.
+RENAMED = {}
 for slot in range(4):
     GATES.append((f"u_linebuf.g_slot[{slot}].u_access_gate", f"line buffer slot {slot} access",
                   names(f"u_linebuf.addr_q[{slot}]", f"u_linebuf.wen_q[{slot}]", f"u_linebuf.ren_q[{slot}]")))
+    RENAMED[GATES[-1][0]] = either(flat("u_linebuf.addr_q", 8 * slot, 8 * slot + 7),
+                                   names(f"u_linebuf.wen_q[{slot}]", f"u_linebuf.ren_q[{slot}]"))
     GATES.append((f"u_linebuf.g_slot[{slot}].u_write_gate", f"line buffer slot {slot} write data", names(f"u_linebuf.din_q[{slot}]")))
+    RENAMED[GATES[-1][0]] = flat("u_linebuf.din_q", 96 * slot, 96 * slot + 95)
 GATES += [
     ("u_linebuf.u_stage1_gate", "column stage 1", names("u_linebuf.stage1_slot", "u_linebuf.stage1_top", "u_linebuf.stage1_word",
                                                          "u_linebuf.stage1_last", "u_linebuf.stage1_row_phase", "u_linebuf.stage1_first_block")),
@@ -165,7 +171,11 @@ def main():
             if rate is None:
                 cannot_read(f"no activity of {gate}.u_cell.GCLK in release 2.1")
             clock = args.apb_frequency if gate.startswith("u_regs.") and not gate.startswith(("u_regs.u_holding", "u_regs.u_cfg", "u_regs.u_frame")) else args.frequency
-            power_after = sum(value for name in members for _, value in flops_after.get(name, []))
+            test_after = RENAMED.get(gate, test)
+            members_after = [name for name in flops_after if test_after(name)]
+            if len(members_after) != len(members):
+                cannot_read(f"{gate}: {len(members)} flops in release 2.0, {len(members_after)} in release 2.1")
+            power_after = sum(value for name in members_after for _, value in flops_after[name])
             gate_cell = after.get(f"{gate}.u_cell")
             row += [rate / (2 * clock), power_after, gate_cell[1] if gate_cell else 0.0]
         rows.append(row)
