@@ -71,7 +71,7 @@ $(addprefix $(GENERATED)/,floorplan.json outline.mk macros.tcl pins.tcl) &: $(KE
 	    $(addprefix --macro-lef ,$(SRAM_LEFS)) --out $(GENERATED) $(FLOORPLAN_OPTIONS)
 
 # Settings that the grade passes to the flow beside its files, in every stage's key.
-FLOW_KEY_SETTINGS = $(if $(SPEED_GRADE), grade $(SPEED_GRADE) spare_apb_flops $(SPARE_APB_FLOPS) sdc_after_parasitics $(SDC_AFTER_PARASITICS) test_hold_margin $(TEST_HOLD_MARGIN) hold_missed_only $(HOLD_MISSED_ONLY))$(if $(LOW_POWER), low_power $(LOW_POWER) spare_flop_clock $(SPARE_FLOP_CLOCK))
+FLOW_KEY_SETTINGS = $(if $(SPEED_GRADE), grade $(SPEED_GRADE) spare_apb_flops $(SPARE_APB_FLOPS) sdc_after_parasitics $(SDC_AFTER_PARASITICS) test_hold_margin $(TEST_HOLD_MARGIN) hold_missed_only $(HOLD_MISSED_ONLY))$(if $(LOW_POWER), low_power $(LOW_POWER) spare_flop_clock $(SPARE_FLOP_CLOCK) port_hold $(PORT_HOLD_PORTS) $(PORT_HOLD_MARGIN))
 
 # STAGES
 # Stage name, its own inputs, the stage before it, and the steps of the stock flow that
@@ -127,12 +127,23 @@ steps_6_final := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 command_5_1_grt = $(ORFS) do-5_1_grt && cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_routes.odb
 command_5_1_test_hold = cp $(RESULTS)/5_1_grt_routes.odb $(RESULTS)/5_1_test_hold.odb && \
     $(foreach mode,capture shift,STAGE_DB=$(RESULTS)/5_1_test_hold.odb TIMING_SDC=constraints/$(mode).sdc TEST_HOLD_MARGIN=$(TEST_HOLD_MARGIN) \
+        $(if $(PORT_HOLD_MARGIN),PORT_HOLD_MARGIN=$(PORT_HOLD_MARGIN) PORT_HOLD_PORTS='$(PORT_HOLD_PORTS)') \
         SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
         $(PNR) flow/test_mode_hold.tcl > $(DEFS)/5_1_test_hold_$(mode).log 2>&1 &&) \
     cp -p $(RESULTS)/5_1_test_hold.odb $(RESULTS)/5_1_grt.odb
 
 # The test modes keep the functional repair's hold margin (flow/config.mk).
 TEST_HOLD_MARGIN ?= 0.1
+
+# Release 2.1 times every corner, in the stock flow's steps and in the sessions here, with
+# wire values fitted to the sign-off's extraction, the slow corner with its maximum
+# capacitance and the fast one with its minimum. Its test-mode sessions also repair the
+# paths from the APB ports to 0.1 ns of hold (flow/test_mode_hold.tcl).
+ifeq ($(LOW_POWER),1)
+export FLOW_RC_TCL := $(CURDIR)/flow/layer_rc_signoff.tcl
+PORT_HOLD_PORTS := apb_*
+PORT_HOLD_MARGIN := 0.1
+endif
 
 # Detailed routing is the one step that runs on eight threads.
 threads_5_2_route := 8
@@ -282,11 +293,11 @@ ci-place: $(RESULTS)/3_3_place_gp.odb
 	STAGE_DB=$(RESULTS)/3_3_place_gp.odb $(PNR) scripts/check_placement.tcl > $(REPORTS)/placement_check.log 2>&1; \
 	    status=$$?; tail -3 $(REPORTS)/placement_check.log; exit $$status
 	python3 scripts/check_floorplan.py --def $(DEFS)/3_3_place_gp.def --floorplan-def $(DEFS)/2_4_floorplan_pdn.def \
-	    --lef $(CELL_LEFS) --config $(FLOW_CONFIG) --routing flow/fastroute.tcl
+	    --lef $(CELL_LEFS) --config $(FLOW_CONFIG) --routing flow/fastroute.tcl $(if $(FLOORPLAN_UTILIZATION),--utilization $(FLOORPLAN_UTILIZATION))
 
 check-floorplan: $(RESULTS)/3_5_place_dp.odb
 	python3 scripts/check_floorplan.py --def $(DEFS)/3_5_place_dp.def --floorplan-def $(DEFS)/2_4_floorplan_pdn.def \
-	    --lef $(CELL_LEFS) --config $(FLOW_CONFIG) --routing flow/fastroute.tcl
+	    --lef $(CELL_LEFS) --config $(FLOW_CONFIG) --routing flow/fastroute.tcl $(if $(FLOORPLAN_UTILIZATION),--utilization $(FLOORPLAN_UTILIZATION))
 
 # The bad case must fail, with the reasons printed.
 check-floorplan-bad:
@@ -973,7 +984,11 @@ grade-eq: $(GRADE_SYNTH_STAMP)
 LP_GRADE := 160mhz_lp
 LP_SPARE_FLOP_CLOCK := tied
 LP_TEST_HOLD_MARGIN := 0.065
-LP_SETTINGS = GRADE=$(LP_GRADE) GRADE_PATCHES=eco/release_2_1.patch GRADE_FLOW_EXTRA="LOW_POWER=1 SPARE_FLOP_CLOCK=$(LP_SPARE_FLOP_CLOCK) TEST_HOLD_MARGIN=$(LP_TEST_HOLD_MARGIN)"
+# The patch takes out about 7,500 cells, the enable muxes among them, so the same core is 51% full at the
+# floorplan instead of 53%.
+LP_FLOORPLAN_UTILIZATION := 0.51
+LP_SETTINGS = GRADE=$(LP_GRADE) GRADE_PATCHES=eco/release_2_1.patch GRADE_FLOW_EXTRA="LOW_POWER=1 SPARE_FLOP_CLOCK=$(LP_SPARE_FLOP_CLOCK) \
+    TEST_HOLD_MARGIN=$(LP_TEST_HOLD_MARGIN) FLOORPLAN_UTILIZATION=$(LP_FLOORPLAN_UTILIZATION)"
 LP_TARGETS := src synth floorplan place cts global-route route layout ci-place eq own-checks xcheck port-paths insertion-check
 
 .PHONY: $(addprefix lp-,$(LP_TARGETS)) handoff-lp compare-abstract-lp

@@ -77,13 +77,11 @@ export SETUP_SLACK_MARGIN = 0.2
 export HOLD_SLACK_MARGIN = 0.05
 endif
 
-# Release 2.1 times every corner with wire values fitted to the sign-off's extraction, the
-# slow corner with its maximum capacitance and the fast one with its minimum. Its flow then
-# sees what the sign-off times, so the margins only cover the step from global routes to
-# extracted wires: setup 0.03 ns over the classes' 0.2 ns, and hold 0.015 ns over the port
-# paths' 0.05 ns.
+# Release 2.1 times every corner with wire values fitted to the sign-off's extraction (the
+# Makefile's FLOW_RC_TCL). Its flow then sees what the sign-off times, so the margins only
+# cover the step from global routes to extracted wires: setup 0.03 ns over the classes'
+# 0.2 ns, and hold 0.015 ns over the port paths' 0.05 ns.
 ifeq ($(LOW_POWER),1)
-export FLOW_RC_TCL = $(FLOW_SCRIPTS)/layer_rc_signoff.tcl
 export SETUP_SLACK_MARGIN = 0.23
 export HOLD_SLACK_MARGIN = 0.065
 export MACRO_CHAIN_SEGMENT = 450

@@ -32,6 +32,22 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 source $::env(HOLD_REPAIR_HOOK)
 repair_timing -hold -hold_margin $::env(TEST_HOLD_MARGIN) {*}$::hold_repair_options
+
+# Release 2.1 pads the hold of the paths from the APB ports further, since they lost up to
+# 0.035 ns between the global routes and the extraction, and their setup has over 4 ns in
+# hand. The exceptions leave every other path out of this repair alone; the database keeps
+# no constraint of this session.
+if {[info exists ::env(PORT_HOLD_MARGIN)] && $::env(PORT_HOLD_MARGIN) ne ""} {
+  set other_inputs {}
+  foreach port [all_inputs] {
+    if {![string match $::env(PORT_HOLD_PORTS) [get_full_name $port]]} {
+      lappend other_inputs $port
+    }
+  }
+  set_false_path -hold -from $other_inputs
+  set_false_path -hold -from [all_registers]
+  repair_timing -hold -hold_margin $::env(PORT_HOLD_MARGIN) {*}$::hold_repair_options
+}
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -117,6 +117,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--routing", required=True)
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="planned share of the core, as a fraction, for a netlist on a frozen outline")
     args = parser.parse_args()
 
     failures = []
@@ -151,8 +153,8 @@ def main():
         return (cells + macros) / (core_width * core_height), cells, macros
 
     planned, cell_area, macro_area = utilization(floorplan)
-    if abs(planned - UTILIZATION) > UTILIZATION_TOLERANCE:
-        failures.append(f"floorplan utilization {100 * planned:.2f}%, target {100 * UTILIZATION:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
+    if abs(planned - args.utilization) > UTILIZATION_TOLERANCE:
+        failures.append(f"floorplan utilization {100 * planned:.2f}%, target {100 * args.utilization:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
     scan_in_floorplan = sum(1 for c in floorplan["components"].values() if re.match(r"sg13g2_sdfrbp", c[0]))
     plain_in_floorplan = sum(1 for c in floorplan["components"].values() if re.match(r"sg13g2_dfrbp", c[0]))
     if plain_in_floorplan:
