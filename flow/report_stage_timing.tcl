@@ -16,7 +16,17 @@ if {!$sdc_after_parasitics} {
   read_sdc $::env(TIMING_SDC)
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(FLOW_RC_TCL)] && $::env(FLOW_RC_TCL) ne ""} { source $::env(FLOW_RC_TCL) }
+# The fitted wire values are given by corner, and this session has one corner and no scene
+# of that name, so its corner's lines are applied without the option.
+if {[info exists ::env(FLOW_RC_TCL)] && $::env(FLOW_RC_TCL) ne ""} {
+  set rc_file [open $::env(FLOW_RC_TCL)]
+  foreach line [split [read $rc_file] "\n"] {
+    if {[regexp "^(set_layer_rc|set_wire_rc) -corner $corner (.*)$" $line -> command options]} {
+      $command {*}$options
+    }
+  }
+  close $rc_file
+}
 
 # PARASITICS
 switch $stage {
