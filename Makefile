@@ -480,7 +480,8 @@ measure-layout: measure-outline measure-decap-fill measure-spares measure-topmet
 measure: measure-layout measure-clock measure-ir-drop
 
 measure-outline:
-	python3 scripts/measure_outline.py --floorplan $(DEFS)/2_4_floorplan_pdn.def --final $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS)
+	python3 scripts/measure_outline.py --floorplan $(DEFS)/2_4_floorplan_pdn.def --final $(FINAL)/gavelo_bin.def --lef $(CELL_LEFS) \
+	    $(if $(FLOORPLAN_UTILIZATION),--utilization $(FLOORPLAN_UTILIZATION))
 
 # The drop analysis must feed the grid at the layout's own taps.
 measure-power-sources:

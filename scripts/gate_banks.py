@@ -28,6 +28,9 @@ def either(*tests):
     return lambda name: any(test(name) for test in tests)
 
 
+# Flops that release 2.1 names otherwise, by gate.
+RENAMED = {}
+
 # GATES AND THEIR BANKS
 # Each gate of release 2.1 with the flops of release 2.0 that it clocks, by their names in
 # release 2.0's netlist.
@@ -62,7 +65,6 @@ GATES += [
 ]
 # Release 2.1 packs the line buffer's address and write data registers, so their flops are
 # named by one flat index there.
-RENAMED = {}
 for slot in range(4):
     GATES.append((f"u_linebuf.g_slot[{slot}].u_access_gate", f"line buffer slot {slot} access",
                   names(f"u_linebuf.addr_q[{slot}]", f"u_linebuf.wen_q[{slot}]", f"u_linebuf.ren_q[{slot}]")))
@@ -92,6 +94,7 @@ GATES += [
 ]
 for color in range(4):
     GATES.append((f"u_regs.g_weight[{color}].u_gate", f"WEIGHT{color} register", flat("u_regs.weight", 20 * color, 20 * color + 19)))
+    RENAMED[GATES[-1][0]] = flat(f"u_regs.g_weight[{color}].word", 0, 19)
 GATES += [
     ("u_regs.u_offset_gate", "OFFSET register", names("u_regs.offset_x", "u_regs.offset_y")),
     ("u_regs.u_snapshot_gate", "commit snapshot", names("u_regs.snapshot")),

@@ -36,7 +36,10 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan DEF (scan flops swapped in)")
     parser.add_argument("--final", help="DEF of a later stage, reported beside the floorplan")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, default=UTILIZATION / 100,
+                        help="planned share of the core at the floorplan, as a fraction, for a netlist on a frozen outline")
     args = parser.parse_args()
+    target = 100 * args.utilization
 
     try:
         sites, cells = read_lef(args.lef)
@@ -75,8 +78,8 @@ def main():
         if stage == "floorplan":
             if totals["scan_flops"] == 0:
                 failures.append("floorplan has no scan flops; the utilization target counts them")
-            if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-                failures.append(f"floorplan utilization {utilization:.2f}%, target {UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} point")
+            if abs(utilization - target) > UTILIZATION_TOLERANCE:
+                failures.append(f"floorplan utilization {utilization:.2f}%, target {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} point")
 
     if failures:
         for failure in failures:
@@ -84,7 +87,7 @@ def main():
         print("OUTLINE FAIL")
         sys.exit(1)
     print(f"OUTLINE PASS: die aspect {DIE_ASPECT[0]} to {DIE_ASPECT[1]}, die area {DIE_AREA[0]:.0f} to {DIE_AREA[1]:.0f} um2, "
-          f"floorplan utilization {UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} point")
+          f"floorplan utilization {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} point")
 
 
 if __name__ == "__main__":
