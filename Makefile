@@ -340,6 +340,11 @@ check-constraints-bad: $(SYNTH_NETLIST)
 	    $(PNR) scripts/check_constraints.tcl > $(REPORTS)/constraints_bad.log 2>&1; then \
 	    tail -5 $(REPORTS)/constraints_bad.log; echo "check_constraints.tcl passed a bad constraint file"; exit 1; \
 	else grep -m1 "CONSTRAINTS FAIL" $(REPORTS)/constraints_bad.log && echo "check_constraints.tcl failed the bad constraint file, as it must"; fi
+	if CHECK_DESIGN=$(SYNTH_NETLIST) CHECK_SDC=tests/cases/constraints_bad_unclocked.sdc \
+	    $(PNR) scripts/check_constraints.tcl > $(REPORTS)/constraints_bad_unclocked.log 2>&1; then \
+	    tail -5 $(REPORTS)/constraints_bad_unclocked.log; echo "check_constraints.tcl passed registers without a clock"; exit 1; \
+	else grep -q "check_setup: .*unclocked register" $(REPORTS)/constraints_bad_unclocked.log \
+	    && echo "check_constraints.tcl failed the registers without a clock, as it must"; fi
 
 # PATH CLASSES
 # Every setup endpoint of the final database under PATH_CLASSES_THRESHOLD ns of slack, by class

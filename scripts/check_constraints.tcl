@@ -61,7 +61,25 @@ proc bounded_by_max_delay {pin_name} {
     return [expr {[llength $paths] == 1 && [[lindex $paths 0] is_path_delay]}]
 }
 
+# A register whose clock pin a tie cell drives is a spare flop taken off the tree on purpose
+# (release 2.1), and has no clock to give.
+proc tied_off {pin_name} {
+    set pins [get_pins -quiet $pin_name]
+    if {[llength $pins] != 1} {
+        return 0
+    }
+    foreach net [get_nets -quiet -of_objects $pins] {
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[string match "sg13g2_tie*" [get_property [get_cells -of_objects $driver] ref_name]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set section ""
+set tied 0
 foreach line [split $setup_log "\n"] {
     set text [string trim $line]
     if {$text eq ""} {
@@ -80,8 +98,25 @@ foreach line [split $setup_log "\n"] {
         lappend problems "check_setup: $header $text"
         continue
     }
+    if {[regexp {unclocked register} $text]} {
+        set section unclocked
+        set header $text
+        continue
+    }
+    if {$section eq "unclocked" && ![regexp {^Warning} $text] && [tied_off $text]} {
+        incr tied
+        continue
+    }
+    if {$section eq "unclocked" && ![regexp {^Warning} $text]} {
+        lappend problems "check_setup: $header $text"
+        continue
+    }
     set section ""
     lappend problems "check_setup: $text"
+}
+
+if {$tied > 0} {
+    puts "register clock pins tied off, with no clock: $tied"
 }
 
 # UNCONSTRAINED PATHS
