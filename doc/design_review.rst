@@ -235,3 +235,40 @@ S5    medium    px_ready, the north ports and the other   Release 1.0's flow pat
 ====  ========  ========================================  ============================================  ====================================
 
 Finding H1 is answered in release 2.0. The 15 spare groups within the cell reach of the register block hold two scan flops each on the register clock, 30 in all, and the hand-off's spare clock map lists them with their clock net. The script of the metal-only change (``flow/eco.tcl``) still takes only inverters and XOR gates, so a register-bus register added from these flops also needs that script extended.
+
+Low-power grade review
+----------------------
+
+Findings on the plan of the low-power build of the 160 MHz grade (release 2.1), which gates the idle register banks and keeps release 2.0's place in the chip.
+
+====  ========  ========================================  ============================================  ====================================
+Id    Severity  Failing case                              Fix, or reason for none                       Covered by
+====  ========  ========================================  ============================================  ====================================
+P1    high      The insertion-delay window was taken to   Release 2.1 is a new base-layer build, so     make lp-insertion-check on make
+                keep the chip's port timing, and it is    the chip balances to its timing models and    measure-clock of release 2.1's final
+                wider than the ports' hold slack: a tree  the insertion delay is a hand-off figure      layout against 2.0's (2.296 against
+                0.10 ns later at the fast corner, with    given beside release 2.0's. It may be at      2.577 ns); make lp-port-paths (every
+                the chip kept at release 2.0's balance,   most 0.15 ns longer than 2.0's at the slow    port path in every mode and corner,
+                fails ``scan_in[6]`` (+0.003 ns in 2.0)   corner, and every port path keeps 0.05 ns of  +0.060 ns of hold at the least);
+                by 0.097 ns.                              setup and hold at sign-off.                   doc/integration.rst
+P2    high      A BIST controller gated by its own state  The synchronizer, the sequencer, the          the locked testbench's bist,
+                never starts, and a gate that follows     A_BIST_EN flops, ``mbist_done`` and           bist_fault and reset runs on release
+                the state closes before the exit          ``mbist_fail`` stay on the free clock. The    2.1's RTL and both netlists;
+                sequence has lowered A_MEN and            March logic and the bus are gated from the    clock_gating (G1 to G8)
+                A_BIST_MEN around A_BIST_EN.              synchronized request until the exit sequence
+                                                          ends, the collars from the bus's hold bit,
+                                                          which falls after it.
+P3    medium    No enable may come from a port, but a     On ``apb_clk`` each register gate takes the   the locked testbench's apb and
+                registered APB write decode lands every   write decode from the ports, timed as a       commits runs; the gating checks in
+                write one cycle later, so ``irq`` and     gating check inside the west budget.          release 2.1's sign-off slack (+5.63
+                COMMIT move by 20 ns.                                                                   ns at the least on apb_clk)
+P4    medium    Flow RC corners set in the settings that  The fitted wire values, the margins and the   release 2.0 rebuilt in the working
+                every release reads would change the      tree's spacing are read only where            tree with the new flow, netlist and
+                rebuilt sums of releases 1.0, 1.1 and     ``LOW_POWER=1`` (Makefile, flow/config.mk,    routed DEF equal to pass 8's; sign-
+                2.0.                                      tools/tools.mk), which only release 2.1's     off pass 9 from a clean checkout
+                                                          targets set.                                  (runs/signoff_pass9.rst)
+P5    low       The spare-flop saving left out the 85     Both ways were built to the clock tree. The   runs/lowpower_21.rst (run C1); the
+                spare gates that would go on the live     tied clock pins won (doc/plan.rst), and the   spare cells' power, 1.23 mW in 2.0
+                tree.                                     spare clock map says, for each flop, how a    and 0.15 mW in 2.1's power tables
+                                                          metal-only change brings it into use.
+====  ========  ========================================  ============================================  ====================================

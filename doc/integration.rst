@@ -3,7 +3,7 @@ Gavelo-BIN integration notes
 
 Gavelo-BIN is one hard block, ``gavelo_bin``, on the logic die of the stacked sensor. Its pixel input faces the hybrid-bond field on the south edge and its 96-bit stream leaves toward the CSI-2 packetizer on the north edge. The chip sees a macro of 2,201.28 x 1,375.92 um with its own power grid, clock trees, scan chains and memory BIST. The ports and registers are specified in ``interface.rst``, and the floorplan and clocking in ``plan.rst``.
 
-Three releases are handed off. Release 1.0 is layout L13 (``runs/layout.rst``). Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``), which changes the reset values of ID and CTRL and nothing else at the ports. Release 2.0 is the 160 MHz grade, a new base-layer build of 1.1's function that takes 1.0's place in the chip (``runs/grade_160mhz.rst``). Sign-off pass 8, P8 (``runs/signoff_pass8.rst``), one ``make signoff`` from a clean checkout of commit ``0fb2903``, built all three, signed each off and wrote each release's views. Releases 1.0 and 1.1 came out with every hand-off sum of passes 6 and 7. The grade's own scan chain trace stopped in that pass on an inverter pair in front of a scan-out gate, and passed on the same build once mended (``runs/signoff_pass8.rst``). What was not checked is listed at the end.
+Four releases are handed off. Release 1.0 is layout L13 (``runs/layout.rst``). Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``), which changes the reset values of ID and CTRL and nothing else at the ports. Release 2.0 is the 160 MHz grade, a new base-layer build of 1.1's function that takes 1.0's place in the chip (``runs/grade_160mhz.rst``). Sign-off pass 8, P8 (``runs/signoff_pass8.rst``), one ``make signoff`` from a clean checkout of commit ``0fb2903``, built all three, signed each off and wrote each release's views. Releases 1.0 and 1.1 came out with every hand-off sum of passes 6 and 7. The grade's own scan chain trace stopped in that pass on an inverter pair in front of a scan-out gate, and passed on the same build once mended (``runs/signoff_pass8.rst``). What was not checked is listed at the end.
 
 Release 1.1
 -----------
@@ -41,6 +41,28 @@ Skew, slow and fast corners     0.29, 0.11 ns   0.38, 0.14 ns
 The insertion delay is the mean ``pix_clk`` arrival at the block's registers in func mode (``make measure-clock`` on the sign-off's extraction). The port budgets count from it, so the chip's registers on the block's ``pix_clk`` ports must be balanced to the grade's figure, 0.08 ns later at the slow corner than for release 1.0. The outside budgets are the same nanoseconds as at 140 MHz (``interface.rst``, "Speed grade 160 MHz"), which leaves the block 1.42 ns inside on the south ports at 6.25 ns.
 
 The views have the names of 1.0's and are written by ``make handoff-grade`` into ``build/handoff_160mhz/``, with ``gavelo_bin_spare_clocks.txt`` beside the spare map. The mode SDCs carry the grade's period and budgets. The block's workload power rises from 52.4 to 60.6 mW, and its static drop at 1.25 times that power from 0.271% to 0.336% on VDD and from 0.217% to 0.252% on VSS (P8, estimates with the SRAMs as abstracts).
+
+Release 2.1
+-----------
+
+Release 2.1 is the low-power build of the 160 MHz grade, layout L5 of ``runs/lowpower_21.rst``. It has release 1.1's function and release 2.0's period, ports, pins, abstract and supply taps (``make compare-abstract-lp`` holds its abstract and taps to release 1.0's, as for 2.0). Its idle register banks are behind 83 clock gates, which nothing at the ports or in the registers shows. It is a new base-layer build, so the chip balances its clock to release 2.1's own timing models.
+
+What changes for the chip is the power and the clock:
+
+===================================  ==============  ==============
+Figure                               Release 2.0     Release 2.1
+===================================  ==============  ==============
+Power, sustained workload, typical   60.56 mW        35.75 mW
+Static drop at 1.25 times, VDD       0.336%          0.205%
+Static drop at 1.25 times, VSS       0.252%          0.151%
+Insertion delay, slow corner         2.58 ns         2.30 ns
+Insertion delay, fast corner         1.07 ns         0.95 ns
+Skew, slow and fast corners          0.38, 0.14 ns   0.21, 0.13 ns
+===================================  ==============  ==============
+
+The insertion delay is 0.28 ns shorter at the slow corner and 0.12 ns shorter at the fast corner than release 2.0's, because release 2.1's tree spaces its buffers 300 um apart (``doc/plan.rst``). The chip must therefore clock its registers on the block's ``pix_clk`` ports that much earlier than for release 2.0, by the figures that the timing models carry. Every port path keeps at least 0.05 ns of setup and hold at sign-off in every mode and corner (``make lp-port-paths``), so a balance that errs by that much still meets timing.
+
+The views have the names of 1.0's and are written by ``make handoff-lp`` into ``build/handoff_160mhz_lp/``. The spare clock map has a column that says how each spare flop is brought into use: the 170 on ``pix_clk`` have their clock pins tied low, so a metal-only change moves the pin to the nearest leaf net of the tree before it connects D and Q, and the 30 on the register clock are clocked and need only D and Q.
 
 Views
 -----

@@ -293,3 +293,20 @@ Insertion delay, fast corner              1.04 ns                1.07 ns
 ========================================  =====================  =====================
 
 The outside delays count from the mean ``pix_clk`` arrival at the block's registers, so the chip must clock its registers on these ports one insertion delay after the block's ``pix_clk`` pin. Every cycle count, register and reset length is the same in both releases.
+
+Low-power grade, release 2.1
+----------------------------
+
+Release 2.1 is release 2.0 with its idle register banks behind clock gates. Nothing changes at the ports or in the registers, in any cycle: every port, register, reset value, cycle count and latency is that of releases 1.1 and 2.0, and the locked testbench checks this unchanged. The periods, the outside delays of every port and the abstract are release 2.0's. The power on the sustained workload and the insertion delay change, and both are hand-off figures (``doc/integration.rst``).
+
+=========================================  =====================  =====================
+Item                                       Release 2.0            Release 2.1
+=========================================  =====================  =====================
+``pix_clk`` period, func and bist          6.25 ns                6.25 ns
+Outside delays of every port               as in the table above  unchanged
+Power, sustained workload, typical corner  60.56 mW               at most 48.0 mW
+Insertion delay, slow corner               2.58 ns                at most 2.73 ns
+Port paths at sign-off                     met                    0.05 ns of setup and hold
+=========================================  =====================  =====================
+
+The chip balances its registers on these ports to release 2.1's own insertion delay, taken from its timing models, as it did for release 2.0.

@@ -311,3 +311,113 @@ Synthesis and layout
 - Placement uses release 1.0's floorplan as its generator writes it, so outline, pin spans, macros, halos, grid and taps come out identical, and the supply tap list equals 1.0's. Every pin is then placed where release 1.0's layout placed it, from that layout's own pin placement.
 - Setup is repaired to 0.2 ns and hold to 0.05 ns, and no end that meets the hold margin is padded (``flow/config.mk``, ``flow/post_cts.tcl``, ``flow/pre_grt.tcl``, ``flow/test_mode_hold.tcl``).
 - The spare groups within the cell reach of the register block, and at least the two nearest, gain two scan flops each on the register clock (the net that clocks the ``u_regs`` flops, behind the clock mux), so that a metal-only change can add a register-bus register.
+
+Low-power grade: release 2.1
+----------------------------
+
+Release 2.1 is the 160 MHz grade with the power of its idle register banks recovered. It keeps release 1.1's function and what the chip's floorplan and grid see of release 2.0: the ports, the die, the pin positions, the supply taps, the twelve macros, ``pix_clk`` at 6.25 ns and every port budget. It is a new base-layer build, so the chip balances its clock to release 2.1's own timing models. Its sign-off level is ``gavelo_bin_160mhz_lp`` and its RTL is release 1.1's with ``eco/release_2_1.patch`` applied after ``eco/release_1_1.patch``. The ``lp-*`` targets run the grade's steps on it in folders of its own, with ``LOW_POWER=1`` for the settings that only its flow reads. Releases 1.0, 1.1 and 2.0 rebuild unchanged.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The tables come from the sign-off's power tables on the sustained workload (typical corner, activity from the final netlist's simulation), by ``scripts/power_classes.py``. Release 2.0's are those of pass P8; release 2.1's are those of its final layout, L5 (``runs/lowpower_21.rst``).
+
+==========================  ===============  ===============
+Class                       2.0, mW          2.1, mW
+==========================  ===============  ===============
+Flops (5,701)               32.15            15.71
+Clock tree                  15.05            8.29
+Logic                       7.58             6.78
+SRAM macros                 4.38             4.38
+Spare cells                 1.23             0.15
+Clock gates                 0.10             0.37
+Fill, decap and antennas    0.07             0.07
+Total                       60.56            35.75
+==========================  ===============  ===============
+
+==========================  ===============  ===============
+Unit                        2.0, mW          2.1, mW
+==========================  ===============  ===============
+Top level (tree, repair)    19.26            11.91
+``u_packer``                15.00            9.07
+``u_linebuf``               9.81             6.33
+``u_window``                4.74             1.97
+``u_ingress``               3.54             1.84
+``u_bin2``                  3.31             2.67
+``u_regs``                  2.31             0.30
+``u_acc4``                  2.19             1.54
+``u_mbist``                 0.37             0.10
+==========================  ===============  ===============
+
+Nearly all of a flop's power is its clock pin's, drawn on every edge whether it loads or not. The clock tree's class holds the tree builder's buffers, the macro clock chains and the reset trees, and the top level holds the tree and the repair buffers, which carry no unit's name.
+
+Register-bank clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bank of 8 or more flops that shares one load condition and loads on fewer than half of the workload's cycles gets a ``gb_clock_gate`` of its own, with that condition as its enable and no enable mux behind it. A bank with several conditions is gated on their OR, with its D selected among them (the accumulator's address register, the staging address). The rule selects 83 gates over 4,164 flops, which drew 23.36 mW in release 2.0. ``eco/release_2_1.patch`` lists every gate with its bank's flops, its power in release 2.0 and the share of cycles on which it opens, from ``scripts/gate_banks.py``. By unit:
+
+=============  =====  =====  ==============================================================  =======  =============
+Unit           Gates  Flops  Banks                                                           2.0 mW   Opens on
+=============  =====  =====  ==============================================================  =======  =============
+``u_packer``   23     1,411  eight FIFO entries, eight row descriptors, 2x2 and 4x4 beats    7.68     0 to 34%
+                             and their assembly, staging address and write data, holding
+                             register
+``u_window``   3      613    pixel window, job pair, frame settings                          4.31     0.3 to 45%
+``u_linebuf``  10     457    write data and access registers of the four slots, the two      2.82     11 to 45%
+                             column stages
+``u_ingress``  4      296    parked configuration, frame settings, restart and skid beats    2.05     0 to 0.3%
+``u_regs``     10     445    WEIGHT0 to 3, OFFSET, snapshot, APB response, pixel-side        2.03     0 to 0.8%
+                             holding register, configuration, frame count
+``u_bin2``     14     510    products and result of each of the six lanes, two tag stages    1.74     15 to 45%
+``u_acc4``     5      104    macro access, lower and upper partial sums, output pixel,       0.45     11 to 23%
+                             odd pixel
+BIST           14     328    March counters and bus, fail map, twelve collars                2.28     0.2% (reset)
+=============  =====  =====  ==============================================================  =======  =============
+
+The shares are of the workload's 9,076 ``pix_clk`` cycles (apb_clk cycles for the APB registers), its reset included. Banks that stay on their clock:
+
+- the port registers ``u_ingress.data_low`` and ``data_high``, ``px_ready`` and the north output slice, since their clock arrival sets the port budgets;
+- ``u_packer.skid_data``, whose load condition reads ``m_axis_tready``, a port, and ``beat_data``, ``transport_data`` and ``arb_data``, which load on every full-resolution or output beat, over half of the cycles;
+- the flops that compute a gate's enable, such as ``u_regs.cfg_loaded``, and the BIST controller's synchronizer, sequencer, timer, A_BIST_EN flops, ``bist_active``, ``bist_clear``, ``mbist_done`` and ``mbist_fail``.
+
+Every gate sits on the free ``pix_clk`` or ``apb_clk`` net, also where its enable implies an existing unit gate (the lanes, the beat assembly), so that no gate stands behind another and the tree keeps one gate level. Every gate takes ``scan_en`` on its test enable, so shift passes every bank and the chains keep their flops.
+
+Enable timing
+~~~~~~~~~~~~~
+
+On ``pix_clk`` each enable is a register of the unit or a short decode of registers: the FIFO push and its write pointer, the line buffer's write and read strobes, the column and job valids, the lanes' start. On ``apb_clk`` the register gates take the APB write decode from the ports (P3), so a write lands at the edge that ends its access cycle, as before, with about 9.4 ns of the west budget inside. The sign-off times all of them as gating checks. On the final layout the worst are +0.88 ns of setup (the reset synchronizer to a collar's gate) and +0.19 ns of hold (a lane's ``products_valid`` to its result gate) on ``pix_clk``, and +5.63 ns of setup on ``apb_clk`` (``apb_pwdata[19]`` to the snapshot gate). The banks with an asynchronous reset also open in reset, because the bench's two-state simulator applies that reset only at an edge of the reset or the clock.
+
+BIST
+~~~~
+
+The ``mbist_en`` synchronizer, the sequencer and its timer, the A_BIST_EN flops of the controller and of each collar, ``bist_active``, ``bist_clear``, ``mbist_done`` and ``mbist_fail`` stay on the free clock (P2). The March counters and the rest of the bus are gated on the synchronized request or ``bist_active``, so they run from the request until the exit sequence ends, and the exit leaves each of them at its idle value. Each collar is gated on the bus's hold bit, which rises with the request and falls four cycles after A_BIST_EN, by which time the collar's pipeline holds its idle values. The fail map loads only at its clear and its capture. The macros therefore see A_MEN and A_BIST_MEN low a cycle on each side of A_BIST_EN, as before.
+
+Spare flops
+~~~~~~~~~~~
+
+The 170 spare flops on ``pix_clk`` have their clock pins tied low, and the 30 on the register clock stay on it. We built both ways to the clock tree (``runs/lowpower_21.rst``, run C1). Behind the groups' own gates the tree took 2,354 buffers against 1,963, and the spare cells drew 0.72 mW against 0.07 mW with the timer's default activity, so the tied pins won. A metal-only change that uses a tied flop moves its clock pin to the nearest leaf net of the tree, whose arrival lies within the tree's skew of every other register's. The spare clock map says, for every flop, how it is brought into use.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps leaf clusters of 8 (the kit's fanout limit) and the skew bound of 0.2 ns, and spaces its buffers 300 um apart instead of 100 um. Built from the same placement, the spacing gave (run C2):
+
+=========  ======  ===========  =============  =====  ===========
+Spacing    Cells   Path depth   Latency, slow  Skew   Tree power
+=========  ======  ===========  =============  =====  ===========
+100 um     2,065   28 to 33     2.55 to 2.70   152    11.53 mW
+200 um     1,816   20 to 23     2.09 to 2.20   111    10.78 mW
+300 um     1,644   18 to 20     1.98 to 2.08   95     11.05 mW
+=========  ======  ===========  =============  =====  ===========
+
+The latencies are the tree builder's at the slow corner in ns and the skews in ps, and the power is that of the tree at the clock-tree stage with the timer's default activity. We took 300 um for the shortest insertion delay and the smallest skew, at a power within 0.3 mW of the best. With 100 um the gates' extra stage made the tree 0.22 ns longer than release 2.0's at sign-off, outside the 0.15 ns window. The shallower tree reaches the far macros' clock gates late over 300 um chains of ``sg13g2_buf_8``, so release 2.1's chains take ``sg13g2_buf_16`` every 450 um, which brings every macro clock pin 1.02 to 1.08 ns ahead of the registers' mean at the slow corner.
+
+Timing
+~~~~~~
+
+Every class keeps 0.2 ns at sign-off and every port path 0.05 ns of setup and hold (P1). Release 2.1's flow times each corner with wire values fitted to release 2.0's sign-off extraction (``flow/layer_rc_signoff.tcl``, written by ``scripts/fit_layer_rc.py``): the sign-off times one extraction at both corners, with its capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one, and the fit gives the total capacitance of the data nets within 2% and their resistance within 0.1%. The flow then repairs what the sign-off times, so its margins only cover the step from global routes to extracted wires: setup 0.23 ns and hold 0.065 ns. These settings are read only where ``LOW_POWER=1``, so releases 1.0, 1.1 and 2.0 rebuild with their sums (P4).
+
+Expected and measured
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan expected 42 to 45 mW. The gates took the flops behind them from 23.36 to 7.09 mW and the tree from 15.05 to 8.29 mW, the spare cells gave up 1.08 mW, and the new gates draw 0.28 mW, which brings the block to 35.75 mW, 41% below release 2.0. The saving came out larger than planned on the tree, whose branches below the gates stop with them, and whose wider spacing took 10% of its cells.

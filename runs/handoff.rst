@@ -301,3 +301,17 @@ fast     +8.79 ps, setup, ``apb_pwdata[5]``      ``m_axis_tvalid`` out: setup +2
 =======  ======================================  ======================================
 
 As for 1.0 and 1.1, the worst model arc is a setup arc and the model is the pessimistic side. The host read routed all 261 pins and met all twenty taps. The abstract equals 1.0's in size, pins, layers and rectangles (``make compare-abstract``: 263 pins, 20 tap shapes); its antenna areas differ.
+
+Run H9, release 2.1
+-------------------
+
+The views of release 2.1 were written by ``make handoff-lp`` from commit ``21ecd69`` on layout L5 and its whole sign-off S2 in the working tree (``runs/lowpower_21.rst``). The manifest gives the sums of the README. Its spare clock map has a column that says how each spare flop is brought into use, since the 170 on ``pix_clk`` have their clock pins tied low. The first attempt stopped at the read-back of the mode SDCs, which listed those 170 clock pins as registers without a clock; the constraint check now accepts a clock pin that a tie cell drives.
+
+=======  ======================================  ======================================
+Corner   Models against flat, worst difference   Host read, func
+=======  ======================================  ======================================
+slow     +10.96 ps, setup, ``apb_pwdata[29]``    ``px_valid`` in: setup +0.359, hold +0.609 ns
+fast     +8.50 ps, setup, ``apb_pwdata[31]``     ``m_axis_tvalid`` out: setup +2.605, hold +0.055 ns
+=======  ======================================  ======================================
+
+The worst model arcs end at the snapshot gate's enable, now a gating check behind the APB write decode, and the model is the pessimistic side. The host read met all twenty taps. The abstract equals 1.0's in size, pins, layers and rectangles (``make compare-abstract-lp``: 263 pins, 20 tap shapes).

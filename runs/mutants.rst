@@ -70,3 +70,10 @@ P7, release 1.1 and its release run         proved equivalent, 31 instead
 ==========================================  ==============================================
 
 The strict proof's exact command, run on a copy of its input outside the sign-off, proved the mutant in 10.34 s of CPU on an idle core and was killed at 11.93 s with one busy loop beside it. ``patience`` does not reach this limit (the ``.cmd`` files show ``--cpu=12`` at any patience), and no key of the configuration does. The figure of the first draw therefore moves between 27 and 28 of 30 with the machine's load, and both meet the bar.
+
+Release 2.1
+-----------
+
+The draw follows release 2.1's RTL. In S2 (``runs/lowpower_21.rst``) it caught 29 of 30 and all 20 of the control draw. Mutants 12 and 105 were set aside by the sign-off's rule (a RAM's idle pins, unused reads, order of words or scan mode) and redrawn. The survivor:
+
+- Mutant 18, ``u_ingress.parked_cfg[36]`` stuck at 0. The bit is bit 3 of a 5-bit weight of the configuration that is parked with a sof beat that arrives in mid-row or while a row is padded. It is read only when a frame starts on such a replayed beat, and it changes that frame's binned pixels only if its configuration sets that weight to 8 or more. We did not inspect which configurations the bench's restart cases carry. The testbench is locked, so no test was added, and the survivor stays listed.

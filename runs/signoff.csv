@@ -30,6 +30,21 @@ gavelo_bin_160mhz,setup_slack_ns,0.234718
 gavelo_bin_160mhz,synth_cells,29602
 gavelo_bin_160mhz,timed_endpoints,56070
 gavelo_bin_160mhz,wire_length_um,3.24634e+06
+gavelo_bin_160mhz_lp,bench_fullres_latency,5
+gavelo_bin_160mhz_lp,bench_row_cycles,512
+gavelo_bin_160mhz_lp,cell_area_um2,615822
+gavelo_bin_160mhz_lp,core_area_um2,2.81609e+06
+gavelo_bin_160mhz_lp,die_area_um2,3.02879e+06
+gavelo_bin_160mhz_lp,excepted_endpoints,938
+gavelo_bin_160mhz_lp,exceptions,21
+gavelo_bin_160mhz_lp,hold_slack_ns,0.061203
+gavelo_bin_160mhz_lp,max_delays_ns,6.25
+gavelo_bin_160mhz_lp,period_ns,6.25
+gavelo_bin_160mhz_lp,power_mw,35.749
+gavelo_bin_160mhz_lp,setup_slack_ns,0.335787
+gavelo_bin_160mhz_lp,synth_cells,21126
+gavelo_bin_160mhz_lp,timed_endpoints,56373
+gavelo_bin_160mhz_lp,wire_length_um,3.04851e+06
 gavelo_bin_eco1,bench_fullres_latency,5
 gavelo_bin_eco1,bench_row_cycles,512
 gavelo_bin_eco1,cell_area_um2,668928

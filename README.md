@@ -1,10 +1,12 @@
 # Gavelo-BIN
 
-Gavelo-BIN is the pixel binning and multi-resolution output engine of a stacked 3-megapixel machine-vision sensor's logic die. Four 12-bit Bayer pixels enter each cycle from the hybrid-bond field, and the full-resolution, 2x2-binned and 4x4-binned images leave on one 96-bit AXI4-Stream toward the CSI-2 packetizer. It is one flat hard block, `gavelo_bin`, in IHP SG13G2 at 140 MHz at the slow corner, with about 30,000 cells and twelve SRAM macros, and release 2.0 is its 160 MHz grade.
+Gavelo-BIN is the pixel binning and multi-resolution output engine of a stacked 3-megapixel machine-vision sensor's logic die. Four 12-bit Bayer pixels enter each cycle from the hybrid-bond field, and the full-resolution, 2x2-binned and 4x4-binned images leave on one 96-bit AXI4-Stream toward the CSI-2 packetizer. It is one flat hard block, `gavelo_bin`, in IHP SG13G2 at 140 MHz at the slow corner, with about 30,000 cells and twelve SRAM macros. Release 2.0 is its 160 MHz grade, and release 2.1 is that grade with its idle register banks behind clock gates.
 
 ![Floorplan of the routed layout](doc/layout.png)
 
-The picture is the routed layout of run L13 (`runs/layout.rst`), release 1.0, with the signal wiring left out: the line-buffer (LB0 to LB7), accumulator (ACC0, ACC1) and staging (STG0, STG1) SRAM macros in blue, the logic cells as a light fill, the TopMetal1 (orange) and TopMetal2 (magenta) ring and straps with the supply taps in yellow on the north and south edges, and the signal pins in cyan with their spans named outside each edge. The 160 MHz grade's layout L3 is drawn the same way in `doc/layout_160mhz.png`.
+The picture is the routed layout of run L13 (`runs/layout.rst`), release 1.0, with the signal wiring left out: the line-buffer (LB0 to LB7), accumulator (ACC0, ACC1) and staging (STG0, STG1) SRAM macros in blue, the logic cells as a light fill, the TopMetal1 (orange) and TopMetal2 (magenta) ring and straps with the supply taps in yellow on the north and south edges, and the signal pins in cyan with their spans named outside each edge. The 160 MHz grade's layout L3 is drawn the same way in `doc/layout_160mhz.png`, and release 2.1's layout L5 in `doc/layout_160mhz_lp.png`.
+
+**Release 2.1, the low-power grade: SIGNOFF PASS at 35.75 mW, from the working tree.** Release 2.1 is layout L5 of `runs/lowpower_21.rst`: release 2.0 with 83 clock gates on the idle register banks of 1.1's RTL (`eco/release_2_1.patch`), on 2.0's die, pins, taps and port budgets. Its whole sign-off with `--record` on L5 in the working tree at commit `3ac821f` gave SIGNOFF PASS with 29 checks passed, the lock among them, and 35.75 mW on the sustained workload against the goal of 48.0 mW and 2.0's 60.56 mW. The `--release` run on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them. Its own checks, port paths, insertion delay, hand-off and abstract comparison passed on that build from commit `21ecd69`. PASS9STATUS
 
 **Release 2.0, the 160 MHz grade: SIGNOFF PASS, with one own check mended after the clean run.** Release 2.0 is layout L3 of `runs/grade_160mhz.rst`: release 1.1's function with `pix_clk` at 6.25 ns (160 MHz) on release 1.0's die, pins and supply taps, without an RTL change. Sign-off pass 8, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `0fb2903`, gave SIGNOFF PASS for it with 29 checks passed, the lock among them (`runs/signoff_pass8.rst`). The pass then stopped with an error in the grade's own scan check, whose chain trace did not follow the test-mode input of a scan-out gate through an inverter pair that repair had put there. Commit `1985206` mends the trace, and the grade's own checks, hand-off and abstract comparison then passed on the same build from commit `128661b`. No second clean `make signoff` of the mended commit was run. The `--release` run of 2.0 on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them.
 
@@ -90,43 +92,70 @@ Release 2.0 is a new base-layer build of release 1.1's function with `pix_clk` a
 
 Verdict (pass 8): SIGNOFF PASS, 29 checks passed, the lock among them. The `--release` run on the same build: SIGNOFF PASS, 30 checks passed. The grade's own checks failed in the pass on the scan chain trace alone, and passed on the same build with the mended trace (commit `128661b`).
 
+## Release 2.1: low-power build of the 160 MHz grade
+
+Release 2.1 is release 2.0 with its idle register banks behind 83 clock gates (`eco/release_2_1.patch` after 1.1's patch, `doc/plan.rst`, "Low-power grade: release 2.1"; `runs/lowpower_21.rst`). It keeps 2.0's die, pins, taps, macros, clocks and port budgets, and nothing changes at the ports or in the registers. Its flow (`LOW_POWER=1`) times each corner with wire values fitted to the sign-off's extraction, ties the pixel-clock spare flops' clock pins low and spaces the tree's buffers 300 um apart. Figures come from layout L5 and its whole sign-off with `--record` in the working tree at commit `3ac821f`, whose layout and sign-off inputs later commits leave as they are. Its own checks, hand-off and release run ran on the same build from commit `21ecd69`.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Power, sustained workload, typical corner | at most 48.0 mW | 35.75 mW (release 2.0: 60.56 mW) | sign-off power |
+| Setup, every mode, slow and fast corners | met at 160 MHz | +0.336 ns (func and bist, slow), +0.972 ns (fast); shift and capture +12.86 ns | sign-off slack |
+| Hold, every mode, both corners | met | +0.061 ns (func and bist, fast), +0.063 ns (shift and capture, fast), +0.186 ns (slow) | sign-off slack |
+| Path classes | 0.2 ns at sign-off | every setup endpoint +0.336 ns or more | sign-off slack |
+| Port paths | 0.05 ns of setup and hold, every mode and corner | setup +0.338 ns, hold +0.060 ns (`px_data[21]` to `u_ingress.data_high[21]`) | `make lp-port-paths` |
+| Insertion delay, slow corner | at most 0.15 ns longer than 2.0's 2.577 ns | 2.296 ns, 0.281 ns shorter; fast corner 0.952 ns | `make lp-insertion-check` on `make measure-clock` |
+| Cells at synthesis | 62,000 ceiling | 21,126 | sign-off size |
+| Die, abstract and taps | release 2.0's and 1.0's | 2,201.28 x 1,375.92 um; 263 pins and 20 tap shapes equal to 1.0's | sign-off goals, `make compare-abstract-lp` |
+| RTL coverage | 90% lines and branches | 99.6% lines, 99.5% branches | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% in control; survivor 18 | sign-off mutants |
+| Static IR drop per rail | 2% at 1.25 times the workload power | 0.205% on VDD, 0.151% on VSS | sign-off ir, `make measure-ir-drop` |
+| Antenna, DRC and LVS after fill | clean, no waivers | clean | sign-off antenna, drc, lvs |
+| Spare cells | 2% of cell area, every cell within 150 um | 4.90%; 170 pixel-clock flops tied off, 30 on the register clock | `make measure-spares` |
+| Macro clock lead | 0.71 to 1.56 ns | 1.008 to 1.147 ns at the slow corner | `make measure-clock` |
+
+Verdict (S2): SIGNOFF PASS, 29 checks passed, the lock among them. The `--release` run on the same build: SIGNOFF PASS, 30 checks passed, the lock and the record among them.
+
+
 ## Hand-off views
 
 `make handoff` writes the views of 1.0 into `build/handoff/`, `make handoff-eco` those of 1.1 into `build/handoff_eco1/` and `make handoff-grade` those of 2.0 into `build/handoff_160mhz/`, each with `gavelo_bin_manifest.txt` giving every file's sha256 and source. The sums of 1.0 and 1.1 are those of pass 6 (runs H4 and H5, `runs/handoff.rst`). A second clean clone of the same commit, pass 7 from commit `6386162` and pass 8 from commit `0fb2903` gave the same sums, every file of both manifests in pass 8. The sums of 2.0 are those of pass 8, and its in-tree layout L3 gave the same routed DEF. The fill writes the GDS with zero time stamps, and the SPEF sums and sizes leave out the `*DATE` line, so they repeat from build to build. The GDS of release 1.0 in pass 5, `f34ff187be78b5b7`, carried the time of writing and differs from pass 6's in those records alone. `doc/integration.rst` tells the chip team how to use the views.
 
-| File | 1.0, sha256 (first 16) | 1.1, sha256 (first 16) | 2.0, sha256 (first 16) |
-|---|---|---|---|
-| routed DEF, read by the sign-off | `55186d49b6a24192` | `72c3adfb7e08726b` | `b7906906ce2ba7a2` |
-| `gavelo_bin.gds` | `e53734c5a3001828` | `61f3407c24baaa58` | `b79c0688e346839d` |
-| `gavelo_bin.lef` | `5e94dea1e12f1926` | `5e94dea1e12f1926` | `074441fc21658263` |
-| `gavelo_bin_func_slow.lib` | `cab62bc1e216b521` | `e480c023bd8f71f0` | `0c5054ea6ec31b9e` |
-| `gavelo_bin_func_fast.lib` | `2e486d1142866a43` | `477a66a6e930a5ec` | `26bfae71b5fc1742` |
-| `gavelo_bin_shift_slow.lib` | `ee77296ad00454a1` | `ffdd7cf17fb002db` | `339acc98e31025c5` |
-| `gavelo_bin_shift_fast.lib` | `bfb3dbac040cf9df` | `96027012dea02833` | `b76e5c1e40422056` |
-| `gavelo_bin.v` | `7175907577bde7ae` | `56e8da96d1a97fa4` | `4d2903e0ee61930a` |
-| `gavelo_bin_slow.spef` (less `*DATE`) | `eac8454e9dc73ba3` | `09006771c7d81c53` | `33d71cb591f0044d` |
-| `gavelo_bin_fast.spef` (less `*DATE`) | `e39c1eadb2750f4e` | `1d625cbef23c1388` | `48d079cad0718a7a` |
-| `gavelo_bin_func.sdc` | `9453ddd55b7b9239` | `4edd9794c4e9da0a` | `654caf8d59c12f89` |
-| `gavelo_bin_shift.sdc` | `2b10020e4b8c0ff8` | `c23b529cce279efc` | `055741cc69372316` |
-| `gavelo_bin_bist.sdc` | `69198e7ff69e822b` | `2721d53f15105a13` | `e3775e227c39b93f` |
-| `gavelo_bin_capture.sdc` | `d2b5e73fed01f728` | `f30f496e9eb05c67` | `6cbfc942a571143e` |
-| `gavelo_bin_spares.txt` | `9b30b3fb9fabdd12` | `f067a60d081fc622` | `4af3007c339d16b7` |
-| `gavelo_bin_spare_groups.txt` | `13d3990c99b6fe0b` | `13d3990c99b6fe0b` | `e23b68829f446561` |
-| `gavelo_bin_spare_clocks.txt` | none | none | `e8cc01cd57130d5f` |
-| `gavelo_bin_ir_drop.txt` | `1a0b8dff49944d95` | `7eda7020174a97e4` | `10552e21c422eb25` |
+| File | 1.0, sha256 (first 16) | 1.1, sha256 (first 16) | 2.0, sha256 (first 16) | 2.1, sha256 (first 16) |
+|---|---|---|---|---|
+| routed DEF, read by the sign-off | `55186d49b6a24192` | `72c3adfb7e08726b` | `b7906906ce2ba7a2` | `69ead02f7893d519` |
+| `gavelo_bin.gds` | `e53734c5a3001828` | `61f3407c24baaa58` | `b79c0688e346839d` | `3b76ee60cbefec94` |
+| `gavelo_bin.lef` | `5e94dea1e12f1926` | `5e94dea1e12f1926` | `074441fc21658263` | `63a6af1f16c40b36` |
+| `gavelo_bin_func_slow.lib` | `cab62bc1e216b521` | `e480c023bd8f71f0` | `0c5054ea6ec31b9e` | `c9b8bd8f80069b4d` |
+| `gavelo_bin_func_fast.lib` | `2e486d1142866a43` | `477a66a6e930a5ec` | `26bfae71b5fc1742` | `aaecf65b0ce5b318` |
+| `gavelo_bin_shift_slow.lib` | `ee77296ad00454a1` | `ffdd7cf17fb002db` | `339acc98e31025c5` | `341f680e84820144` |
+| `gavelo_bin_shift_fast.lib` | `bfb3dbac040cf9df` | `96027012dea02833` | `b76e5c1e40422056` | `e06ab27b275ad8bb` |
+| `gavelo_bin.v` | `7175907577bde7ae` | `56e8da96d1a97fa4` | `4d2903e0ee61930a` | `4b075c7afd4ecfa1` |
+| `gavelo_bin_slow.spef` (less `*DATE`) | `eac8454e9dc73ba3` | `09006771c7d81c53` | `33d71cb591f0044d` | `d6606f76a8579efc` |
+| `gavelo_bin_fast.spef` (less `*DATE`) | `e39c1eadb2750f4e` | `1d625cbef23c1388` | `48d079cad0718a7a` | `fd9788efe0bbe4ae` |
+| `gavelo_bin_func.sdc` | `9453ddd55b7b9239` | `4edd9794c4e9da0a` | `654caf8d59c12f89` | `ca3327e8873d62fb` |
+| `gavelo_bin_shift.sdc` | `2b10020e4b8c0ff8` | `c23b529cce279efc` | `055741cc69372316` | `d45b4ad10e3bcf0c` |
+| `gavelo_bin_bist.sdc` | `69198e7ff69e822b` | `2721d53f15105a13` | `e3775e227c39b93f` | `9ca8eae9dbd29aa4` |
+| `gavelo_bin_capture.sdc` | `d2b5e73fed01f728` | `f30f496e9eb05c67` | `6cbfc942a571143e` | `67fcf7be0c566436` |
+| `gavelo_bin_spares.txt` | `9b30b3fb9fabdd12` | `f067a60d081fc622` | `4af3007c339d16b7` | `e278c8b710ed45f6` |
+| `gavelo_bin_spare_groups.txt` | `13d3990c99b6fe0b` | `13d3990c99b6fe0b` | `e23b68829f446561` | `1e5ea6f627082b86` |
+| `gavelo_bin_spare_clocks.txt` | none | none | `e8cc01cd57130d5f` | `b33bcd6e034bcb46` |
+| `gavelo_bin_ir_drop.txt` | `1a0b8dff49944d95` | `7eda7020174a97e4` | `10552e21c422eb25` | `687cce2bf92dc90a` |
 
 ## What is closed and what is open
 
 RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a die of 2,201.28 x 1,375.92 um and a core of 2,140.80 x 1,315.44 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, and CI (23 steps, 7 min 4 s on a clean clone of `684d281`). `make signoff` rebuilds all three releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 8 (commit `0fb2903`) all three gave SIGNOFF PASS and their `--release` runs passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0. Releases 1.0 and 1.1 kept the netlist, routed DEF, GDS and every hand-off sum of passes 6 and 7.
+Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, release 2.1 with its clock gates, fitted wire values, tied spare clocks, port-path and insertion-delay checks and its own configuration, and CI (31 steps, 10 min 23 s on a clean clone of `12c0a3e`, beside other runs). `make signoff` rebuilds all four releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 8 (commit `0fb2903`) all three gave SIGNOFF PASS and their `--release` runs passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0. Releases 1.0 and 1.1 kept the netlist, routed DEF, GDS and every hand-off sum of passes 6 and 7.
 
 Open:
 
-- Pass 8 as a whole exited with an error: the grade's own scan chain trace stopped at a scan-out gate whose test-mode input repair had driven through two inverters. The trace was mended (commit `1985206`, with a new bad case), and the grade's own checks, hand-off and abstract comparison passed on pass 8's build from commit `128661b`. No clean `make signoff` of the mended commit has been run, so that commit has no whole pass of its own.
+- PASS9OPEN
+- Release 2.1 was signed off, checked and handed off in the working tree, where every layout stage of L5 ran again from its content key, not in a clean checkout. Its release run there is the only one.
+- Release 2.1's mutant draw leaves survivor 18, a weight bit of the parked configuration stuck at 0, with a reading and no new test, since the testbench is locked (`runs/mutants.rst`).
+- Release 2.1's wire values are fitted to release 2.0's extraction, not refitted to its own; its flow and sign-off slacks agreed to 4 ps on L5 (`runs/lowpower_21.rst`).
 - Release 2.0's worst hold is +0.003 ns (shift and capture, fast corner, `scan_in[6]` to the head of chain 6) and +0.005 ns in func. It is positive and repeats exactly, but leaves almost nothing in hand; the flow saw +0.035 ns on its own extraction (`runs/grade_160mhz.rst`).
 - The grade's south-input registers are clocked about 0.15 ns before the reference register at the slow corner and 0.12 ns after it at the fast corner. A tree that brings them to the mean at both corners, such as a centre-fed trunk, was not tried, and the grade's insertion delay is 0.08 ns longer than 1.0's at the slow corner.
-- The metal-only change script takes only inverters and XOR gates, so using the grade's register-clock spare flops needs it extended (`doc/design_review.rst`, H1). Releases 1.0 and 1.1 have no such flops.
+- The metal-only change script takes only inverters and XOR gates, so using the grade's register-clock spare flops, or release 2.1's tied pixel-clock ones, needs it extended (`doc/design_review.rst`, H1). Releases 1.0 and 1.1 have no register-clock flops.
 - Mutant 18's verdict moves with the machine's load: the check's proof of it runs under a fixed 12 s CPU limit that it needs 10 to 12 s of, so it is proved, set aside or left a survivor, and no setting of the configuration lengthens that limit. The first draw then gives 28 or 27 of 30, both above the bar (`runs/mutants.rst`). Survivors 3 and 11, and 98 and 99 in the control draw, have a reading against the RTL there, not a proof.
 - The gates of the beat registers, the lanes and the accumulator logic have no rule that can be seen at the macro pins, so nothing checks that they close (`doc/design_review.rst`, H4).
 - The bench's gate-level runs take 87 to 89 s a start on the routed netlist, over the 40 s that the bench keeps at RTL (`runs/simulation.rst`).
@@ -139,14 +168,16 @@ Open:
 
 | Command | Result |
 |---|---|
-| `make ci` | the CI checks: model tests, sign-off lock, design, bench, coverage and mutants, the patched copy of 1.1 with its configuration's lock, design and bench, the grade's lock, design and bench, the flow of 1.0 and of the grade through global placement with their checks, equivalence of each placed netlist, early sign-off of both, and every own check on its bad input |
+| `make ci` | the CI checks: model tests, sign-off lock, design, bench, coverage and mutants, the patched copy of 1.1 with its configuration's lock, design and bench, the grade's and release 2.1's lock, design and bench, 2.1's reset X check, the flows of 1.0, the grade and 2.1 through global placement with their checks, equivalence of each placed netlist, early sign-off of each, and every own check on its bad input |
 | `make synth` | `build/synth/gavelo_bin.synth.v` |
 | `make place` | the flow through detailed placement, with slow-corner timing of func and bist in `build/flow/reports/` |
 | `make layout` | the clock tree, routing, GDS with fill, and `doc/layout.png` |
 | `make eco` | release 1.1: the patched copy (`build/eco/src`), its resynthesis, the plan, the metal-only change on the final database of 1.0, its GDS with fill and the register comparison (`build/flow/eco1/`) |
 | `make grade-synth`, `make grade-place`, `make grade-layout` | release 2.0: the copy of 1.1's sources at 6.25 ns (`build/grade_160mhz/`), its synthesis, and its flow on 1.0's floorplan in `build/flow_160mhz/`, with `doc/layout_160mhz.png` |
-| `make signoff` | all three releases: the layouts, each release's whole sign-off run, scan shift, reset X checks, measurements and hand-off views, and the grade's abstract against 1.0's (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | all four releases: the layouts, each release's whole sign-off run, scan shift, reset X checks, measurements and hand-off views, and the grade's abstract against 1.0's (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make grade-own-checks`, `make handoff-grade`, `make compare-abstract` | the grade's own checks, its hand-off views in `build/handoff_160mhz/`, and its abstract and taps against 1.0's |
+| `make lp-synth`, `make lp-place`, `make lp-layout` | release 2.1: the copy of 1.1's sources with `eco/release_2_1.patch` (`build/grade_160mhz_lp/`), its synthesis, and its flow with `LOW_POWER=1` in `build/flow_160mhz_lp/`, with `doc/layout_160mhz_lp.png` |
+| `make lp-own-checks`, `make lp-port-paths`, `make lp-insertion-check`, `make handoff-lp`, `make compare-abstract-lp` | release 2.1's own checks, the least setup and hold of its port paths in every mode and corner, its insertion delay against 2.0's, its hand-off views in `build/handoff_160mhz_lp/`, and its abstract and taps against 1.0's |
 | `make path-classes` | setup endpoints below a threshold by path class, on any layout database and extraction |
 | `make handoff`, `make handoff-eco` | the hand-off views of 1.0 in `build/handoff/` and of 1.1 in `build/handoff_eco1/`, from each final database and sign-off run, with the models against flat timing and the host read, described in `doc/integration.rst` |
 | `make eco-paths` | setup and hold at the registers that the change rewired, from 1.1's sign-off extraction |
@@ -170,8 +201,8 @@ The project needs the machine's `signoff` command, which is its sign-off, and fo
 | `constraints/` | SDC by mode, arranged by clock and interface |
 | `flow/` | floorplan generator, power grid, scan and placement scripts and settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configurations of both releases and the specification's locked limits |
-| `eco/` | the patch of release 1.1 to the RTL, model, testbench and specification of 1.0 |
+| `signoff/` | the sign-off configurations of the four releases and the specification's locked limits |
+| `eco/` | the patch of release 1.1 to the RTL, model, testbench and specification of 1.0, and release 2.1's patch of clock gates after it |
 | `doc/` | specification, plan, review table, integration notes |
 | `runs/` | run records |
 | `tools/` | tool-specific scripts and settings |
