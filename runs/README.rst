@@ -51,6 +51,9 @@ L3a     sign-off, 2.1     +0.445     0.00      +0.043     not read    not read  
 L3b     sign-off, 2.1     +0.359     0.00      +0.066     not read    not read        not read         runs/lowpower_21.rst
 L4      sign-off, 2.1     +0.342     0.00      +0.031     not read    0 deck          615,480          runs/lowpower_21.rst
 L5, S2  sign-off, 2.1     +0.336     0.00      +0.061     not read    0 deck          615,822          runs/lowpower_21.rst
+P9      sign-off, 1.0     +0.739     0.00      +0.085                 0 deck          668,928          runs/signoff_pass9.rst
+P9      sign-off, 1.1     +0.739     0.00      +0.085                 0 deck          668,928          runs/signoff_pass9.rst
+P9      sign-off, 2.1     +0.336     0.00      +0.061                 0 deck          615,822          runs/signoff_pass9.rst
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 
 ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs (pass 8 for release 2.0 under ``gavelo_bin_160mhz``, and pass 6, a ``make signoff`` from a clean checkout, under ``gavelo_bin`` for release 1.0 and ``gavelo_bin_eco1`` for release 1.1), which the sign-off's ``record`` check compares with later runs. Pass 7 wrote them again with the same values. E1's slacks are those of its sign-off in pass 6, and its router count is that of the change's own detailed route. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors, and ``runs/handoff.rst`` the hand-off views of L10 (run H1), of pass 4 (run H2), of pass 5 (run H3) and of pass 6 (runs H4 for release 1.0 and H5 for release 1.1).

@@ -105,7 +105,7 @@ Whole sign-off of L5 (S2)
     figures: ... power_mw=35.749 period_ns=6.25 setup_slack_ns=0.33579 hold_slack_ns=0.061203 ...
     SIGNOFF PASS gavelo_bin_160mhz_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The release run on the same build is recorded in ``runs/README.rst``. The own checks (``make lp-own-checks``, ``make lp-port-paths``, ``make lp-insertion-check``), the hand-off (``make handoff-lp``) and the abstract comparison (``make compare-abstract-lp``) passed on the same build from commit ``21ecd69``, after two of the own checks were taught release 2.1's layout:
+The ``--release`` run on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them. The own checks (``make lp-own-checks``, ``make lp-port-paths``, ``make lp-insertion-check``), the hand-off (``make handoff-lp``) and the abstract comparison (``make compare-abstract-lp``) passed on the same build from commit ``21ecd69``, after two of the own checks were taught release 2.1's layout:
 
 - The outline measurement held the floorplan to 53% of the core, which 2.1's smaller netlist fills to 50.8% on the frozen outline. It takes 2.1's target of 51% now, as the floorplan check does.
 - The hand-off's read-back of the mode SDCs listed the 170 tied spare flops as registers without a clock. A clock pin that a tie cell drives is now accepted, and a new bad case (``tests/cases/constraints_bad_unclocked.sdc``) leaves the register file's flops without a clock on a live net, which must still fail.
@@ -259,6 +259,6 @@ Each gate with its bank, by ``scripts/gate_banks.py --before`` P8 ``--after`` S2
 What was not checked
 --------------------
 
-- Sign-off pass 9, a ``make signoff`` of all four levels from a clean checkout, did not reach release 2.1 within the session (``runs/signoff_pass9.rst``). Release 2.1's sign-off, own checks and hand-off ran in the working tree, on a build whose every stage ran again from content keys, not from an empty folder.
+- Sign-off pass 9, a ``make signoff`` of all four levels from a clean checkout of ``3ac821f``, rebuilt L5 with the same netlist, DEF and GDS, but did not reach release 2.1 within the session (``runs/signoff_pass9.rst``). Release 2.1's whole run and release run on that build were started by hand beside the pass and passed, with the same ``runs/signoff.csv`` rows. Its own checks and hand-off ran only in the working tree, where every layout stage of L5 ran again from its content key.
 - The spare flops' metal-only change was not tried on release 2.1. A used flop's clock pin would move to the nearest leaf net, whose arrival lies within the tree's skew of 0.21 ns of every register's. The change script (``flow/eco.tcl``) still takes only inverters and XOR gates.
 - Survivor 18 of the mutant draw, a weight bit of the parked configuration stuck at 0, has a reading and no new test, since the testbench is locked (``runs/mutants.rst``).
