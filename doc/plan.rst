@@ -410,7 +410,7 @@ Spacing    Cells   Path depth   Latency, slow  Skew   Tree power
 300 um     1,644   18 to 20     1.98 to 2.08   95     11.05 mW
 =========  ======  ===========  =============  =====  ===========
 
-The latencies are the tree builder's at the slow corner in ns and the skews in ps, and the power is that of the tree at the clock-tree stage with the timer's default activity. We took 300 um for the shortest insertion delay and the smallest skew, at a power within 0.3 mW of the best. With 100 um the gates' extra stage made the tree 0.22 ns longer than release 2.0's at sign-off, outside the 0.15 ns window. The shallower tree reaches the far macros' clock gates late over 300 um chains of ``sg13g2_buf_8``, so release 2.1's chains take ``sg13g2_buf_16`` every 450 um, which brings every macro clock pin 1.02 to 1.08 ns ahead of the registers' mean at the slow corner.
+The latencies are the tree builder's at the slow corner in ns and the skews in ps, and the power is that of the tree at the clock-tree stage with the timer's default activity. We took 300 um for the shortest insertion delay and the smallest skew, at a power within 0.3 mW of the best. With 100 um the gates' extra stage made the tree 0.22 ns longer than release 2.0's at sign-off, outside the 0.15 ns window. The shallower tree reaches the far macros' clock gates late over 300 um chains of ``sg13g2_buf_8``, so release 2.1's chains take ``sg13g2_buf_16`` every 450 um, which brings every macro clock pin 1.01 to 1.15 ns ahead of the registers' mean at the slow corner on L5.
 
 Timing
 ~~~~~~
