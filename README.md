@@ -12,7 +12,7 @@ The picture is the routed layout of run L13 (`runs/layout.rst`), release 1.0, wi
 
 **Release 1.1: signed off.** Pass 9 rebuilt it with the same sums and gave SIGNOFF PASS with 30 checks passed, the lock and the frozen layout of 1.0 among them. Release 1.1 is the metal-only change E1 on the routed database of release 1.0 (`runs/eco1.rst`): CTRL resets to `0x00000001`, so the block sends the full-resolution plane alone until firmware commits another CTRL, and ID reads `0x47420002`. Nothing else changes at the ports or in the registers. Eight spare cells and 39 nets changed, on Metal1 to Metal4, with no cell added, removed or moved. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `0fb2903` (sign-off pass 8, `runs/signoff_pass8.rst`) built all three releases and gave SIGNOFF PASS for 1.1 with 29 checks passed, among them the frozen layout of 1.0, and the lock not judged there. The `--release` run of 1.1 on the same build gave SIGNOFF PASS with 31 checks passed, the lock and the record among them.
 
-**Release 1.0: signed off.** Release 1.0 is layout L13. Pass 9 (commit `3ac821f`) rebuilt it with the same sums and gave SIGNOFF PASS with 29 checks passed, the lock among them, and every file of its hand-off manifest came out with the sums below. Pass 8 rebuilt it with the netlist, routed DEF and GDS of passes 6 and 7 and gave SIGNOFF PASS with 28 checks passed, and the `--release` run on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them. The project's own checks pass for all three releases in pass 8, and the runs' figures are recorded in `runs/signoff.csv`.
+**Release 1.0: signed off.** Release 1.0 is layout L13. Pass 9 (commit `3ac821f`) rebuilt it with the same sums and gave SIGNOFF PASS with 29 checks passed, the lock among them, its `--release` run on that build SIGNOFF PASS with 30, and every file of its hand-off manifest came out with the sums below. Pass 8 rebuilt it with the netlist, routed DEF and GDS of passes 6 and 7 and gave SIGNOFF PASS with 28 checks passed, and the `--release` run on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them. The project's own checks pass for all three releases in pass 8, and the runs' figures are recorded in `runs/signoff.csv`.
 
 ## Targets and results
 
@@ -149,7 +149,7 @@ Closed: the specification (`doc/interface.rst`), the plan with its derived budge
 
 Open:
 
-- Sign-off pass 9 (`runs/signoff_pass9.rst`) is not a whole pass. It rebuilt all four releases with their sums and signed off 1.0 and 1.1, but it did not reach release 2.0's whole run, and release 2.1's runs on its build were started by hand beside it. No release run of 1.0, 1.1 or 2.0 was made on its build: one of 2.0 was killed when four sign-off runs at once filled the memory. Release 2.0's latest whole and release runs are those of pass 8 on the same netlist, DEF and GDS.
+- Sign-off pass 9 (`runs/signoff_pass9.rst`) is not a whole pass. It rebuilt all four releases with their sums and signed off 1.0 and 1.1, but it did not reach release 2.0's whole run, and release 2.1's runs on its build were started by hand beside it. Release 1.0's release run on its build passed, but none of 1.1 or 2.0 was made: one of 2.0 was killed when four sign-off runs at once filled the memory. Release 2.0's latest whole and release runs are those of pass 8 on the same netlist, DEF and GDS.
 - Release 2.1 was signed off, checked and handed off in the working tree, where every layout stage of L5 ran again from its content key, not in a clean checkout. Its release run there is the only one.
 - Release 2.1's mutant draw leaves survivor 18, a weight bit of the parked configuration stuck at 0, with a reading and no new test, since the testbench is locked (`runs/mutants.rst`).
 - Release 2.1's wire values are fitted to release 2.0's extraction, not refitted to its own; its flow and sign-off slacks agreed to 4 ps on L5 (`runs/lowpower_21.rst`).
