@@ -53,6 +53,7 @@ L4      sign-off, 2.1     +0.342     0.00      +0.031     not read    0 deck    
 L5, S2  sign-off, 2.1     +0.336     0.00      +0.061     not read    0 deck          615,822          runs/lowpower_21.rst
 P9      sign-off, 1.0     +0.739     0.00      +0.085                 0 deck          668,928          runs/signoff_pass9.rst
 P9      sign-off, 1.1     +0.739     0.00      +0.085                 0 deck          668,928          runs/signoff_pass9.rst
+P9      sign-off, 2.0     +0.235     0.00      +0.003                 0 deck          678,328          runs/signoff_pass9.rst
 P9      sign-off, 2.1     +0.336     0.00      +0.061                 0 deck          615,822          runs/signoff_pass9.rst
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 

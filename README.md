@@ -6,7 +6,7 @@ Gavelo-BIN is the pixel binning and multi-resolution output engine of a stacked 
 
 The picture is the routed layout of run L13 (`runs/layout.rst`), release 1.0, with the signal wiring left out: the line-buffer (LB0 to LB7), accumulator (ACC0, ACC1) and staging (STG0, STG1) SRAM macros in blue, the logic cells as a light fill, the TopMetal1 (orange) and TopMetal2 (magenta) ring and straps with the supply taps in yellow on the north and south edges, and the signal pins in cyan with their spans named outside each edge. The 160 MHz grade's layout L3 is drawn the same way in `doc/layout_160mhz.png`, and release 2.1's layout L5 in `doc/layout_160mhz_lp.png`.
 
-**Release 2.1, the low-power grade: SIGNOFF PASS at 35.75 mW, from the working tree.** Release 2.1 is layout L5 of `runs/lowpower_21.rst`: release 2.0 with 83 clock gates on the idle register banks of 1.1's RTL (`eco/release_2_1.patch`), on 2.0's die, pins, taps and port budgets. Its whole sign-off with `--record` on L5 in the working tree at commit `3ac821f` gave SIGNOFF PASS with 29 checks passed, the lock among them, and 35.75 mW on the sustained workload against the goal of 48.0 mW and 2.0's 60.56 mW. The `--release` run on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them. Its own checks, port paths, insertion delay, hand-off and abstract comparison passed on that build from commit `21ecd69`. Sign-off pass 9, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `3ac821f`, rebuilt all four releases with the sums of the README and gave SIGNOFF PASS for 1.0 and 1.1. It did not reach 2.0's whole run within the session. Release 2.1's whole run and `--release` run, started by hand on the pass's build, gave SIGNOFF PASS with 29 and 30 checks passed (`runs/signoff_pass9.rst`).
+**Release 2.1, the low-power grade: SIGNOFF PASS at 35.75 mW, from the working tree.** Release 2.1 is layout L5 of `runs/lowpower_21.rst`: release 2.0 with 83 clock gates on the idle register banks of 1.1's RTL (`eco/release_2_1.patch`), on 2.0's die, pins, taps and port budgets. Its whole sign-off with `--record` on L5 in the working tree at commit `3ac821f` gave SIGNOFF PASS with 29 checks passed, the lock among them, and 35.75 mW on the sustained workload against the goal of 48.0 mW and 2.0's 60.56 mW. The `--release` run on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them. Its own checks, port paths, insertion delay, hand-off and abstract comparison passed on that build from commit `21ecd69`. Sign-off pass 9, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `3ac821f`, rebuilt all four releases with the sums of the README and gave SIGNOFF PASS for 1.0, 1.1 and 2.0. It did not reach 2.0's own checks or release 2.1 within the session. Release 2.1's whole run and `--release` run, started by hand on the pass's build, gave SIGNOFF PASS with 29 and 30 checks passed (`runs/signoff_pass9.rst`).
 
 **Release 2.0, the 160 MHz grade: SIGNOFF PASS, with one own check mended after the clean run.** Release 2.0 is layout L3 of `runs/grade_160mhz.rst`: release 1.1's function with `pix_clk` at 6.25 ns (160 MHz) on release 1.0's die, pins and supply taps, without an RTL change. Sign-off pass 8, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `0fb2903`, gave SIGNOFF PASS for it with 29 checks passed, the lock among them (`runs/signoff_pass8.rst`). The pass then stopped with an error in the grade's own scan check, whose chain trace did not follow the test-mode input of a scan-out gate through an inverter pair that repair had put there. Commit `1985206` mends the trace, and the grade's own checks, hand-off and abstract comparison then passed on the same build from commit `128661b`. No second clean `make signoff` of the mended commit was run. The `--release` run of 2.0 on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them.
 
@@ -149,7 +149,7 @@ Closed: the specification (`doc/interface.rst`), the plan with its derived budge
 
 Open:
 
-- Sign-off pass 9 (`runs/signoff_pass9.rst`) is not a whole pass. It rebuilt all four releases with their sums and signed off 1.0 and 1.1, but it did not reach release 2.0's whole run, and release 2.1's runs on its build were started by hand beside it. Release 1.0's release run on its build passed, but none of 1.1 or 2.0 was made: one of 2.0 was killed when four sign-off runs at once filled the memory. Release 2.0's latest whole and release runs are those of pass 8 on the same netlist, DEF and GDS.
+- Sign-off pass 9 (`runs/signoff_pass9.rst`) is not a whole pass. It rebuilt all four releases with their sums and signed off 1.0, 1.1 and 2.0, but it did not reach 2.0's own checks and hand-off, and release 2.1's runs on its build were started by hand beside it. Release 1.0's release run on its build passed, but none of 1.1 or 2.0 was made: one of 2.0 was killed when four sign-off runs at once filled the memory. Release 2.0's latest release run and own checks are those of pass 8 on the same netlist, DEF and GDS.
 - Release 2.1 was signed off, checked and handed off in the working tree, where every layout stage of L5 ran again from its content key, not in a clean checkout. Its release run there is the only one.
 - Release 2.1's mutant draw leaves survivor 18, a weight bit of the parked configuration stuck at 0, with a reading and no new test, since the testbench is locked (`runs/mutants.rst`).
 - Release 2.1's wire values are fitted to release 2.0's extraction, not refitted to its own; its flow and sign-off slacks agreed to 4 ps on L5 (`runs/lowpower_21.rst`).
