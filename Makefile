@@ -1008,6 +1008,58 @@ handoff-lp:
 compare-abstract-lp:
 	$(MAKE) --no-print-directory compare-abstract $(LP_SETTINGS)
 
+# TIED SPARE FLOP IN USE (trial, not part of the release)
+# A metal-only change on 2.1's routed database brings tied spare flops into use as copies of
+# the registers of eco/tied_flop_trial.txt (flow/eco_tied_flop.tcl), and reports the clock
+# arrival and slacks of each spare and its register at both corners on the layout tool's
+# extraction (flow/report_flop_use.tcl). The trial database is written to its own folder and
+# no release reads it.
+LP_RESULTS := $(abspath build/flow_$(LP_GRADE))/orfs/results/ihp-sg13g2/gavelo_bin/base
+FLOP_TRIAL := build/flop_trial_$(LP_GRADE)
+FLOP_TRIAL_PLAN := eco/tied_flop_trial.txt
+
+.PHONY: lp-flop-trial
+
+lp-flop-trial: $(LP_RESULTS)/6_final.odb build/flow_$(LP_GRADE)/final/gavelo_bin.spares.txt
+	rm -rf $(FLOP_TRIAL) && mkdir -p $(FLOP_TRIAL)
+	ECO_DIR=$(FLOP_TRIAL) ECO_LAYERS=Metal2-Metal3 ECO_START_DB=$(LP_RESULTS)/6_final.odb ECO_SDC=$(LP_RESULTS)/6_final.sdc \
+	    ECO_PLAN=$(FLOP_TRIAL_PLAN) ECO_SPARE_MAP=build/flow_$(LP_GRADE)/final/gavelo_bin.spares.txt ECO_FANOUT_LIMIT=8 \
+	    PLATFORM_DIR=$(PLATFORM_DIR) ECO_LIBS="$(SLOW_LIBS)" $(PNR) flow/eco_tied_flop.tcl > $(FLOP_TRIAL)/eco.log 2>&1 \
+	    || (tail -20 $(FLOP_TRIAL)/eco.log; exit 1)
+	awk '{print $$2}' $(FLOP_TRIAL)/eco_used.txt > $(FLOP_TRIAL)/eco_used_before.txt
+	for corner in slow fast; do \
+	    TIMING_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" TIMING_CORNER=$$corner \
+	    SPEED_GRADE=160 TIMING_MODE=func TIMING_SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) ECO_USED=$(FLOP_TRIAL)/eco_used.txt \
+	    STAGE_DB=$(FLOP_TRIAL)/eco_3_checked.odb REPORT_FILE=$(FLOP_TRIAL)/flop_use_$$corner.txt \
+	    $(PNR) flow/report_flop_use.tcl > $(FLOP_TRIAL)/flop_use_$$corner.log 2>&1 || (tail -20 $(FLOP_TRIAL)/flop_use_$$corner.log; exit 1); \
+	    STAGE_DB=$(LP_RESULTS)/6_final.odb REPORT_FILE=$(FLOP_TRIAL)/flop_use_before_$$corner.txt ECO_USED=$(FLOP_TRIAL)/eco_used_before.txt \
+	    TIMING_LIBS="$$(if [ $$corner = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" TIMING_CORNER=$$corner \
+	    SPEED_GRADE=160 TIMING_MODE=func TIMING_SDC=constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR) flow/report_flop_use.tcl > $(FLOP_TRIAL)/flop_use_before_$$corner.log 2>&1 || (tail -20 $(FLOP_TRIAL)/flop_use_before_$$corner.log; exit 1); \
+	done
+	cat $(FLOP_TRIAL)/eco_edits.txt $(FLOP_TRIAL)/flop_use_before_*.txt $(FLOP_TRIAL)/flop_use_slow.txt $(FLOP_TRIAL)/flop_use_fast.txt
+
+# The trial must stop on a register that is not in the database, on an unknown plan line, on
+# a plan that uses no spare, and, with a fanout limit of 1, on a branch without a leaf net that
+# has a free load. Each case must exit non-zero with its own message.
+FLOP_TRIAL_BAD := tests/cases/flop_trial_bad
+
+.PHONY: lp-flop-trial-bad
+
+lp-flop-trial-bad: $(LP_RESULTS)/6_final.odb build/flow_$(LP_GRADE)/final/gavelo_bin.spares.txt
+	rm -rf $(FLOP_TRIAL)_bad && mkdir -p $(FLOP_TRIAL)_bad
+	for case in unknown_register:8:"is not in the database" unknown_line:8:"unknown plan line" empty:8:"uses no spare" \
+	    limit:1:"has a free load"; do \
+	    name=$${case%%:*}; rest=$${case#*:}; limit=$${rest%%:*}; message=$${rest#*:}; \
+	    plan=$(FLOP_TRIAL_BAD)/$$name.txt; [ $$name = limit ] && plan=$(FLOP_TRIAL_PLAN); \
+	    if ECO_DIR=$(FLOP_TRIAL)_bad/$$name ECO_LAYERS=Metal2-Metal3 ECO_START_DB=$(LP_RESULTS)/6_final.odb \
+	        ECO_SDC=$(LP_RESULTS)/6_final.sdc ECO_PLAN=$$plan ECO_SPARE_MAP=build/flow_$(LP_GRADE)/final/gavelo_bin.spares.txt \
+	        ECO_FANOUT_LIMIT=$$limit PLATFORM_DIR=$(PLATFORM_DIR) ECO_LIBS="$(SLOW_LIBS)" $(PNR) flow/eco_tied_flop.tcl \
+	        > $(FLOP_TRIAL)_bad/$$name.log 2>&1; then echo "$$name: passed, but must fail"; exit 1; fi; \
+	    grep -q "$$message" $(FLOP_TRIAL)_bad/$$name.log || { echo "$$name: failed without '$$message'"; tail -5 $(FLOP_TRIAL)_bad/$$name.log; exit 1; }; \
+	    echo "$$name: failed as it must ($$message)"; \
+	done
+
 # The grade takes release 1.0's place in the chip, so its abstract and its floorplan's supply
 # taps must be those of 1.0, from 1.0's hand-off and floorplan.
 ABSTRACT_REFERENCE ?= $(HANDOFF)/gavelo_bin.lef

@@ -256,9 +256,39 @@ Each gate with its bank, by ``scripts/gate_banks.py --before`` P8 ``--after`` S2
     u_packer.g_stg[1].u_collar.u_collar_gate         BIST collar g_stg[1]                24   0.168    0.0024   0.003  0.0024
     flops behind the new gates: 23.36 mW in release 2.0, 7.09 mW in release 2.1; the gates themselves 0.28 mW
 
+Tied spare flop in use (E1, trial)
+----------------------------------
+
+``make lp-flop-trial`` on L5's routed database in the working tree: ``flow/eco_tied_flop.tcl`` takes the plan ``eco/tied_flop_trial.txt``, which brings the nearest free tied spare flop into use as a copy of two registers, one on the free tree (``u_ingress.px_ready``) and one behind a clock gate (``u_bin2.g_lane[2].u_lane.pixel[0]``, behind the lane's pixel gate). Each spare takes its register's data and reset nets, its scan enable stays tied low, and its output stays unloaded. Its clock pin leaves the tie cell for the nearest leaf net of the register's own branch of the tree with fewer than the Liberty fanout limit of 8 loads. No cell is added, moved or resized. The change took 13 s on four threads, routed its 10 nets on Metal2 and Metal3 with the other 30,422 nets held, and left no antenna violation, wiring fault or routing marker. Its edit record::
+
+    u_ingress.px_ready$_DFF_PN0_: spare spare_46_flop0 (group spare_46, 25.6 um away), clock from the tie to leaf net
+        clknet_leaf_103_pix_clk of branch port:pix_clk (driver clkbuf_leaf_103_pix_clk, 21.2 um away, 5 loads before)
+    u_bin2.g_lane[2].u_lane.pixel[0]$_DFF_P_: spare spare_47_flop0 (group spare_47, 34.1 um away), clock from the tie to leaf
+        net clknet_leaf_1_u_bin2_g_lane_2__u_lane__0001_ of branch u_bin2.g_lane\[2\].u_lane.u_pixel_gate.u_cell (... 5 loads before)
+    antenna violations: 0, wiring faults: 0, routing markers left: 0
+
+Both spares landed on their register's own leaf net. ``flow/report_flop_use.tcl`` gave, on the layout tool's extraction of each database (not the sign-off's), func mode, clock arrival early / late and slack at the data pin in ns:
+
+=======  ======================  =============  =============  =============  ===========  ===========
+Corner   Instance                Before         After          Setup after    Hold after   Design WNS
+=======  ======================  =============  =============  =============  ===========  ===========
+Slow     ``px_ready``            2.053 / 2.269  2.058 / 2.275  +1.210         +0.785       setup +0.364 to +0.339
+Slow     ``spare_46_flop0``      tied           2.058 / 2.275  +1.210         +0.785
+Slow     ``pixel[0]``            2.075 / 2.294  2.080 / 2.299  +1.034         +1.173       hold +0.154 to +0.176
+Slow     ``spare_47_flop0``      tied           2.080 / 2.299  +1.034         +1.173
+Fast     ``px_ready``            0.877 / 0.969  0.879 / 0.972  +4.094         +0.290       setup +0.946 both
+Fast     ``spare_46_flop0``      tied           0.879 / 0.972  +4.094         +0.290
+Fast     ``pixel[0]``            0.884 / 0.977  0.886 / 0.980  +3.987         +0.446       hold +0.060 both
+Fast     ``spare_47_flop0``      tied           0.886 / 0.980  +3.987         +0.446
+=======  ======================  =============  =============  =============  ===========  ===========
+
+Every register clock pin of the design arrives between 1.119 and 2.437 ns late at the slow corner and between 0.479 and 1.046 ns at the fast one, and each spare arrives with its register. The sixth load on each leaf net made that leaf 5 ps later at the slow corner. The spare's pin and 25 um of wire on ``px_ready``'s data net took the design's worst setup from +0.364 to +0.339 ns at the slow corner, on the input skid paths that share the net's driver; a change that needs a far spare should buffer the data net from a spare buffer. ``make lp-flop-trial-bad`` stops, as it must, on a register that is not in the database, an unknown plan line, a plan that uses no spare, and a fanout limit of 1, under which no leaf net has a free load.
+
+The trial was not run through the sign-off, equivalence or the simulator, and no release reads its database (``build/flop_trial_160mhz_lp``). Only the data pins' slack and func mode were read; the test modes' hold on the new loads was not.
+
 What was not checked
 --------------------
 
 - Sign-off pass 9, a ``make signoff`` of all four levels from a clean checkout of ``3ac821f``, rebuilt L5 with the same netlist, DEF and GDS, but did not reach release 2.1 within the session (``runs/signoff_pass9.rst``). Release 2.1's whole run and release run on that build were started by hand beside the pass and passed, with the same ``runs/signoff.csv`` rows. Its own checks and hand-off ran only in the working tree, where every layout stage of L5 ran again from its content key.
-- The spare flops' metal-only change was not tried on release 2.1. A used flop's clock pin would move to the nearest leaf net, whose arrival lies within the tree's skew of 0.21 ns of every register's. The change script (``flow/eco.tcl``) still takes only inverters and XOR gates.
+- A tied spare flop was brought into use only in trial E1, outside the sign-off: two flops routed clean and arrived with their registers by the layout tool's own extraction, in func mode. Release 1.1's change script (``flow/eco.tcl``) still takes only inverters and XOR gates; the trial's script (``flow/eco_tied_flop.tcl``) only copies a register.
 - Survivor 18 of the mutant draw, a weight bit of the parked configuration stuck at 0, has a reading and no new test, since the testbench is locked (``runs/mutants.rst``).
