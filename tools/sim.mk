@@ -129,4 +129,47 @@ xcheck-bad:
 	@grep -v "samples, known" $(XCHECK_WORK)/bad/run.log | grep -v "^ *Time:"
 	@echo "X check failed the bad RTL, as it must"
 
+# OWN CASE FOR A MUTANT OF THE LOCKED BENCH'S DRAW
+# The locked bench's markers run, unchanged, on a case of the project's own: the markers case
+# with colour 1's top-right weight at 9 (tests/cases/parked_weight, scripts/make_parked_weight_case.py).
+# The bench reads that folder through its GB_CASES_DIR define. It must pass on the RTL, and fail
+# on a copy of the RTL with mutant 18's fault (tests/cases/parked_weight/mutant_18.patch), which
+# the locked markers case must pass. PARKED_BENCH is the grade's bench without its case folder.
+PARKED_WORK := $(SIM_DIR)/parked_weight
+PARKED_CASES := tests/cases/parked_weight
+PARKED_PATCH := $(PARKED_CASES)/mutant_18.patch
+PARKED_BENCH ?=
+PARKED_LOCKED_CASES ?=
+
+# $(1) RTL files, $(2) case root, $(3) run name
+parked_run = \
+	printf '`define GB_CASES_DIR "%s/"\n' $(2) > $(PARKED_WORK)/$(3)_cases.sv; \
+	printf '%s\n' $(KIT_CELL_MODELS) $(PARKED_WORK)/$(3)_cases.sv $(PARKED_BENCH) $(1) > $(PARKED_WORK)/$(3).f; \
+	$(call timed,$(POPPY) sim -f $(PARKED_WORK)/$(3).f --top gavelo_bin_tb -D GB_MACRO_PINS --timescale 1ns/1ps \
+	    $(SIM_OPTIONS) +test=markers > $(PARKED_WORK)/$(3).log 2>&1)
+
+parked_result = grep "^beats checked\|^BENCH\|^ERROR" $(PARKED_WORK)/$(1).log | head -6
+
+.PHONY: parked-weight-sim
+
+parked-weight-sim:
+	@test -n "$(PARKED_BENCH)" -a -n "$(PARKED_LOCKED_CASES)" || { echo "PARKED_BENCH and PARKED_LOCKED_CASES must be given"; exit 1; }
+	rm -rf $(PARKED_WORK) && mkdir -p $(PARKED_WORK)/mutant
+	cp --parents $(SIM_RTL_FILES) $(PARKED_WORK)/mutant/
+	patch -p1 --batch --forward --fuzz=0 -d $(PARKED_WORK)/mutant/$(dir $(filter %/gb_ingress.sv,$(SIM_RTL_FILES)))/.. \
+	    < $(PARKED_PATCH)
+	@$(call parked_run,$(SIM_RTL_FILES),$(PARKED_CASES),rtl_own) || true
+	@echo "RTL, own case:"; $(call parked_result,rtl_own)
+	@grep -q "^BENCH PASS" $(PARKED_WORK)/rtl_own.log && ! grep -q "^ERROR\|^FATAL" $(PARKED_WORK)/rtl_own.log \
+	    || { tail -20 $(PARKED_WORK)/rtl_own.log; echo "the RTL fails the own case"; exit 1; }
+	@$(call parked_run,$(addprefix $(PARKED_WORK)/mutant/,$(SIM_RTL_FILES)),$(PARKED_LOCKED_CASES),mutant_locked) || true
+	@echo "mutant 18, locked case:"; $(call parked_result,mutant_locked)
+	@grep -q "^BENCH PASS" $(PARKED_WORK)/mutant_locked.log && ! grep -q "^ERROR\|^FATAL" $(PARKED_WORK)/mutant_locked.log \
+	    || { tail -20 $(PARKED_WORK)/mutant_locked.log; echo "the locked case no longer passes mutant 18"; exit 1; }
+	@$(call parked_run,$(addprefix $(PARKED_WORK)/mutant/,$(SIM_RTL_FILES)),$(PARKED_CASES),mutant_own) || true
+	@echo "mutant 18, own case:"; $(call parked_result,mutant_own)
+	@grep -q "^BENCH FAIL" $(PARKED_WORK)/mutant_own.log && grep -q "^ERROR at" $(PARKED_WORK)/mutant_own.log \
+	    || { tail -20 $(PARKED_WORK)/mutant_own.log; echo "the own case did not fail mutant 18 by the bench's own verdict"; exit 1; }
+	@echo "the own case fails mutant 18, which the locked case passes"
+
 SIM_FORCE:
