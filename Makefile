@@ -1008,6 +1008,24 @@ handoff-lp:
 compare-abstract-lp:
 	$(MAKE) --no-print-directory compare-abstract $(LP_SETTINGS)
 
+# MUTANT 18 OF RELEASE 2.1
+# The locked bench's markers run on the project's own case with colour 1's top-right weight
+# at 9, on release 2.1's RTL and on a copy with mutant 18's fault (tools/sim.mk). The case is
+# written by scripts/make_parked_weight_case.py, whose output must equal the committed case.
+.PHONY: lp-parked-weight parked-weight-case
+
+parked-weight-case:
+	rm -rf build/parked_weight_case && mkdir -p build/parked_weight_case
+	python3 scripts/make_parked_weight_case.py --out build/parked_weight_case
+	diff -r build/parked_weight_case/markers tests/cases/parked_weight/markers
+
+lp-parked-weight: parked-weight-case
+	$(MAKE) --no-print-directory grade-src $(LP_SETTINGS)
+	$(MAKE) --no-print-directory parked-weight-sim $(LP_SETTINGS) SIM_DIR=build/v3_$(LP_GRADE) \
+	    SIM_RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('build/grade_$(LP_GRADE)/design.json'))['files']))")" \
+	    PARKED_BENCH="$$(python3 -c "import json; print(' '.join(f for f in json.load(open('build/grade_$(LP_GRADE)/design.json'))['bench']['files'] if not f.endswith('bench_paths.sv')))")" \
+	    PARKED_LOCKED_CASES=build/grade_$(LP_GRADE)/src/tests/cases
+
 # TIED SPARE FLOP IN USE (trial, not part of the release)
 # A metal-only change on 2.1's routed database brings tied spare flops into use as copies of
 # the registers of eco/tied_flop_trial.txt (flow/eco_tied_flop.tcl), and reports the clock

@@ -51,6 +51,7 @@ step abstract_check_bad_input make compare-abstract-bad
 # THE LOW-POWER GRADE, RELEASE 2.1
 step lp_function sh -c "make lp-src && signoff run signoff/gavelo_bin_160mhz_lp.toml --only lock,design,bench --out build/ci/signoff_lp_function"
 step lp_reset_xcheck make lp-xcheck
+step lp_mutant_18_own_case make lp-parked-weight
 step lp_placement make lp-ci-place
 step lp_equivalence make lp-eq
 step lp_early signoff run signoff/gavelo_bin_160mhz_lp.toml --early build/flow_160mhz_lp/def/3_3_place_gp.def --out build/ci/signoff_lp_early
