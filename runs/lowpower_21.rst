@@ -291,4 +291,4 @@ What was not checked
 
 - Sign-off pass 9, a ``make signoff`` of all four levels from a clean checkout of ``3ac821f``, rebuilt L5 with the same netlist, DEF and GDS, but did not reach release 2.1 within the session (``runs/signoff_pass9.rst``). Release 2.1's whole run and release run on that build were started by hand beside the pass and passed, with the same ``runs/signoff.csv`` rows. Its own checks and hand-off ran only in the working tree, where every layout stage of L5 ran again from its content key.
 - A tied spare flop was brought into use only in trial E1, outside the sign-off: two flops routed clean and arrived with their registers by the layout tool's own extraction, in func mode. Release 1.1's change script (``flow/eco.tcl``) still takes only inverters and XOR gates; the trial's script (``flow/eco_tied_flop.tcl``) only copies a register.
-- Survivor 18 of the mutant draw, a weight bit of the parked configuration stuck at 0, has a reading and no new test, since the testbench is locked (``runs/mutants.rst``).
+- Survivor 18 of the mutant draw, a weight bit of the parked configuration stuck at 0, stays a survivor of the sign-off's draw, since the testbench and its cases are locked. The project's own case ``tests/cases/parked_weight`` kills it in the simulator (``make lp-parked-weight``, ``runs/mutants.rst``), outside the sign-off.

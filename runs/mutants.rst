@@ -76,4 +76,16 @@ Release 2.1
 
 The draw follows release 2.1's RTL. In S2 (``runs/lowpower_21.rst``) it caught 29 of 30 and all 20 of the control draw. Mutants 12 and 105 were set aside by the sign-off's rule (a RAM's idle pins, unused reads, order of words or scan mode) and redrawn. The survivor:
 
-- Mutant 18, ``u_ingress.parked_cfg[36]`` stuck at 0. The bit is bit 3 of a 5-bit weight of the configuration that is parked with a sof beat that arrives in mid-row or while a row is padded. It is read only when a frame starts on such a replayed beat, and it changes that frame's binned pixels only if its configuration sets that weight to 8 or more. We did not inspect which configurations the bench's restart cases carry. The testbench is locked, so no test was added, and the survivor stays listed.
+- Mutant 18, ``u_ingress.parked_cfg[36]`` stuck at 0. The bit is bit 3 of a 5-bit weight of the configuration that is parked with a sof beat that arrives in mid-row or while a row is padded. It is read only when a frame starts on such a replayed beat, and it changes that frame's binned pixels only if its configuration sets bit 3 of that weight, colour 1's top-right tap. The locked markers case, the one whose px_sof beats arrive in mid-row and are replayed, gives that tap a weight of 7 (colour 1: 1, 7, 7, 1), so the bit is 0 in every run and the fault changes no output.
+
+The testbench and its cases are locked, so the sign-off's draw still counts mutant 18 as a survivor. The project's own case ``tests/cases/parked_weight`` (``scripts/make_parked_weight_case.py``) is the markers case drawn with the same seed and the same beats, with colour 1's weights at 3, 9, 2 and 2 and its expected beats from the model. ``make lp-parked-weight`` runs the locked bench's markers run on it through the bench's ``GB_CASES_DIR`` define, in the simulator with four states, on release 2.1's RTL and on a copy with the fault (``tests/cases/parked_weight/mutant_18.patch``, bit 36 of ``u_ingress.parked_cfg`` held at 0 in the RTL, where the sign-off puts it on the register's output in the synthesized netlist). In the working tree at commit ``95a71ef``:
+
+====================  ==============  ============================================================
+RTL                   Case            Bench verdict
+====================  ==============  ============================================================
+release 2.1           own             BENCH PASS, 1,408 / 304 / 52 beats checked
+mutant 18             locked markers  BENCH PASS
+mutant 18             own             BENCH FAIL, from 2x2 beat 72 on (binned data differ)
+====================  ==============  ============================================================
+
+So the own case kills mutant 18 and the locked one does not. The case runs in CI (step ``lp_mutant_18_own_case``). The run is the project's own, not the sign-off's mutant check, and its fault is put in by an RTL edit, not by the sign-off's mutant tool.
