@@ -172,4 +172,50 @@ parked-weight-sim:
 	    || { tail -20 $(PARKED_WORK)/mutant_own.log; echo "the own case did not fail mutant 18 by the bench's own verdict"; exit 1; }
 	@echo "the own case fails mutant 18, which the locked case passes"
 
+# CLOCK GATES CLOSE
+# Every run of the bench that a design description lists, in the simulator with four states,
+# with tests/gating/gate_monitor.sv bound into each gb_clock_gate; scripts/check_gate_closing.py
+# then wants each gate closed at some edge and open at some other. GATE_DESIGN is the design
+# description, GATE_COUNT its number of gates, GATE_RTL_ROOT a folder with a copy of its RTL.
+GATE_DESIGN ?= design.json
+GATE_COUNT ?= 12
+GATE_RTL_ROOT ?=
+GATE_WORK ?= $(SIM_DIR)/gate_closing
+
+gate_closing = \
+	python3 scripts/bench_runs.py --design $(GATE_DESIGN) --files $(GATE_WORK)/design.f --runs $(GATE_WORK)/runs.txt \
+	    --defines $(GATE_WORK)/defines.txt $(if $(GATE_RTL_ROOT),--rtl-root $(GATE_RTL_ROOT)) && \
+	printf '%s\n' $(KIT_CELL_MODELS) > $(GATE_WORK)/kit.f && \
+	defines=$$(sed 's/^/-D /' $(GATE_WORK)/defines.txt | tr '\n' ' ') && \
+	while IFS='|' read -r name plusargs; do \
+	    $(POPPY) sim -f $(GATE_WORK)/kit.f -f $(GATE_WORK)/design.f tests/gating/gate_monitor.sv --top gavelo_bin_tb \
+	        $$defines --timescale 1ns/1ps $(SIM_OPTIONS) $$plusargs < /dev/null > $(GATE_WORK)/$$name.log 2>&1; \
+	    echo "$$name: exit $$?, $$(grep -c '^GATE' $(GATE_WORK)/$$name.log) gates, $$(grep '^BENCH' $(GATE_WORK)/$$name.log)"; \
+	done < $(GATE_WORK)/runs.txt && \
+	python3 scripts/check_gate_closing.py --runs $(GATE_WORK)/runs.txt --logs $(GATE_WORK) --gates $(GATE_COUNT) \
+	    --report $(GATE_WORK)/gate_closing.txt
+
+.PHONY: gate-closing gate-closing-bad
+
+gate-closing:
+	rm -rf $(GATE_WORK) && mkdir -p $(GATE_WORK)
+	@$(gate_closing)
+
+# Mutant 99 of release 1.0's control draw, the full-resolution gate held open, in a copy of the
+# RTL: the check must fail on that gate alone.
+GATE_BAD_PATCH := tests/cases/gate_closing_bad/full_gate_on.patch
+
+gate-closing-bad:
+	rm -rf $(SIM_DIR)/gate_closing_bad && mkdir -p $(SIM_DIR)/gate_closing_bad/src
+	cp -r rtl $(SIM_DIR)/gate_closing_bad/src/
+	patch -p1 --batch --forward --fuzz=0 -d $(SIM_DIR)/gate_closing_bad/src < $(GATE_BAD_PATCH)
+	@if ( $(MAKE) --no-print-directory gate-closing GATE_WORK=$(SIM_DIR)/gate_closing_bad/run \
+	    GATE_RTL_ROOT=$(SIM_DIR)/gate_closing_bad/src > $(SIM_DIR)/gate_closing_bad/check.log 2>&1 ); then \
+	    tail -5 $(SIM_DIR)/gate_closing_bad/check.log; echo "the gate check passed the bad RTL"; exit 1; fi
+	@grep "GATE CLOSING FAIL" $(SIM_DIR)/gate_closing_bad/check.log
+	@test "$$(grep -c 'GATE CLOSING FAIL' $(SIM_DIR)/gate_closing_bad/check.log)" -eq 1 \
+	    && grep -q "GATE CLOSING FAIL: u_packer.u_full_gate never closes" $(SIM_DIR)/gate_closing_bad/check.log \
+	    || { tail -20 $(SIM_DIR)/gate_closing_bad/check.log; echo "the gate check did not fail on the held gate alone"; exit 1; }
+	@echo "the gate check failed the held full-resolution gate, as it must"
+
 SIM_FORCE:
