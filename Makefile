@@ -1026,6 +1026,18 @@ lp-parked-weight: parked-weight-case
 	    PARKED_BENCH="$$(python3 -c "import json; print(' '.join(f for f in json.load(open('build/grade_$(LP_GRADE)/design.json'))['bench']['files'] if not f.endswith('bench_paths.sv')))")" \
 	    PARKED_LOCKED_CASES=build/grade_$(LP_GRADE)/src/tests/cases
 
+# CLOCK GATES CLOSE, RELEASES 1.1 (2.0'S RTL) AND 2.1
+# tools/sim.mk's gate-closing on each patched copy, with its number of gates.
+.PHONY: eco-gate-closing lp-gate-closing
+
+eco-gate-closing: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory gate-closing GATE_DESIGN=$(ECO_DESIGN) GATE_COUNT=12 SIM_DIR=build/v3_eco1
+
+lp-gate-closing:
+	$(MAKE) --no-print-directory grade-src $(LP_SETTINGS)
+	$(MAKE) --no-print-directory gate-closing GATE_DESIGN=build/grade_$(LP_GRADE)/design.json GATE_COUNT=95 \
+	    SIM_DIR=build/v3_$(LP_GRADE)
+
 # TIED SPARE FLOP IN USE (trial, not part of the release)
 # A metal-only change on 2.1's routed database brings tied spare flops into use as copies of
 # the registers of eco/tied_flop_trial.txt (flow/eco_tied_flop.tcl), and reports the clock

@@ -192,7 +192,14 @@ H4    medium    No run checked that a clock gate ever     The specification now 
                 functional mode) survived, although both  macro. The gates of the full-resolution,
                 waste macro clock power. Mutant 99 (the   2x2 and 4x4 beat registers, the lanes and
                 full-resolution gate forced on) survived  the accumulator logic have no pin rule, so
-                in the control draw.                      mutant 99 still survives.
+                in the control draw.                      mutant 99 survives the locked bench.
+                                                          The project's own gate check (make            make gate-closing, eco-gate-closing,
+                                                          gate-closing) binds a monitor into every      lp-gate-closing and gate-closing-bad
+                                                          gate and runs each of the bench's runs: each  (CI); runs/simulation.rst
+                                                          gate of 1.0, 1.1 (2.0's RTL) and 2.1 must
+                                                          close at some edge and open at another. It
+                                                          fails with the full-resolution gate held
+                                                          open. It does not check when a gate closes.
 ====  ========  ========================================  ============================================  ====================================
 
 Speed grade review

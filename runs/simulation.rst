@@ -218,3 +218,19 @@ Not run
 - After the shift the run checks nothing more, since in a netlist the shift scrambles every flop.
 
 Both configurations were then run with ``--only design,bench,gatesim,coverage,mutants`` on commit ``481e30a``, whose release 1.1 patch was regenerated on this bench. All five checks passed for each, and the clock_gating run passed on 1.1's patched RTL and on its resynthesized and ECO netlists too (``runs/mutants.rst``).
+
+Clock gates close
+-----------------
+
+``make gate-closing`` runs every one of the bench's twelve runs that a design description lists, in the simulator with four states (``tools/sim.mk``), with ``tests/gating/gate_monitor.sv`` bound into each ``gb_clock_gate``. The monitor counts the rising clock edges at which the gate is closed (enable and test enable low) and open, and ``scripts/check_gate_closing.py`` wants every run to end in the bench's pass, every gate reported in every run, and each gate closed at some edge and open at another. It checks that a gate closes, not when. In the working tree at commit ``9d0ca15``, each target in about 8 s:
+
+===============================  =====  =====================  ==========================================
+Design                           Gates  Result                 Least closed share over all runs
+===============================  =====  =====================  ==========================================
+1.0 (``make gate-closing``)      12     GATE CLOSING PASS      0.84, ``u_packer.u_full_gate``
+1.1, 2.0's RTL (``make           12     GATE CLOSING PASS      0.82, ``u_packer.u_full_gate``
+eco-gate-closing``)
+2.1 (``make lp-gate-closing``)   95     GATE CLOSING PASS      0.59, ``u_linebuf.u_stage1_gate``
+===============================  =====  =====================  ==========================================
+
+No edge had an unknown enable in any run. The full-resolution gate is the busiest of 1.0's: closed on 10% of the workload run's edges. ``make gate-closing-bad`` holds that gate open in a copy of 1.0's RTL (``tests/cases/gate_closing_bad/full_gate_on.patch``, mutant 99 of 1.0's control draw, which survives the locked bench): the bench still passes every run, and the check fails with ``GATE CLOSING FAIL: u_packer.u_full_gate never closes`` and no other line. All four targets run in CI.

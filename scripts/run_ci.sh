@@ -32,6 +32,7 @@ step function signoff run signoff/gavelo_bin.toml --only lock,design,bench,cover
 # RELEASE 1.1: THE PATCHED COPY
 step eco_function sh -c "make eco-src && signoff run signoff/gavelo_bin_eco1.toml --only lock,design,bench --out build/ci/signoff_eco_function"
 step eco_check_bad_input make eco-check-bad
+step eco_gates_close make eco-gate-closing
 
 # LAYOUT THROUGH GLOBAL PLACEMENT
 step placement make ci-place
@@ -52,6 +53,7 @@ step abstract_check_bad_input make compare-abstract-bad
 step lp_function sh -c "make lp-src && signoff run signoff/gavelo_bin_160mhz_lp.toml --only lock,design,bench --out build/ci/signoff_lp_function"
 step lp_reset_xcheck make lp-xcheck
 step lp_mutant_18_own_case make lp-parked-weight
+step lp_gates_close make lp-gate-closing
 step lp_placement make lp-ci-place
 step lp_equivalence make lp-eq
 step lp_early signoff run signoff/gavelo_bin_160mhz_lp.toml --early build/flow_160mhz_lp/def/3_3_place_gp.def --out build/ci/signoff_lp_early
@@ -64,6 +66,8 @@ step scan_shift make scan-sim SCAN_DEF=build/flow/def/3_3_place_gp.def
 step scan_shift_bad_input make scan-sim-bad SCAN_DEF=build/flow/def/3_3_place_gp.def
 step reset_xcheck make xcheck
 step reset_xcheck_bad_input make xcheck-bad
+step gates_close make gate-closing
+step gates_close_bad_input make gate-closing-bad
 step measurement_bad_inputs make measure-bad
 step views_check_bad_input make check-views-bad
 step models_check_bad_input make check-models-bad
