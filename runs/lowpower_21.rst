@@ -286,6 +286,27 @@ Every register clock pin of the design arrives between 1.119 and 2.437 ns late a
 
 The trial was not run through the sign-off, equivalence or the simulator, and no release reads its database (``build/flop_trial_160mhz_lp``). Only the data pins' slack and func mode were read; the test modes' hold on the new loads was not.
 
+Wire values refitted on L5 (R1)
+-------------------------------
+
+``scripts/fit_layer_rc.py`` was run again on L5's routed DEF (``69ead02f7893d519``) and the sign-off extraction of S2, in the working tree at commit ``79e80c5``, with the command of ``flow/layer_rc_signoff.tcl``'s second line and release 2.1's files in place of 2.0's. It fitted 28,498 data nets (2.0: 36,859) in 3 s. The slow corner's values against those of release 2.0 that the flow uses:
+
+=================  ===================  ===================  =======
+Value              2.0's fit (in use)   L5's own fit         Change
+=================  ===================  ===================  =======
+Metal2 C, fF/um    0.1469               0.1406               -4.3%
+Metal3 C, fF/um    0.2266               0.2045               -9.8%
+Metal4 C, fF/um    0.1698               0.1701               +0.2%
+Metal5 C, fF/um    0.1742               0.1671               -4.1%
+Metal2-5 R         0.441 to 0.452       0.441 to 0.450       -0.5% at most
+signal wire C      0.1835               0.1753               -4.5%
+signal wire R      2.2705 ohm/um        2.0193 ohm/um        -11.1%
+clock wire C       0.1348               0.1315               -2.5%
+clock wire R       3.5584 ohm/um        3.1836 ohm/um        -10.5%
+=================  ===================  ===================  =======
+
+L5's own fit gives its data nets' total capacitance within 0.3% and total resistance within 0.1%, and nets of 50 um or more from 0.77 to 1.45 times in capacitance and 0.997 to 1.004 in resistance (5th to 95th percentile). The values in use put Metal3, which carries 881 mm of L5's wire, 10% above its own extraction: 2.1's flow estimates its wires a little heavier than the sign-off reads them, until routing. Its final report, on the layout tool's own extraction of L5, read setup +0.332 ns and hold +0.064 ns in func against the sign-off's +0.336 and +0.061 ns. The refitted values were not put into the flow, since L5 is the signed-off layout; a new layout of 2.1 would take them.
+
 What was not checked
 --------------------
 

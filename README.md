@@ -151,13 +151,13 @@ Open:
 
 - Sign-off pass 9 (`runs/signoff_pass9.rst`) is not a whole pass. It rebuilt all four releases with their sums and signed off 1.0, 1.1 and 2.0, but it did not reach 2.0's own checks and hand-off, and release 2.1's runs on its build were started by hand beside it. Release 1.0's release run on its build passed, but none of 1.1 or 2.0 was made: one of 2.0 was killed when four sign-off runs at once filled the memory. Release 2.0's latest release run and own checks are those of pass 8 on the same netlist, DEF and GDS.
 - Release 2.1 was signed off, checked and handed off in the working tree, where every layout stage of L5 ran again from its content key, not in a clean checkout. Its release run there is the only one.
-- Release 2.1's mutant draw leaves survivor 18, a weight bit of the parked configuration stuck at 0, with a reading and no new test, since the testbench is locked (`runs/mutants.rst`).
-- Release 2.1's wire values are fitted to release 2.0's extraction, not refitted to its own; its flow and sign-off slacks agreed to 4 ps on L5 (`runs/lowpower_21.rst`).
+- Release 2.1's mutant draw leaves survivor 18, a weight bit of the parked configuration stuck at 0, in the sign-off's count, since the testbench and its cases are locked. The locked markers case gives that weight 7, whose bit 3 is 0. The project's own case `tests/cases/parked_weight` sets it to 9 and kills the mutant in the simulator (`make lp-parked-weight`, in CI; `runs/mutants.rst`), outside the sign-off.
+- Release 2.1's wire values are fitted to release 2.0's extraction. Refitted to L5's own (run R1, `runs/lowpower_21.rst`), Metal3's capacitance comes out 9.8% lower and the wire resistances within 0.5% by layer, so the flow's estimates before routing are a little heavier than the sign-off's extraction. The flow's final report on L5 was within 4 ps of the sign-off's setup and hold, and the refit was not put into the flow.
 - Release 2.0's worst hold is +0.003 ns (shift and capture, fast corner, `scan_in[6]` to the head of chain 6) and +0.005 ns in func. It is positive and repeats exactly, but leaves almost nothing in hand; the flow saw +0.035 ns on its own extraction (`runs/grade_160mhz.rst`).
 - The grade's south-input registers are clocked about 0.15 ns before the reference register at the slow corner and 0.12 ns after it at the fast corner. A tree that brings them to the mean at both corners, such as a centre-fed trunk, was not tried, and the grade's insertion delay is 0.08 ns longer than 1.0's at the slow corner.
-- The metal-only change script takes only inverters and XOR gates, so using the grade's register-clock spare flops, or release 2.1's tied pixel-clock ones, needs it extended (`doc/design_review.rst`, H1). Releases 1.0 and 1.1 have no register-clock flops.
+- Release 1.1's metal-only change script takes only inverters and XOR gates. Release 2.1's tied pixel-clock spare flops were brought into use only in trial E1 (`flow/eco_tied_flop.tcl`, `make lp-flop-trial`, `runs/lowpower_21.rst`): two copies of registers routed clean and arrived with their registers by the layout tool's own extraction, and the trial was not taken through the sign-off. The grade's register-clock spare flops have no change script (`doc/design_review.rst`, H1). Releases 1.0 and 1.1 have no register-clock flops.
 - Mutant 18's verdict moves with the machine's load: the check's proof of it runs under a fixed 12 s CPU limit that it needs 10 to 12 s of, so it is proved, set aside or left a survivor, and no setting of the configuration lengthens that limit. The first draw then gives 28 or 27 of 30, both above the bar (`runs/mutants.rst`). Survivors 3 and 11, and 98 and 99 in the control draw, have a reading against the RTL there, not a proof.
-- The gates of the beat registers, the lanes and the accumulator logic have no rule that can be seen at the macro pins, so nothing checks that they close (`doc/design_review.rst`, H4).
+- The gates of the beat registers, the lanes and the accumulator logic have no rule that can be seen at the macro pins. The own gate check (`make gate-closing`, `runs/simulation.rst`, in CI) shows that every gate of 1.0, 1.1 and 2.1 closes and opens in the bench's runs, and fails with the full-resolution gate held open (mutant 99 of 1.0's control draw). When a gate closes is checked only at the macro pins (`doc/design_review.rst`, H4).
 - The bench's gate-level runs take 87 to 89 s a start on the routed netlist, over the 40 s that the bench keeps at RTL (`runs/simulation.rst`).
 - The change of 1.1 touches Metal4 and Via3 as well as Metal1 to Metal3: three touched nets had Metal4 wire, and the router moved one untouched net onto Via3 (`runs/eco1.rst`).
 - The kit's DRC deck run alone reports 9,728 off-grid Metal1 pin shapes inside the kit's SRAM layouts, which the sign-off treats as black boxes.
@@ -178,6 +178,9 @@ Open:
 | `make grade-own-checks`, `make handoff-grade`, `make compare-abstract` | the grade's own checks, its hand-off views in `build/handoff_160mhz/`, and its abstract and taps against 1.0's |
 | `make lp-synth`, `make lp-place`, `make lp-layout` | release 2.1: the copy of 1.1's sources with `eco/release_2_1.patch` (`build/grade_160mhz_lp/`), its synthesis, and its flow with `LOW_POWER=1` in `build/flow_160mhz_lp/`, with `doc/layout_160mhz_lp.png` |
 | `make lp-own-checks`, `make lp-port-paths`, `make lp-insertion-check`, `make handoff-lp`, `make compare-abstract-lp` | release 2.1's own checks, the least setup and hold of its port paths in every mode and corner, its insertion delay against 2.0's, its hand-off views in `build/handoff_160mhz_lp/`, and its abstract and taps against 1.0's |
+| `make gate-closing`, `make eco-gate-closing`, `make lp-gate-closing` | every run of the bench with a monitor in each clock gate, for 1.0, 1.1 and 2.1: each gate must close and open (`runs/simulation.rst`) |
+| `make lp-parked-weight` | the locked bench's markers run on the own case `tests/cases/parked_weight`, on 2.1's RTL and with mutant 18's fault (`runs/mutants.rst`) |
+| `make lp-flop-trial` | trial E1: two tied spare flops of 2.1 brought into use by a metal-only change on its routed database, with their timing (`runs/lowpower_21.rst`); no release reads it |
 | `make path-classes` | setup endpoints below a threshold by path class, on any layout database and extraction |
 | `make handoff`, `make handoff-eco` | the hand-off views of 1.0 in `build/handoff/` and of 1.1 in `build/handoff_eco1/`, from each final database and sign-off run, with the models against flat timing and the host read, described in `doc/integration.rst` |
 | `make eco-paths` | setup and hold at the registers that the change rewired, from 1.1's sign-off extraction |
