@@ -44,7 +44,7 @@ The notes below come from reading the RTL against the specification. They are no
 - **3** (``u_acc4.partial[30]`` inverted). ``partial[1]`` never exceeds 8,190, so its bit 14 is always 0. In the odd 4x4 pixel that bit adds 16,384 to the sum, 4,096 after the shift, which the 12-bit result drops. The bit also reaches the accumulator as A_DIN bit 30 and returns on the second 2x2 row, where the same inverted flop restores the true sum. The check's proof cuts the macros out, so it sees the first frame differ and cannot follow the round trip.
 - **11** (``u_window.frame_first`` loaded at word 0 of every row). The window's frame settings load from the ingress unit's frame registers, which change only at a frame's first beat. The extra loads at word 0 of later rows store the same values, since a new frame cannot start before the current row ends.
 - **98** (``stage1_word`` loaded a cycle early, control draw). The word changes only after a ``word_valid`` cycle, and ``word_valid`` is never high two cycles in a row, so the loaded value is the same.
-- **99** (full-resolution gate forced on, control draw). It only adds loads of beat and transport registers while they are not valid, and they are read only when valid. The gate is inside the logic, so no rule at the macro pins sees it (review finding H4).
+- **99** (full-resolution gate forced on, control draw). It only adds loads of beat and transport registers while they are not valid, and they are read only when valid. The gate is inside the logic, so no rule at the macro pins sees it (review finding H4). The project's own gate check kills it: ``make gate-closing-bad`` holds the gate open in a copy of the RTL, the bench passes every run, and the check fails on that gate alone (``runs/simulation.rst``, "Clock gates close"). The sign-off's draw still counts it a survivor, since that check runs only the locked bench.
 
 Earlier attempts on the first draw, before the gating rules, were directed runs for each survivor, ``patience = 4`` and ``patience = 16``. They left 3, 9, 11, 14 and 15, since their proofs end on bounds that patience leaves as they are (eight frames, a 20 s CPU limit, or a counterexample with the macros cut out).
 
