@@ -1042,8 +1042,9 @@ lp-gate-closing:
 # A metal-only change on 2.1's routed database brings tied spare flops into use as copies of
 # the registers of eco/tied_flop_trial.txt (flow/eco_tied_flop.tcl), and reports the clock
 # arrival and slacks of each spare and its register at both corners on the layout tool's
-# extraction (flow/report_flop_use.tcl). The trial database is written to its own folder and
-# no release reads it.
+# extraction (flow/report_flop_use.tcl), and the sign-off's equivalence check alone compares its
+# DEF with the synthesized netlist. The GDS beside it is L5's, which that check does not read. The
+# trial database is written to its own folder and no release reads it.
 LP_RESULTS := $(abspath build/flow_$(LP_GRADE))/orfs/results/ihp-sg13g2/gavelo_bin/base
 FLOP_TRIAL := build/flop_trial_$(LP_GRADE)
 FLOP_TRIAL_PLAN := eco/tied_flop_trial.txt
@@ -1068,6 +1069,11 @@ lp-flop-trial: $(LP_RESULTS)/6_final.odb build/flow_$(LP_GRADE)/final/gavelo_bin
 	    $(PNR) flow/report_flop_use.tcl > $(FLOP_TRIAL)/flop_use_before_$$corner.log 2>&1 || (tail -20 $(FLOP_TRIAL)/flop_use_before_$$corner.log; exit 1); \
 	done
 	cat $(FLOP_TRIAL)/eco_edits.txt $(FLOP_TRIAL)/flop_use_before_*.txt $(FLOP_TRIAL)/flop_use_slow.txt $(FLOP_TRIAL)/flop_use_fast.txt
+	mkdir -p $(FLOP_TRIAL)/layout/final
+	DEF_DB=$(FLOP_TRIAL)/eco_3_checked.odb DEF_OUT=$(FLOP_TRIAL)/layout/final/gavelo_bin.def $(PNR) flow/write_db_def.tcl \
+	    > $(FLOP_TRIAL)/write_def.log 2>&1 || (tail -20 $(FLOP_TRIAL)/write_def.log; exit 1)
+	cp build/flow_$(LP_GRADE)/final/gavelo_bin.gds $(FLOP_TRIAL)/layout/final/gavelo_bin.gds
+	signoff run signoff/gavelo_bin_$(LP_GRADE).toml -D layout=$(FLOP_TRIAL)/layout --only equiv --out $(FLOP_TRIAL)/signoff_equiv
 
 # The trial must stop on a register that is not in the database, on an unknown plan line, on
 # a plan that uses no spare, and, with a fanout limit of 1, on a branch without a leaf net that

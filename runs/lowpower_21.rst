@@ -259,7 +259,7 @@ Each gate with its bank, by ``scripts/gate_banks.py --before`` P8 ``--after`` S2
 Tied spare flop in use (E1, trial)
 ----------------------------------
 
-``make lp-flop-trial`` on L5's routed database in the working tree: ``flow/eco_tied_flop.tcl`` takes the plan ``eco/tied_flop_trial.txt``, which brings the nearest free tied spare flop into use as a copy of two registers, one on the free tree (``u_ingress.px_ready``) and one behind a clock gate (``u_bin2.g_lane[2].u_lane.pixel[0]``, behind the lane's pixel gate). Each spare takes its register's data and reset nets, its scan enable stays tied low, and its output stays unloaded. Its clock pin leaves the tie cell for the nearest leaf net of the register's own branch of the tree with fewer than the Liberty fanout limit of 8 loads. No cell is added, moved or resized. The change took 13 s on four threads, routed its 10 nets on Metal2 and Metal3 with the other 30,422 nets held, and left no antenna violation, wiring fault or routing marker. Its edit record::
+``make lp-flop-trial`` on L5's routed database in the working tree at commit ``090a01a``, and again with the equivalence step added: ``flow/eco_tied_flop.tcl`` takes the plan ``eco/tied_flop_trial.txt``, which brings the nearest free tied spare flop into use as a copy of two registers, one on the free tree (``u_ingress.px_ready``) and one behind a clock gate (``u_bin2.g_lane[2].u_lane.pixel[0]``, behind the lane's pixel gate). Each spare takes its register's data and reset nets, its scan enable stays tied low, and its output stays unloaded. Its clock pin leaves the tie cell for the nearest leaf net of the register's own branch of the tree with fewer than the Liberty fanout limit of 8 loads. No cell is added, moved or resized. The change took 13 s on four threads, routed its 10 nets on Metal2 and Metal3 with the other 30,422 nets held, and left no antenna violation, wiring fault or routing marker. Its edit record::
 
     u_ingress.px_ready$_DFF_PN0_: spare spare_46_flop0 (group spare_46, 25.6 um away), clock from the tie to leaf net
         clknet_leaf_103_pix_clk of branch port:pix_clk (driver clkbuf_leaf_103_pix_clk, 21.2 um away, 5 loads before)
@@ -284,7 +284,7 @@ Fast     ``spare_47_flop0``      tied           0.886 / 0.980  +3.987         +0
 
 Every register clock pin of the design arrives between 1.119 and 2.437 ns late at the slow corner and between 0.479 and 1.046 ns at the fast one, and each spare arrives with its register. The sixth load on each leaf net made that leaf 5 ps later at the slow corner. The spare's pin and 25 um of wire on ``px_ready``'s data net took the design's worst setup from +0.364 to +0.339 ns at the slow corner, on the input skid paths that share the net's driver; a change that needs a far spare should buffer the data net from a spare buffer. ``make lp-flop-trial-bad`` stops, as it must, on a register that is not in the database, an unknown plan line, a plan that uses no spare, and a fanout limit of 1, under which no leaf net has a free load.
 
-The trial was not run through the sign-off, equivalence or the simulator, and no release reads its database (``build/flop_trial_160mhz_lp``). Only the data pins' slack and func mode were read; the test modes' hold on the new loads was not.
+The sign-off's equivalence check alone (``signoff run ... --only equiv``, in the same target, on a layout folder that holds the trial's DEF) passed: 139 of 139 outputs, 5,721 register next states, 5,708 clocks and resets and 2,744 macro inputs equal to the synthesized netlist, with ``scan_en`` at 0. The project's own equivalence target, run by hand on the trial's DEF, was inconclusive (exit 2), as it was on L5's unchanged routed DEF, so it decides nothing here. The rest of the sign-off and the simulator were not run on the trial, and no release reads its database (``build/flop_trial_160mhz_lp``). Only the data pins' slack and func mode were read; the test modes' hold on the new loads was not.
 
 Wire values refitted on L5 (R1)
 -------------------------------
