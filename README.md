@@ -158,6 +158,7 @@ Open:
 - Release 1.1's metal-only change script takes only inverters and XOR gates. Release 2.1's tied pixel-clock spare flops were brought into use only in trial E1 (`flow/eco_tied_flop.tcl`, `make lp-flop-trial`, `runs/lowpower_21.rst`): two copies of registers routed clean and arrived with their registers by the layout tool's own extraction, and the trial was not taken through the sign-off. The grade's register-clock spare flops have no change script (`doc/design_review.rst`, H1). Releases 1.0 and 1.1 have no register-clock flops.
 - Mutant 18's verdict moves with the machine's load: the check's proof of it runs under a fixed 12 s CPU limit that it needs 10 to 12 s of, so it is proved, set aside or left a survivor, and no setting of the configuration lengthens that limit. The first draw then gives 28 or 27 of 30, both above the bar (`runs/mutants.rst`). Survivors 3 and 11, and 98 and 99 in the control draw, have a reading against the RTL there, not a proof.
 - The gates of the beat registers, the lanes and the accumulator logic have no rule that can be seen at the macro pins. The own gate check (`make gate-closing`, `runs/simulation.rst`, in CI) shows that every gate of 1.0, 1.1 and 2.1 closes and opens in the bench's runs, and fails with the full-resolution gate held open (mutant 99 of 1.0's control draw). When a gate closes is checked only at the macro pins (`doc/design_review.rst`, H4).
+- The project's own equivalence target (`make eq`, `make lp-eq`) serves placed netlists only. On release 2.1's routed DEF it ended inconclusive (exit 2, 2,210 registers of the reference left unmatched), on L5 as on trial E1's change; the sign-off's equivalence check passes on both (`runs/lowpower_21.rst`, E1).
 - The bench's gate-level runs take 87 to 89 s a start on the routed netlist, over the 40 s that the bench keeps at RTL (`runs/simulation.rst`).
 - The change of 1.1 touches Metal4 and Via3 as well as Metal1 to Metal3: three touched nets had Metal4 wire, and the router moved one untouched net onto Via3 (`runs/eco1.rst`).
 - The kit's DRC deck run alone reports 9,728 off-grid Metal1 pin shapes inside the kit's SRAM layouts, which the sign-off treats as black boxes.
