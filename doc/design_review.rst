@@ -277,7 +277,7 @@ P4    medium    Flow RC corners set in the settings that  The fitted wire values
 P5    low       The spare-flop saving left out the 85     Both ways were built to the clock tree. The   runs/lowpower_21.rst (run C1); the
                 spare gates that would go on the live     tied clock pins won (doc/plan.rst), and the   spare cells' power, 1.23 mW in 2.0
                 tree.                                     spare clock map says, for each flop, how a    and 0.15 mW in 2.1's power tables
-                                                          metal-only change brings it into use.         and trial E1 (make lp-flop-trial): two
-                                                          Trial E1 brought two tied flops into use      tied flops in use, routed clean, on
+                                                          metal-only change brings it into use.         and trial T1 (make lp-flop-trial): two
+                                                          Trial T1 brought two tied flops into use      tied flops in use, routed clean, on
                                                           on L5 by such a change.                       their registers' leaf nets
 ====  ========  ========================================  ============================================  ====================================

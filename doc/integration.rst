@@ -62,7 +62,7 @@ Skew, slow and fast corners          0.38, 0.14 ns   0.21, 0.13 ns
 
 The insertion delay is 0.28 ns shorter at the slow corner and 0.12 ns shorter at the fast corner than release 2.0's, because release 2.1's tree spaces its buffers 300 um apart (``doc/plan.rst``). The chip must therefore clock its registers on the block's ``pix_clk`` ports that much earlier than for release 2.0, by the figures that the timing models carry. Every port path keeps at least 0.05 ns of setup and hold at sign-off in every mode and corner (``make lp-port-paths``), so a balance that errs by that much still meets timing.
 
-The views have the names of 1.0's and are written by ``make handoff-lp`` into ``build/handoff_160mhz_lp/``. The spare clock map has a column that says how each spare flop is brought into use: the 170 on ``pix_clk`` have their clock pins tied low, so a metal-only change moves the pin to the nearest leaf net of the tree before it connects D and Q, and the 30 on the register clock are clocked and need only D and Q. The leaf net must be on the branch of the registers that the new flop works with (below the same clock gate, or below none), with fewer than eight loads. Trial E1 on release 2.1's routed database (``runs/lowpower_21.rst``, ``flow/eco_tied_flop.tcl``) brought two tied flops into use that way, as copies of an ungated and a gated register: the change routed clean, each flop landed on its register's own leaf net and arrived with it, and the extra load on one data net cost the slow corner's worst setup 25 ps by the layout tool's extraction. The trial was not signed off and is not part of the release.
+The views have the names of 1.0's and are written by ``make handoff-lp`` into ``build/handoff_160mhz_lp/``. The spare clock map has a column that says how each spare flop is brought into use: the 170 on ``pix_clk`` have their clock pins tied low, so a metal-only change moves the pin to the nearest leaf net of the tree before it connects D and Q, and the 30 on the register clock are clocked and need only D and Q. The leaf net must be on the branch of the registers that the new flop works with (below the same clock gate, or below none), with fewer than eight loads. Trial T1 on release 2.1's routed database (``runs/lowpower_21.rst``, ``flow/eco_tied_flop.tcl``) brought two tied flops into use that way, as copies of an ungated and a gated register: the change routed clean, each flop landed on its register's own leaf net and arrived with it, and the extra load on one data net cost the slow corner's worst setup 25 ps by the layout tool's extraction. The trial was not signed off and is not part of the release.
 
 Views
 -----

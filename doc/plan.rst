@@ -395,7 +395,7 @@ The ``mbist_en`` synchronizer, the sequencer and its timer, the A_BIST_EN flops 
 Spare flops
 ~~~~~~~~~~~
 
-The 170 spare flops on ``pix_clk`` have their clock pins tied low, and the 30 on the register clock stay on it. We built both ways to the clock tree (``runs/lowpower_21.rst``, run C1). Behind the groups' own gates the tree took 2,354 buffers against 1,963, and the spare cells drew 0.72 mW against 0.07 mW with the timer's default activity, so the tied pins won. A metal-only change that uses a tied flop moves its clock pin to the nearest leaf net of the register's own branch of the tree that has a load to spare under the fanout limit of 8. The spare clock map says, for every flop, how it is brought into use. Trial E1 (``runs/lowpower_21.rst``, ``make lp-flop-trial``) did this for two flops on L5, one on the free tree and one behind a gate: both routed clean and arrived with their registers, by the layout tool's own extraction.
+The 170 spare flops on ``pix_clk`` have their clock pins tied low, and the 30 on the register clock stay on it. We built both ways to the clock tree (``runs/lowpower_21.rst``, run C1). Behind the groups' own gates the tree took 2,354 buffers against 1,963, and the spare cells drew 0.72 mW against 0.07 mW with the timer's default activity, so the tied pins won. A metal-only change that uses a tied flop moves its clock pin to the nearest leaf net of the register's own branch of the tree that has a load to spare under the fanout limit of 8. The spare clock map says, for every flop, how it is brought into use. Trial T1 (``runs/lowpower_21.rst``, ``make lp-flop-trial``) did this for two flops on L5, one on the free tree and one behind a gate: both routed clean and arrived with their registers, by the layout tool's own extraction.
 
 Clock tree
 ~~~~~~~~~~

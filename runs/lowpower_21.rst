@@ -256,7 +256,7 @@ Each gate with its bank, by ``scripts/gate_banks.py --before`` P8 ``--after`` S2
     u_packer.g_stg[1].u_collar.u_collar_gate         BIST collar g_stg[1]                24   0.168    0.0024   0.003  0.0024
     flops behind the new gates: 23.36 mW in release 2.0, 7.09 mW in release 2.1; the gates themselves 0.28 mW
 
-Tied spare flop in use (E1, trial)
+Tied spare flop in use (T1, trial)
 ----------------------------------
 
 ``make lp-flop-trial`` on L5's routed database in the working tree at commit ``090a01a``, and again with the equivalence step added: ``flow/eco_tied_flop.tcl`` takes the plan ``eco/tied_flop_trial.txt``, which brings the nearest free tied spare flop into use as a copy of two registers, one on the free tree (``u_ingress.px_ready``) and one behind a clock gate (``u_bin2.g_lane[2].u_lane.pixel[0]``, behind the lane's pixel gate). Each spare takes its register's data and reset nets, its scan enable stays tied low, and its output stays unloaded. Its clock pin leaves the tie cell for the nearest leaf net of the register's own branch of the tree with fewer than the Liberty fanout limit of 8 loads. No cell is added, moved or resized. The change took 13 s on four threads, routed its 10 nets on Metal2 and Metal3 with the other 30,422 nets held, and left no antenna violation, wiring fault or routing marker. Its edit record::
@@ -311,5 +311,5 @@ What was not checked
 --------------------
 
 - Sign-off pass 9, a ``make signoff`` of all four levels from a clean checkout of ``3ac821f``, rebuilt L5 with the same netlist, DEF and GDS, but did not reach release 2.1 within the session (``runs/signoff_pass9.rst``). Release 2.1's whole run and release run on that build were started by hand beside the pass and passed, with the same ``runs/signoff.csv`` rows. Its own checks and hand-off ran only in the working tree, where every layout stage of L5 ran again from its content key.
-- A tied spare flop was brought into use only in trial E1, outside the sign-off: two flops routed clean and arrived with their registers by the layout tool's own extraction, in func mode. Release 1.1's change script (``flow/eco.tcl``) still takes only inverters and XOR gates; the trial's script (``flow/eco_tied_flop.tcl``) only copies a register.
+- A tied spare flop was brought into use only in trial T1, outside the sign-off: two flops routed clean and arrived with their registers by the layout tool's own extraction, in func mode. Release 1.1's change script (``flow/eco.tcl``) still takes only inverters and XOR gates; the trial's script (``flow/eco_tied_flop.tcl``) only copies a register.
 - Survivor 18 of the mutant draw, a weight bit of the parked configuration stuck at 0, stays a survivor of the sign-off's draw, since the testbench and its cases are locked. The project's own case ``tests/cases/parked_weight`` kills it in the simulator (``make lp-parked-weight``, ``runs/mutants.rst``), outside the sign-off.

@@ -155,10 +155,10 @@ Open:
 - Release 2.1's wire values are fitted to release 2.0's extraction. Refitted to L5's own (run R1, `runs/lowpower_21.rst`), Metal3's capacitance comes out 9.8% lower and the wire resistances within 0.5% by layer, so the flow's estimates before routing are a little heavier than the sign-off's extraction. The flow's final report on L5 was within 4 ps of the sign-off's setup and hold, and the refit was not put into the flow.
 - Release 2.0's worst hold is +0.003 ns (shift and capture, fast corner, `scan_in[6]` to the head of chain 6) and +0.005 ns in func. It is positive and repeats exactly, but leaves almost nothing in hand; the flow saw +0.035 ns on its own extraction (`runs/grade_160mhz.rst`).
 - The grade's south-input registers are clocked about 0.15 ns before the reference register at the slow corner and 0.12 ns after it at the fast corner. A tree that brings them to the mean at both corners, such as a centre-fed trunk, was not tried, and the grade's insertion delay is 0.08 ns longer than 1.0's at the slow corner.
-- Release 1.1's metal-only change script takes only inverters and XOR gates. Release 2.1's tied pixel-clock spare flops were brought into use only in trial E1 (`flow/eco_tied_flop.tcl`, `make lp-flop-trial`, `runs/lowpower_21.rst`): two copies of registers routed clean and arrived with their registers by the layout tool's own extraction, and the trial was not taken through the sign-off. The grade's register-clock spare flops have no change script (`doc/design_review.rst`, H1). Releases 1.0 and 1.1 have no register-clock flops.
+- Release 1.1's metal-only change script takes only inverters and XOR gates. Release 2.1's tied pixel-clock spare flops were brought into use only in trial T1 (`flow/eco_tied_flop.tcl`, `make lp-flop-trial`, `runs/lowpower_21.rst`): two copies of registers routed clean and arrived with their registers by the layout tool's own extraction, and the trial was not taken through the sign-off. The grade's register-clock spare flops have no change script (`doc/design_review.rst`, H1). Releases 1.0 and 1.1 have no register-clock flops.
 - Mutant 18's verdict moves with the machine's load: the check's proof of it runs under a fixed 12 s CPU limit that it needs 10 to 12 s of, so it is proved, set aside or left a survivor, and no setting of the configuration lengthens that limit. The first draw then gives 28 or 27 of 30, both above the bar (`runs/mutants.rst`). Survivors 3 and 11, and 98 and 99 in the control draw, have a reading against the RTL there, not a proof.
 - The gates of the beat registers, the lanes and the accumulator logic have no rule that can be seen at the macro pins. The own gate check (`make gate-closing`, `runs/simulation.rst`, in CI) shows that every gate of 1.0, 1.1 and 2.1 closes and opens in the bench's runs, and fails with the full-resolution gate held open (mutant 99 of 1.0's control draw). When a gate closes is checked only at the macro pins (`doc/design_review.rst`, H4).
-- The project's own equivalence target (`make eq`, `make lp-eq`) serves placed netlists only. On release 2.1's routed DEF it ended inconclusive (exit 2, 2,210 registers of the reference left unmatched), on L5 as on trial E1's change; the sign-off's equivalence check passes on both (`runs/lowpower_21.rst`, E1).
+- The project's own equivalence target (`make eq`, `make lp-eq`) serves placed netlists only. On release 2.1's routed DEF it ended inconclusive (exit 2, 2,210 registers of the reference left unmatched), on L5 as on trial T1's change; the sign-off's equivalence check passes on both (`runs/lowpower_21.rst`, T1).
 - The bench's gate-level runs take 87 to 89 s a start on the routed netlist, over the 40 s that the bench keeps at RTL (`runs/simulation.rst`).
 - The change of 1.1 touches Metal4 and Via3 as well as Metal1 to Metal3: three touched nets had Metal4 wire, and the router moved one untouched net onto Via3 (`runs/eco1.rst`).
 - The kit's DRC deck run alone reports 9,728 off-grid Metal1 pin shapes inside the kit's SRAM layouts, which the sign-off treats as black boxes.
@@ -181,7 +181,7 @@ Open:
 | `make lp-own-checks`, `make lp-port-paths`, `make lp-insertion-check`, `make handoff-lp`, `make compare-abstract-lp` | release 2.1's own checks, the least setup and hold of its port paths in every mode and corner, its insertion delay against 2.0's, its hand-off views in `build/handoff_160mhz_lp/`, and its abstract and taps against 1.0's |
 | `make gate-closing`, `make eco-gate-closing`, `make lp-gate-closing` | every run of the bench with a monitor in each clock gate, for 1.0, 1.1 and 2.1: each gate must close and open (`runs/simulation.rst`) |
 | `make lp-parked-weight` | the locked bench's markers run on the own case `tests/cases/parked_weight`, on 2.1's RTL and with mutant 18's fault (`runs/mutants.rst`) |
-| `make lp-flop-trial` | trial E1: two tied spare flops of 2.1 brought into use by a metal-only change on its routed database, with their timing (`runs/lowpower_21.rst`); no release reads it |
+| `make lp-flop-trial` | trial T1: two tied spare flops of 2.1 brought into use by a metal-only change on its routed database, with their timing (`runs/lowpower_21.rst`); no release reads it |
 | `make path-classes` | setup endpoints below a threshold by path class, on any layout database and extraction |
 | `make handoff`, `make handoff-eco` | the hand-off views of 1.0 in `build/handoff/` and of 1.1 in `build/handoff_eco1/`, from each final database and sign-off run, with the models against flat timing and the host read, described in `doc/integration.rst` |
 | `make eco-paths` | setup and hold at the registers that the change rewired, from 1.1's sign-off extraction |
