@@ -315,3 +315,8 @@ fast     +8.50 ps, setup, ``apb_pwdata[31]``     ``m_axis_tvalid`` out: setup +2
 =======  ======================================  ======================================
 
 The worst model arcs end at the snapshot gate's enable, now a gating check behind the APB write decode, and the model is the pessimistic side. The host read met all twenty taps. The abstract equals 1.0's in size, pins, layers and rectangles (``make compare-abstract-lp``: 263 pins, 20 tap shapes).
+
+Run H10, all four releases in pass 10
+-------------------------------------
+
+Sign-off pass 10 (``runs/signoff_pass10.rst``), from a clean checkout of ``7a261b1``, wrote the views of all four releases with ``make handoff``, ``make handoff-eco``, ``make handoff-grade`` and ``make handoff-lp``. Each manifest equals the README's table file for file: 16 files of 1.0 and 16 of 1.1 as in H4 and H5, 17 of 2.0 as in H8 and 17 of 2.1 as in H9. In each of the four, the views check, the models against flat timing and the host read passed (VIEWS PASS, MODELS PASS and HOST READ PASS in the pass's log), and the abstracts of 2.0 and 2.1 equal 1.0's (263 pins, 20 taps). Since every file is the same, the model differences and host-read slacks are those of H4, H5, H8 and H9.
