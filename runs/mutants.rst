@@ -67,9 +67,12 @@ F1, release 1.0, run beside F2              set aside, 31 instead
 F2, release 1.1                             proved equivalent, 31 instead
 P7, release 1.0 and its release run         set aside, 31 instead
 P7, release 1.1 and its release run         proved equivalent, 31 instead
+P10, 1.0, beside a release run              proved equivalent, 31 instead
+P10, 1.1 and 2.0, beside release runs       survivor
+P10, 2.1 (its 17), beside a release run     survivor
 ==========================================  ==============================================
 
-The strict proof's exact command, run on a copy of its input outside the sign-off, proved the mutant in 10.34 s of CPU on an idle core and was killed at 11.93 s with one busy loop beside it. ``patience`` does not reach this limit (the ``.cmd`` files show ``--cpu=12`` at any patience), and no key of the configuration does. The figure of the first draw therefore moves between 27 and 28 of 30 with the machine's load, and both meet the bar.
+The strict proof's exact command, run on a copy of its input outside the sign-off, proved the mutant in 10.34 s of CPU on an idle core and was killed at 11.93 s with one busy loop beside it. ``patience`` does not reach this limit (the ``.cmd`` files show ``--cpu=12`` at any patience), and no key of the configuration does. The figure of the first draw therefore moves between 27 and 28 of 30 with the machine's load, and both meet the bar. In sign-off pass 10 (``runs/signoff_pass10.rst``) the draws gave 28, 27, 27 and 28 of 30 for releases 1.0, 1.1, 2.0 and 2.1. Release 2.1's draw numbers the same fault 17, and its survivor 18 is the parked weight bit below.
 
 Release 2.1
 -----------

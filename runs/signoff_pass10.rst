@@ -31,7 +31,7 @@ Release  Whole run in the pass (``--record``)            ``--release`` run on th
          included                                        23 min
 2.0      SIGNOFF PASS, 29, lock included                 SIGNOFF PASS, 30 (lock, record), 24 min       passed; 17 manifest files with the sums;
                                                                                                        abstract equals 1.0's (263 pins, 20 taps)
-2.1      SIGNOFF PASS, 29, lock included                 see below                                     passed; 17 manifest files with the sums;
+2.1      SIGNOFF PASS, 29, lock included                 SIGNOFF PASS, 30 (lock, record), 21 min       passed; 17 manifest files with the sums;
                                                                                                        abstract equals 1.0's (263 pins, 20 taps)
 =======  ==============================================  ============================================  ==========================================
 
@@ -60,7 +60,7 @@ Release  First draw        Control      Survivors
                                         redrawn)
 =======  ================  ===========  ======================================================
 
-Every figure meets the bar. Release 2.1's draw gave 29 of 30 in S2 and 28 in this pass. The new survivor 17 is the fault that the 1.x draws number 18, ``u_ingress.beat_valid`` stuck at 1 in ``beat_valid & beat_pad``, which changes no output and whose proof runs under a fixed CPU limit that a loaded machine exhausts (``runs/mutants.rst``). This pass ran beside a release run throughout. Survivor 18 of 2.1 is killed by the project's own case ``tests/cases/parked_weight`` (``make lp-parked-weight``), and survivor 99 of the control draws by the own gate check (``make gate-closing-bad``); the sign-off counts both, since it runs the locked bench alone.
+Every figure meets the bar. The ``--release`` runs drew the same mutants: 28, 27 and 27 of 30 for 1.0, 1.1 and 2.0, and 29 of 30 for 2.1, whose run started once the pass had ended and proved survivor 17 equivalent. Release 2.1's draw gave 29 of 30 in S2, 28 in the pass and 29 in its release run. The new survivor 17 is the fault that the 1.x draws number 18, ``u_ingress.beat_valid`` stuck at 1 in ``beat_valid & beat_pad``, which changes no output and whose proof runs under a fixed CPU limit that a loaded machine exhausts (``runs/mutants.rst``). This pass ran beside a release run throughout. Survivor 18 of 2.1 is killed by the project's own case ``tests/cases/parked_weight`` (``make lp-parked-weight``), and survivor 99 of the control draws by the own gate check (``make gate-closing-bad``); the sign-off counts both, since it runs the locked bench alone.
 
 Sums
 ----

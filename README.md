@@ -6,17 +6,17 @@ Gavelo-BIN is the pixel binning and multi-resolution output engine of a stacked 
 
 The picture is the routed layout of run L13 (`runs/layout.rst`), release 1.0, with the signal wiring left out: the line-buffer (LB0 to LB7), accumulator (ACC0, ACC1) and staging (STG0, STG1) SRAM macros in blue, the logic cells as a light fill, the TopMetal1 (orange) and TopMetal2 (magenta) ring and straps with the supply taps in yellow on the north and south edges, and the signal pins in cyan with their spans named outside each edge. The 160 MHz grade's layout L3 is drawn the same way in `doc/layout_160mhz.png`, and release 2.1's layout L5 in `doc/layout_160mhz_lp.png`.
 
-**Release 2.1, the low-power grade: SIGNOFF PASS at 35.75 mW, from the working tree.** Release 2.1 is layout L5 of `runs/lowpower_21.rst`: release 2.0 with 83 clock gates on the idle register banks of 1.1's RTL (`eco/release_2_1.patch`), on 2.0's die, pins, taps and port budgets. Its whole sign-off with `--record` on L5 in the working tree at commit `3ac821f` gave SIGNOFF PASS with 29 checks passed, the lock among them, and 35.75 mW on the sustained workload against the goal of 48.0 mW and 2.0's 60.56 mW. The `--release` run on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them. Its own checks, port paths, insertion delay, hand-off and abstract comparison passed on that build from commit `21ecd69`. Sign-off pass 9, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of `3ac821f`, rebuilt all four releases with the sums of the README and gave SIGNOFF PASS for 1.0, 1.1 and 2.0. It did not reach 2.0's own checks or release 2.1 within the session. Release 2.1's whole run and `--release` run, started by hand on the pass's build, gave SIGNOFF PASS with 29 and 30 checks passed (`runs/signoff_pass9.rst`).
+**Release 2.1, the low-power grade: signed off at 35.75 mW.** Release 2.1 is layout L5 of `runs/lowpower_21.rst`: release 2.0 with 83 clock gates on the idle register banks of 1.1's RTL (`eco/release_2_1.patch`), on 2.0's die, pins, taps and port budgets. Sign-off pass 10, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `7a261b1` (`runs/signoff_pass10.rst`), built all four releases and gave SIGNOFF PASS for 2.1 with 29 checks passed, the lock among them: 35.75 mW on the sustained workload against the goal of 48.0 mW and 2.0's 60.56 mW, setup +0.336 ns and hold +0.061 ns. Its own checks, port paths (setup +0.338 ns, hold +0.060 ns), insertion delay (2.296 ns, 0.281 ns shorter than 2.0's), hand-off and abstract comparison passed in the pass, and its `--release` run on the pass's build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them.
 
-**Release 2.0, the 160 MHz grade: SIGNOFF PASS, with one own check mended after the clean run.** Release 2.0 is layout L3 of `runs/grade_160mhz.rst`: release 1.1's function with `pix_clk` at 6.25 ns (160 MHz) on release 1.0's die, pins and supply taps, without an RTL change. Sign-off pass 8, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `0fb2903`, gave SIGNOFF PASS for it with 29 checks passed, the lock among them (`runs/signoff_pass8.rst`). The pass then stopped with an error in the grade's own scan check, whose chain trace did not follow the test-mode input of a scan-out gate through an inverter pair that repair had put there. Commit `1985206` mends the trace, and the grade's own checks, hand-off and abstract comparison then passed on the same build from commit `128661b`. No second clean `make signoff` of the mended commit was run. The `--release` run of 2.0 on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them.
+**Release 2.0, the 160 MHz grade: signed off.** Release 2.0 is layout L3 of `runs/grade_160mhz.rst`: release 1.1's function with `pix_clk` at 6.25 ns (160 MHz) on release 1.0's die, pins and supply taps, without an RTL change. Pass 10 rebuilt it with the netlist, routed DEF, GDS and hand-off sums of pass 8 and gave SIGNOFF PASS with 29 checks passed, the lock among them (60.56 mW, setup +0.235 ns, hold +0.003 ns). Its own checks, hand-off and abstract comparison with 1.0 passed in the pass, and its `--release` run on the pass's build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them.
 
-**Release 1.1: signed off.** Pass 9 rebuilt it with the same sums and gave SIGNOFF PASS with 30 checks passed, the lock and the frozen layout of 1.0 among them. Release 1.1 is the metal-only change E1 on the routed database of release 1.0 (`runs/eco1.rst`): CTRL resets to `0x00000001`, so the block sends the full-resolution plane alone until firmware commits another CTRL, and ID reads `0x47420002`. Nothing else changes at the ports or in the registers. Eight spare cells and 39 nets changed, on Metal1 to Metal4, with no cell added, removed or moved. `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `0fb2903` (sign-off pass 8, `runs/signoff_pass8.rst`) built all three releases and gave SIGNOFF PASS for 1.1 with 29 checks passed, among them the frozen layout of 1.0, and the lock not judged there. The `--release` run of 1.1 on the same build gave SIGNOFF PASS with 31 checks passed, the lock and the record among them.
+**Release 1.1: signed off.** Release 1.1 is the metal-only change E1 on the routed database of release 1.0 (`runs/eco1.rst`): CTRL resets to `0x00000001`, so the block sends the full-resolution plane alone until firmware commits another CTRL, and ID reads `0x47420002`. Nothing else changes at the ports or in the registers. Eight spare cells and 39 nets changed, on Metal1 to Metal4, with no cell added, removed or moved. Pass 10 rebuilt it with the same sums and gave SIGNOFF PASS with 30 checks passed, the lock and the frozen layout of 1.0 among them. Its own checks and hand-off passed in the pass, and its `--release` run on the pass's build gave SIGNOFF PASS with 31 checks passed, the lock, the frozen layout and the record among them.
 
-**Release 1.0: signed off.** Release 1.0 is layout L13. Pass 9 (commit `3ac821f`) rebuilt it with the same sums and gave SIGNOFF PASS with 29 checks passed, the lock among them, its `--release` run on that build SIGNOFF PASS with 30, and every file of its hand-off manifest came out with the sums below. Pass 8 rebuilt it with the netlist, routed DEF and GDS of passes 6 and 7 and gave SIGNOFF PASS with 28 checks passed, and the `--release` run on the same build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them. The project's own checks pass for all three releases in pass 8, and the runs' figures are recorded in `runs/signoff.csv`.
+**Release 1.0: signed off.** Release 1.0 is layout L13. Pass 10 rebuilt it with the netlist, routed DEF, GDS and hand-off sums of passes 6 to 9 and gave SIGNOFF PASS with 29 checks passed, the lock among them (52.37 mW, setup +0.739 ns, hold +0.085 ns). Its own checks and hand-off passed in the pass, and its `--release` run on the pass's build gave SIGNOFF PASS with 30 checks passed, the lock and the record among them. The figures of this README come from pass 10 of commit `7a261b1` unless a table or row names another run; the later commits add own checks, trials and records, and change no input of a release's layout or sign-off (`runs/signoff_pass10.rst`).
 
 ## Targets and results
 
-Release 1.0. Figures from sign-off pass 5 on layout L13, made from the frozen RTL of `aaa9bd6` with the testbench, constraints, flow and sign-off configuration of commit `e5b5c61`, unless the row names another source. Passes 6, 7 and 8 (commits `e759d81`, `6386162` and `0fb2903`) rebuilt L13 with the same netlist and routed DEF and repeated every figure of this table (`runs/signoff_pass6.rst`, `runs/signoff_pass7.rst`, `runs/signoff_pass8.rst`). The mutant row and the clock gating row come from pass 7, and pass 8 repeated them.
+Release 1.0. Figures from sign-off pass 5 on layout L13, made from the frozen RTL of `aaa9bd6` with the testbench, constraints, flow and sign-off configuration of commit `e5b5c61`, unless the row names another source. Passes 6, 7 and 8 (commits `e759d81`, `6386162` and `0fb2903`) rebuilt L13 with the same netlist and routed DEF and repeated every figure of this table (`runs/signoff_pass6.rst`, `runs/signoff_pass7.rst`, `runs/signoff_pass8.rst`), as did passes 9 and 10 (commits `3ac821f` and `7a261b1`). The mutant row and the clock gating row come from pass 7, and pass 8 repeated them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -60,11 +60,11 @@ Release 1.1 is the metal-only change E1 on the routed database of 1.0 (`runs/eco
 | Own checks | pass | scan shift, reset X checks, outline, decap 91.91%, spares 3.81%, TopMetal2, supply points, macro clock lead 1.178 to 1.249 ns | `make signoff` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20; survivors 3, 11 and 98, 99 | sign-off mutants (pass 7) |
 
-Verdict (pass 8): SIGNOFF PASS, 29 checks passed, with the lock not judged in that run. The `--release` run on the same build: SIGNOFF PASS with 31 checks passed, the lock and the record among them.
+Verdict (pass 10): SIGNOFF PASS, 30 checks passed, the lock and the frozen layout of 1.0 among them. The `--release` run on the pass's build: SIGNOFF PASS with 31 checks passed, the lock, the frozen layout and the record among them.
 
 ## Release 2.0: 160 MHz grade
 
-Release 2.0 is a new base-layer build of release 1.1's function with `pix_clk` at 6.25 ns, on release 1.0's floorplan, pins and supply taps, so that it takes 1.0's place in the chip (`doc/plan.rst`, "Speed grade: 160 MHz"; `runs/grade_160mhz.rst`). `SPEED_GRADE=160` selects its period and port budgets in the constraints, and its flow repairs setup to 0.2 ns and hold to 0.05 ns, with no padding of ends that already meet hold. No RTL change was needed. Figures from sign-off pass 8 on layout L3, commit `0fb2903`, unless the row names another source.
+Release 2.0 is a new base-layer build of release 1.1's function with `pix_clk` at 6.25 ns, on release 1.0's floorplan, pins and supply taps, so that it takes 1.0's place in the chip (`doc/plan.rst`, "Speed grade: 160 MHz"; `runs/grade_160mhz.rst`). `SPEED_GRADE=160` selects its period and port budgets in the constraints, and its flow repairs setup to 0.2 ns and hold to 0.05 ns, with no padding of ends that already meet hold. No RTL change was needed. Figures from sign-off pass 8 on layout L3, commit `0fb2903`, unless the row names another source; pass 10 (commit `7a261b1`) rebuilt L3 with the same sums and repeated them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -90,11 +90,11 @@ Release 2.0 is a new base-layer build of release 1.1's function with `pix_clk` a
 | No control output unknown after reset | four-state simulation | passes on RTL, synthesized and layout netlists | `make xcheck`, `make xcheck-layout` |
 | Hand-off views | GDS, abstract, netlist, Liberty at both corners for func and shift, SPEF, SDC by mode, spare map, IR report | written and checked, with a spare clock map; models within 13.8 ps of flat timing; host read passes | `make handoff-grade` |
 
-Verdict (pass 8): SIGNOFF PASS, 29 checks passed, the lock among them. The `--release` run on the same build: SIGNOFF PASS, 30 checks passed. The grade's own checks failed in the pass on the scan chain trace alone, and passed on the same build with the mended trace (commit `128661b`).
+Verdict (pass 10): SIGNOFF PASS, 29 checks passed, the lock among them; its own checks, hand-off and abstract comparison passed in the pass. The `--release` run on the pass's build: SIGNOFF PASS, 30 checks passed, the lock and the record among them.
 
 ## Release 2.1: low-power build of the 160 MHz grade
 
-Release 2.1 is release 2.0 with its idle register banks behind 83 clock gates (`eco/release_2_1.patch` after 1.1's patch, `doc/plan.rst`, "Low-power grade: release 2.1"; `runs/lowpower_21.rst`). It keeps 2.0's die, pins, taps, macros, clocks and port budgets, and nothing changes at the ports or in the registers. Its flow (`LOW_POWER=1`) times each corner with wire values fitted to the sign-off's extraction, ties the pixel-clock spare flops' clock pins low and spaces the tree's buffers 300 um apart. Figures come from layout L5 and its whole sign-off with `--record` in the working tree at commit `3ac821f`, whose layout and sign-off inputs later commits leave as they are. Its own checks, hand-off and release run ran on the same build from commit `21ecd69`.
+Release 2.1 is release 2.0 with its idle register banks behind 83 clock gates (`eco/release_2_1.patch` after 1.1's patch, `doc/plan.rst`, "Low-power grade: release 2.1"; `runs/lowpower_21.rst`). It keeps 2.0's die, pins, taps, macros, clocks and port budgets, and nothing changes at the ports or in the registers. Its flow (`LOW_POWER=1`) times each corner with wire values fitted to the sign-off's extraction, ties the pixel-clock spare flops' clock pins low and spaces the tree's buffers 300 um apart. Figures come from layout L5: its whole sign-off S2 with `--record` in the working tree at commit `3ac821f`, and sign-off pass 10 from a clean checkout of commit `7a261b1`, which rebuilt L5 with the same netlist, DEF and GDS and repeated every figure but the mutant draw's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -107,18 +107,18 @@ Release 2.1 is release 2.0 with its idle register banks behind 83 clock gates (`
 | Cells at synthesis | 62,000 ceiling | 21,126 | sign-off size |
 | Die, abstract and taps | release 2.0's and 1.0's | 2,201.28 x 1,375.92 um; 263 pins and 20 tap shapes equal to 1.0's | sign-off goals, `make compare-abstract-lp` |
 | RTL coverage | 90% lines and branches | 99.6% lines, 99.5% branches | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 97% (29 of 30), 100% in control; survivor 18 | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 in S2 (survivor 18), 28 of 30 in pass 10 (survivors 17 and 18); 20 of 20 in control | sign-off mutants; survivor 18 killed by the own case (`make lp-parked-weight`) |
 | Static IR drop per rail | 2% at 1.25 times the workload power | 0.205% on VDD, 0.151% on VSS | sign-off ir, `make measure-ir-drop` |
 | Antenna, DRC and LVS after fill | clean, no waivers | clean | sign-off antenna, drc, lvs |
 | Spare cells | 2% of cell area, every cell within 150 um | 4.90%; 170 pixel-clock flops tied off, 30 on the register clock | `make measure-spares` |
 | Macro clock lead | 0.71 to 1.56 ns | 1.008 to 1.147 ns at the slow corner | `make measure-clock` |
 
-Verdict (S2): SIGNOFF PASS, 29 checks passed, the lock among them. The `--release` run on the same build: SIGNOFF PASS, 30 checks passed, the lock and the record among them.
+Verdict (pass 10): SIGNOFF PASS, 29 checks passed, the lock among them; its own checks, port paths, insertion delay, hand-off and abstract comparison passed in the pass. The `--release` run on the pass's build: SIGNOFF PASS, 30 checks passed, the lock and the record among them, with 29 of 30 mutants caught. S2 and its `--release` run in the working tree gave the same verdicts.
 
 
 ## Hand-off views
 
-`make handoff` writes the views of 1.0 into `build/handoff/`, `make handoff-eco` those of 1.1 into `build/handoff_eco1/` and `make handoff-grade` those of 2.0 into `build/handoff_160mhz/`, each with `gavelo_bin_manifest.txt` giving every file's sha256 and source. The sums of 1.0 and 1.1 are those of pass 6 (runs H4 and H5, `runs/handoff.rst`). A second clean clone of the same commit, pass 7 from commit `6386162` and pass 8 from commit `0fb2903` gave the same sums, every file of both manifests in pass 8. The sums of 2.0 are those of pass 8, and its in-tree layout L3 gave the same routed DEF. The fill writes the GDS with zero time stamps, and the SPEF sums and sizes leave out the `*DATE` line, so they repeat from build to build. The GDS of release 1.0 in pass 5, `f34ff187be78b5b7`, carried the time of writing and differs from pass 6's in those records alone. `doc/integration.rst` tells the chip team how to use the views.
+`make handoff` writes the views of 1.0 into `build/handoff/`, `make handoff-eco` those of 1.1 into `build/handoff_eco1/` and `make handoff-grade` those of 2.0 into `build/handoff_160mhz/`, each with `gavelo_bin_manifest.txt` giving every file's sha256 and source. The sums of 1.0 and 1.1 are those of pass 6 (runs H4 and H5, `runs/handoff.rst`). A second clean clone of the same commit, pass 7 from commit `6386162` and pass 8 from commit `0fb2903` gave the same sums, every file of both manifests in pass 8. The sums of 2.0 are those of pass 8, and its in-tree layout L3 gave the same routed DEF. The sums of 2.1 are those of H9 on L5 in the working tree. Pass 10 (run H10) wrote the views of all four releases from one clean checkout of `7a261b1`, and every file of the four manifests came out with the sum below. The fill writes the GDS with zero time stamps, and the SPEF sums and sizes leave out the `*DATE` line, so they repeat from build to build. The GDS of release 1.0 in pass 5, `f34ff187be78b5b7`, carried the time of writing and differs from pass 6's in those records alone. `doc/integration.rst` tells the chip team how to use the views.
 
 | File | 1.0, sha256 (first 16) | 1.1, sha256 (first 16) | 2.0, sha256 (first 16) | 2.1, sha256 (first 16) |
 |---|---|---|---|---|
@@ -145,12 +145,12 @@ Verdict (S2): SIGNOFF PASS, 29 checks passed, the lock among them. The `--releas
 
 RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a die of 2,201.28 x 1,375.92 um and a core of 2,140.80 x 1,315.44 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, release 2.1 with its clock gates, fitted wire values, tied spare clocks, port-path and insertion-delay checks and its own configuration, and CI (31 steps, 10 min 23 s on a clean clone of `12c0a3e`, beside other runs). `make signoff` rebuilds all four releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 8 (commit `0fb2903`) all three gave SIGNOFF PASS and their `--release` runs passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0. Releases 1.0 and 1.1 kept the netlist, routed DEF, GDS and every hand-off sum of passes 6 and 7.
+Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, release 2.1 with its clock gates, fitted wire values, tied spare clocks, port-path and insertion-delay checks and its own configuration, the own checks that every clock gate closes and opens (1.0, 1.1, 2.1) and that the own case kills 2.1's mutant 18, and CI (CI_STEPS steps, CI_TIME on a clean clone of CI_COMMIT). `make signoff` rebuilds all four releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 10 (commit `7a261b1`, 3 h 15 min) all four gave SIGNOFF PASS, every own check and hand-off passed, every netlist, routed DEF, GDS and hand-off file kept its sum, and the four `--release` runs on its build passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0.
 
 Open:
 
-- Sign-off pass 9 (`runs/signoff_pass9.rst`) is not a whole pass. It rebuilt all four releases with their sums and signed off 1.0, 1.1 and 2.0, but it did not reach 2.0's own checks and hand-off, and release 2.1's runs on its build were started by hand beside it. Release 1.0's release run on its build passed, but none of 1.1 or 2.0 was made: one of 2.0 was killed when four sign-off runs at once filled the memory. Release 2.0's latest release run and own checks are those of pass 8 on the same netlist, DEF and GDS.
-- Release 2.1 was signed off, checked and handed off in the working tree, where every layout stage of L5 ran again from its content key, not in a clean checkout. Its release run there is the only one.
+- Pass 10 is of commit `7a261b1`. The later commits add own checks, trials and records and change no input of a release's layout or sign-off, but no clean pass of the newest commit was run; its CI run passed.
+- Release 2.1's mutant draw moves with the machine's load like 1.0's: survivor 17 of pass 10, `u_ingress.beat_valid` stuck at 1 in `beat_valid & beat_pad`, is the fault that changes no output and whose proof has a fixed CPU limit (below); S2 gave 29 of 30 and pass 10, beside a release run, 28 of 30, both above the bar.
 - Release 2.1's mutant draw leaves survivor 18, a weight bit of the parked configuration stuck at 0, in the sign-off's count, since the testbench and its cases are locked. The locked markers case gives that weight 7, whose bit 3 is 0. The project's own case `tests/cases/parked_weight` sets it to 9 and kills the mutant in the simulator (`make lp-parked-weight`, in CI; `runs/mutants.rst`), outside the sign-off.
 - Release 2.1's wire values are fitted to release 2.0's extraction. Refitted to L5's own (run R1, `runs/lowpower_21.rst`), Metal3's capacitance comes out 9.8% lower and the wire resistances within 0.5% by layer, so the flow's estimates before routing are a little heavier than the sign-off's extraction. The flow's final report on L5 was within 4 ps of the sign-off's setup and hold, and the refit was not put into the flow.
 - Release 2.0's worst hold is +0.003 ns (shift and capture, fast corner, `scan_in[6]` to the head of chain 6) and +0.005 ns in func. It is positive and repeats exactly, but leaves almost nothing in hand; the flow saw +0.035 ns on its own extraction (`runs/grade_160mhz.rst`).
