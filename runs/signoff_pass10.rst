@@ -46,6 +46,22 @@ Figures of the whole runs::
 
 Release 2.1's own checks in the pass gave: every port path at least +0.338 ns of setup (``px_data[23]`` into the skid register, bist and func, slow corner) and +0.060 ns of hold (``px_data[21]`` into ``data_high[21]``, func and bist, fast corner), PORT PATHS PASS; a mean slow-corner insertion delay of 2.296 ns over 5,388 registers against 2.0's 2.577 ns over 5,558, INSERTION PASS; floorplan utilization 51%, spare cells 4.90%, scan shift of eight chains, the reset X checks, IR drop, supply points, TopMetal2 spacing, macro clock lead, views, models and host read, all passing.
 
+Lines from the pass's log and the release runs' logs::
+
+    SIGNOFF PASS gavelo_bin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gavelo_bin_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS gavelo_bin_160mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS gavelo_bin_160mhz_lp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    release run: SIGNOFF PASS gavelo_bin: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    release run: SIGNOFF PASS gavelo_bin_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    release run: SIGNOFF PASS gavelo_bin_160mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    release run: SIGNOFF PASS gavelo_bin_160mhz_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    2.1: PORT PATHS PASS: every port path keeps 0.05 ns of setup and hold
+    2.1: INSERTION PASS: at most 0.150 ns longer than the reference
+    2.1: ABSTRACT MATCH: 263 pins, 20 tap shapes
+    real	194m51.433s
+    exit 0
+
 Mutants
 -------
 
