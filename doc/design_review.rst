@@ -273,7 +273,8 @@ P4    medium    Flow RC corners set in the settings that  The fitted wire values
                 every release reads would change the      tree's spacing are read only where            tree with the new flow, netlist and
                 rebuilt sums of releases 1.0, 1.1 and     ``LOW_POWER=1`` (Makefile, flow/config.mk,    routed DEF equal to pass 8's; sign-
                 2.0.                                      tools/tools.mk), which only release 2.1's     off pass 9 from a clean checkout
-                                                          targets set.                                  (runs/signoff_pass9.rst)
+                                                          targets set.                                  (runs/signoff_pass9.rst) and pass 10,
+                                                                                                        every sum equal (runs/signoff_pass10.rst)
 P5    low       The spare-flop saving left out the 85     Both ways were built to the clock tree. The   runs/lowpower_21.rst (run C1); the
                 spare gates that would go on the live     tied clock pins won (doc/plan.rst), and the   spare cells' power, 1.23 mW in 2.0
                 tree.                                     spare clock map says, for each flop, how a    and 0.15 mW in 2.1's power tables
