@@ -145,7 +145,7 @@ Verdict (pass 10): SIGNOFF PASS, 29 checks passed, the lock among them; its own 
 
 RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a die of 2,201.28 x 1,375.92 um and a core of 2,140.80 x 1,315.44 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, release 2.1 with its clock gates, fitted wire values, tied spare clocks, port-path and insertion-delay checks and its own configuration, the own checks that every clock gate closes and opens (1.0, 1.1, 2.1) and that the own case kills 2.1's mutant 18, and CI (36 steps, 10 min 0 s on a clean clone of `97a9a9e`, beside sign-off pass 10). `make signoff` rebuilds all four releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 10 (commit `7a261b1`, 3 h 15 min) all four gave SIGNOFF PASS, every own check and hand-off passed, every netlist, routed DEF, GDS and hand-off file kept its sum, and the four `--release` runs on its build passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0.
+Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, release 2.1 with its clock gates, fitted wire values, tied spare clocks, port-path and insertion-delay checks and its own configuration, the own checks that every clock gate closes and opens (1.0, 1.1, 2.1) and that the own case kills 2.1's mutant 18, and CI (36 steps, 13 min 27 s on a clean clone of `dcb60e7`). `make signoff` rebuilds all four releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 10 (commit `7a261b1`, 3 h 15 min) all four gave SIGNOFF PASS, every own check and hand-off passed, every netlist, routed DEF, GDS and hand-off file kept its sum, and the four `--release` runs on its build passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0.
 
 Open:
 
