@@ -149,7 +149,7 @@ Closed: the specification (`doc/interface.rst`), the plan with its derived budge
 
 Open:
 
-- Pass 10 is of commit `7a261b1`. The later commits add own checks, trials and records and change no input of a release's layout or sign-off, but no clean pass of the newest commit was run; its CI run passed.
+- Pass 10 is of commit `7a261b1`. The later commits add own checks, trials and records and change no input of a release's layout or sign-off, but no clean pass of the newest commit was run. CI passed on a clean clone of `dcb60e7`, after which only records changed.
 - Release 2.1's mutant draw moves with the machine's load like 1.0's: survivor 17 of pass 10, `u_ingress.beat_valid` stuck at 1 in `beat_valid & beat_pad`, is the fault that changes no output and whose proof has a fixed CPU limit (below); S2 gave 29 of 30 and pass 10, beside a release run, 28 of 30, both above the bar.
 - Release 2.1's mutant draw leaves survivor 18, a weight bit of the parked configuration stuck at 0, in the sign-off's count, since the testbench and its cases are locked. The locked markers case gives that weight 7, whose bit 3 is 0. The project's own case `tests/cases/parked_weight` sets it to 9 and kills the mutant in the simulator (`make lp-parked-weight`, in CI; `runs/mutants.rst`), outside the sign-off.
 - Release 2.1's wire values are fitted to release 2.0's extraction. Refitted to L5's own (run R1, `runs/lowpower_21.rst`), Metal3's capacitance comes out 9.8% lower and the wire resistances within 0.5% by layer, so the flow's estimates before routing are a little heavier than the sign-off's extraction. The flow's final report on L5 was within 4 ps of the sign-off's setup and hold, and the refit was not put into the flow.
