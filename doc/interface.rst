@@ -53,7 +53,7 @@ Pixel ``i`` of a beat (``i`` from 0 to 3) is in ``px_data[12i+11:12i]``, and pix
 
 ``px_sof`` marks the first beat of a frame, which is column 0 of row 0. ``px_eol`` marks the last beat of each row. Rows are counted from the frame's first beat. A frame has no fixed height: it ends where the next frame starts. The pixel at row ``r`` and column ``q`` has the Bayer color ``c = 2*(r mod 2) + (q mod 2)``.
 
-``px_ready`` is low while ``pix_rst_n`` is asserted, until the pixel side has loaded its first configuration after that reset, during memory BIST, while a row is padded (see below) and while the output side is full. With no back-pressure and no padding, ``px_ready`` stays high and a beat can be accepted at every edge.
+``px_ready`` is low while ``pix_rst_n`` is asserted, until the pixel side has loaded its first configuration after that reset, during memory BIST, while a row is padded (see below) and while the output side is full. With no back-pressure and no padding, ``px_ready`` stays high, except that a narrower frame that follows a wider one at once can see it low for up to 300 cycles within the 500 cycles after the wider frame's last beat, while that frame's binned rows leave.
 
 Beats that arrive after a pixel reset or a BIST exit and before the first ``px_sof`` are accepted and discarded. So are beats that a late-marker rule below discards.
 
@@ -67,7 +67,8 @@ Case                            ERROR bit    Outcome
 ==============================  ===========  ==================================================================
 ``px_eol`` on beat ``k`` with   EOL_EARLY    The row is padded with zero pixels up to ``WIDTH``, with
 ``k < WIDTH/4 - 1``                          ``px_ready`` low while the pad beats are inserted. The next
-                                             accepted beat starts the next row.
+                                             accepted beat starts the next row. Pad beats are inserted one
+                                             a cycle.
 Beat ``WIDTH/4 - 1`` without    EOL_LATE     The row is closed at ``WIDTH``. The following beats are accepted
 ``px_eol``                                   and discarded up to and including the next beat with ``px_eol``,
                                              or up to a beat with ``px_sof``, which starts a new frame.
@@ -75,6 +76,8 @@ Beat ``WIDTH/4 - 1`` without    EOL_LATE     The row is closed at ``WIDTH``. The
 not the first of a row                       zero pixels up to ``WIDTH`` (``px_ready`` low meanwhile), and the
                                              held beat then starts the new frame at column 0.
 ==============================  ===========  ==================================================================
+
+``px_ready`` falls one cycle after the beat that starts padding, so one more beat can be accepted. It is held and processed after the pad beats, and the errors that it causes are set then.
 
 A beat with both ``px_sof`` and ``px_eol`` starts a frame and ends its first row early, so it sets EOL_EARLY. ``px_sof`` on the first beat of a row is always legal, also in the middle of a frame, and also while beats are being discarded. Pad pixels are zero and are part of the image for all three planes.
 
@@ -148,7 +151,9 @@ Offset   Name              Access  Reset           Fields
 0x008    WIDTH             RW      ``0x00000800``  [11:0] row width in pixels
 0x00C    COMMIT            WO      ``0x00000000``  [0] APPLY, [1] CLEAR_ERRORS; reads as zero
 0x010    STATUS            RO      ``0x00000000``  [0] BUSY, [1] LOADED, [2] BIST_ACTIVE, [3] BIST_DONE,
-                                                   [4] BIST_FAIL
+                                                   [4] BIST_FAIL. BIST_DONE and BIST_FAIL show ``mbist_done``
+                                                   and ``mbist_fail``. BIST_ACTIVE is high from the entry until
+                                                   the exit has ended, also while ``mbist_done`` is high.
 0x014    ERROR             RO      ``0x00000000``  [0] EOL_EARLY, [1] EOL_LATE, [2] SOF_MIDROW
 0x018    IRQ_EN            RW      ``0x00000000``  [2:0] enables of ERROR[2:0], [3] enable of BIST_DONE
 0x01C    FRAME_COUNT       RO      ``0x00000000``  [15:0] frames started, modulo 65536
@@ -170,14 +175,14 @@ A transfer answers with ``apb_pslverr`` high, and changes nothing, in these case
 
 Taps in WEIGHTc are ordered top left, top right, bottom left, bottom right, so ``W[c][0]`` multiplies ``P(r0, q0)``. BIST_FAIL_MAP bits 0 to 7 are the line-buffer macros LB0 to LB7, bits 8 and 9 the accumulator macros ACC0 and ACC1, and bits 10 and 11 the staging macros STG0 and STG1.
 
-ERROR, FRAME_COUNT, STATUS bits 1 to 4 and BIST_FAIL_MAP live in the pixel domain and reach the register side through synchronizers, so a read shows them two to three ``apb_clk`` cycles late. FRAME_COUNT counts accepted ``px_sof`` beats.
+ERROR, FRAME_COUNT, STATUS bits 1 to 4 and BIST_FAIL_MAP live in the pixel domain and reach the register side through synchronizers, so a read shows them two to three ``apb_clk`` cycles late. FRAME_COUNT counts frames started. A ``px_sof`` beat held behind pad beats counts when its frame starts after them, and one discarded on BIST entry does not count.
 
 ``irq`` is high while any ERROR bit or STATUS.BIST_DONE is high together with its IRQ_EN bit. It is driven by a flop of the register domain.
 
 Configuration commit
 ~~~~~~~~~~~~~~~~~~~~
 
-CTRL, WIDTH, WEIGHT0 to WEIGHT3 and OFFSET are working registers. The pixel domain never reads them directly. A write to COMMIT with APPLY set copies them into a snapshot register, and the snapshot crosses to the pixel domain by a level request and acknowledge. STATUS.BUSY is high from the COMMIT until the acknowledge has returned low, 7 to 10 ``apb_clk`` cycles counted from the COMMIT's access cycle. CLEAR_ERRORS travels with the same request and clears ERROR in the pixel domain, where an error in the same cycle wins over the clear. A COMMIT with CLEAR_ERRORS alone leaves the pixel side's configuration as it is, and a COMMIT with neither bit set does nothing.
+CTRL, WIDTH, WEIGHT0 to WEIGHT3 and OFFSET are working registers. The pixel domain never reads them directly. A write to COMMIT with APPLY set copies them into a snapshot register, and the snapshot crosses to the pixel domain by a level request and acknowledge. STATUS.BUSY is high from the COMMIT until the acknowledge has returned low, 7 to 10 ``apb_clk`` cycles counted from the start of the COMMIT's first access cycle. CLEAR_ERRORS travels with the same request and clears ERROR in the pixel domain, where an error in the same cycle wins over the clear. A COMMIT with CLEAR_ERRORS alone leaves the pixel side's configuration as it is, and a COMMIT with neither bit set does nothing.
 
 The pixel side keeps the configuration that it loaded last and hands it to each frame when the frame's ``px_sof`` beat is accepted. Every unit switches to it when that frame's first data reaches it, so the tail of the previous frame finishes with the configuration it started with. A configuration applies in full to the first frame whose ``px_sof`` is accepted after STATUS.BUSY has returned low; a frame that starts while BUSY is high gets either the old or the new configuration, never a mix.
 
@@ -204,9 +209,9 @@ Reset                  What is seen
                        BIST_FAIL_MAP and STATUS bits 1 to 4 keep showing the pixel domain's values
                        once the reset ends. The pixel domain goes on with the configuration it holds,
                        without a break in traffic. A configuration transfer cut by the reset leaves
-                       the pixel side with the old or the new configuration, never a mix. After release
-                       the first transfer finishes once the synchronizer has let go, and the pixel
-                       side keeps its configuration until the next COMMIT.
+                       the pixel side with the old or the new configuration, never a mix. A transfer
+                       set up in the first four ``apb_clk`` edges after the release finishes at the
+                       sixth, and the pixel side keeps its configuration until the next COMMIT.
 Both                   Both sides return to their reset state. After release the pixel side loads the
                        reset configuration and input resumes at the next ``px_sof``.
 =====================  ================================================================================
@@ -216,16 +221,16 @@ Memory BIST
 
 Raising ``mbist_en`` starts a March C- test of all twelve macros in parallel at the pixel clock, with a solid and a checkerboard background. The test makes ten accesses to each of the 256 words in each background, one a cycle, so ``mbist_done`` rises no sooner than 5,120 ``pix_clk`` cycles after ``mbist_en``. ``mbist_en`` is synchronized, so it may change at any time, and it is meant to stay high until ``mbist_done`` rises.
 
-On entry ``px_ready`` falls, and the frame in progress is aborted: a beat already presented on the stream stays until it is accepted, and no further beat of the aborted frame is sent. ``mbist_done`` and ``mbist_fail`` fall, STATUS.BIST_ACTIVE rises, and the test starts. When it is complete, ``mbist_done`` rises and ``mbist_fail`` shows whether any macro failed; BIST_FAIL_MAP gives the macros. Both outputs hold until the next entry or a pixel reset.
+On entry ``px_ready`` falls and the frame in progress is aborted: a beat already presented on the stream stays until it is accepted, and every beat not yet presented is dropped, of earlier frames too. The beats accepted in the last two cycles before ``px_ready`` falls are discarded. ``mbist_done`` and ``mbist_fail`` fall, STATUS.BIST_ACTIVE rises, and the test starts. When it is complete, ``mbist_done`` rises and ``mbist_fail`` shows whether any macro failed; BIST_FAIL_MAP gives the macros. Both outputs hold until the next entry or a pixel reset.
 
-Lowering ``mbist_en`` ends BIST, also before ``mbist_done``. The macros return to functional use, the frame state (line-buffer rows, accumulator rows, staging contents and row descriptors, partly built beats) is cleared, ``px_ready`` rises and input resumes at the next ``px_sof``. An exit before ``mbist_done`` leaves ``mbist_done`` and ``mbist_fail`` low and BIST_FAIL_MAP zero, since results are kept only when the test completes. BIST never changes the configuration.
+Lowering ``mbist_en`` ends BIST, also before ``mbist_done``. The macros return to functional use, the frame state (line-buffer rows, accumulator rows, staging contents and row descriptors, partly built beats) is cleared, ``px_ready`` rises and input resumes at the next ``px_sof``. An exit before ``mbist_done`` leaves ``mbist_done`` and ``mbist_fail`` low and BIST_FAIL_MAP zero, since results are kept only when the test completes. BIST never changes the configuration. A pulse that the synchronizer sees acts as an entry and an exit. ``px_ready`` rises within 24 ``pix_clk`` cycles after ``mbist_en`` falls.
 
 The macro datasheet allows no access in the cycle before and after its A_BIST_EN pin changes. The block keeps both of the macro's ports idle in those cycles.
 
 Scan test
 ---------
 
-With ``test_mode`` high, the register domain runs on ``pix_clk`` through a clock mux and both reset synchronizers pass their reset pin straight through. ``scan_en`` high shifts eight chains, ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, at 25 MHz. The macros are not in the chains. With ``test_mode`` low, ``scan_en`` must be low.
+With ``test_mode`` high, the register domain runs on ``pix_clk`` through a clock mux and both reset synchronizers pass their reset pin straight through. ``scan_en`` high shifts eight chains, ``scan_in[i]`` to ``scan_out[i]``, balanced to within one flop, at 25 MHz. The macros are not in the chains. With ``test_mode`` low, ``scan_en`` must be low. In test mode the register side's cycle counts are free.
 
 Macro clock gating
 ------------------
@@ -271,7 +276,8 @@ CLEAR_ERRORS and a new error in    The error stays set.
 the same cycle
 COMMIT and ``px_sof``              See Configuration commit: old or new configuration, never a mix.
 ``mbist_en`` during a COMMIT       The commit finishes normally.
-Pixel reset during BIST            BIST is abandoned, ``mbist_done`` and ``mbist_fail`` are low.
+Pixel reset during BIST            BIST is abandoned, ``mbist_done`` and ``mbist_fail`` are low. A
+                                   request still high at the release starts a new test.
 =================================  ================================================================================
 
 Speed grade 160 MHz
