@@ -172,6 +172,40 @@ parked-weight-sim:
 	    || { tail -20 $(PARKED_WORK)/mutant_own.log; echo "the own case did not fail mutant 18 by the bench's own verdict"; exit 1; }
 	@echo "the own case fails mutant 18, which the locked case passes"
 
+# BIST EXIT BEFORE DONE
+# The bist_late_exit test of release 2.2's bench, with a stuck bit in every macro model, on
+# release 2.2's RTL, where it must pass, and on release 2.1's RTL, whose results outlive an exit
+# in the last cycles before mbist_done: there the bench's own verdict must fail it on those exits.
+LATE_EXIT_WORK := $(SIM_DIR)/late_exit
+LATE_EXIT_BENCH ?=
+LATE_EXIT_CASES ?=
+LATE_EXIT_GOOD_RTL ?=
+LATE_EXIT_BAD_RTL ?=
+
+# $(1) RTL files, $(2) run name
+late_exit_run = \
+	printf '`define GB_CASES_DIR "%s/"\n' $(LATE_EXIT_CASES) > $(LATE_EXIT_WORK)/cases.sv; \
+	printf '%s\n' $(KIT_CELL_MODELS) $(LATE_EXIT_WORK)/cases.sv $(LATE_EXIT_BENCH) $(1) > $(LATE_EXIT_WORK)/$(2).f; \
+	$(call timed,$(POPPY) sim -f $(LATE_EXIT_WORK)/$(2).f --top gavelo_bin_tb -D GB_MACRO_PINS --timescale 1ns/1ps \
+	    $(SIM_OPTIONS) +test=bist_late_exit +sram_fault=all +period_ns=6.25 > $(LATE_EXIT_WORK)/$(2).log 2>&1)
+
+.PHONY: late-exit-sim
+
+late-exit-sim:
+	@test -n "$(LATE_EXIT_BENCH)" -a -n "$(LATE_EXIT_CASES)" -a -n "$(LATE_EXIT_GOOD_RTL)" -a -n "$(LATE_EXIT_BAD_RTL)" \
+	    || { echo "LATE_EXIT_BENCH, LATE_EXIT_CASES, LATE_EXIT_GOOD_RTL and LATE_EXIT_BAD_RTL must be given"; exit 1; }
+	rm -rf $(LATE_EXIT_WORK) && mkdir -p $(LATE_EXIT_WORK)
+	@$(call late_exit_run,$(LATE_EXIT_GOOD_RTL),mended) || true
+	@echo "mended RTL:"; grep "^bist_late_exit\|^BENCH\|^ERROR" $(LATE_EXIT_WORK)/mended.log | head -20
+	@grep -q "^BENCH PASS" $(LATE_EXIT_WORK)/mended.log && ! grep -q "^ERROR\|^FATAL" $(LATE_EXIT_WORK)/mended.log \
+	    || { tail -20 $(LATE_EXIT_WORK)/mended.log; echo "the test fails the mended RTL"; exit 1; }
+	@$(call late_exit_run,$(LATE_EXIT_BAD_RTL),unmended) || true
+	@echo "unmended RTL:"; grep "^bist_late_exit\|^BENCH\|^ERROR" $(LATE_EXIT_WORK)/unmended.log | head -20
+	@grep -q "^BENCH FAIL" $(LATE_EXIT_WORK)/unmended.log && grep -q "^ERROR at .*: exit 5 cycles before mbist_done: " \
+	    $(LATE_EXIT_WORK)/unmended.log || { tail -20 $(LATE_EXIT_WORK)/unmended.log; \
+	    echo "the test did not fail the unmended RTL at the exit 5 cycles before mbist_done"; exit 1; }
+	@echo "the test fails the unmended RTL and passes the mended one"
+
 # CLOCK GATES CLOSE
 # Every run of the bench that a design description lists, in the simulator with four states,
 # with tests/gating/gate_monitor.sv bound into each gb_clock_gate; scripts/check_gate_closing.py
