@@ -543,16 +543,16 @@ measure-bad:
 # The whole sign-off of release 1.0 on the filled GDS, then the project's own simulations and
 # measurements and the hand-off views; then the same for release 1.1, the metal-only change
 # on 1.0's routed database, into folders of its own; then release 2.0, the 160 MHz grade,
-# and release 2.1, its low-power build, each with its own checks, hand-off and abstract
-# comparison. The own checks run even where the command fails, and any failure fails the
-# target.
+# release 2.1, its low-power build, and release 2.2, release 2.1 with its BIST results mended,
+# each with its own checks, hand-off and abstract comparison. The own checks run even where the
+# command fails, and any failure fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, each release under its own name.
 SIGNOFF_FLAGS ?=
 ECO_OWN_CHECKS = FINAL=$(ECO_FINAL) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_CONFIG=signoff/gavelo_bin_eco1.toml \
     SCAN_DEF=$(ECO_FINAL)/gavelo_bin.def SIM_DIR=build/v3_eco1 MEASURE=build/measure_eco1 \
     XCHECK_NETLIST=$(ECO_SYNTH) SIM_RTL_FILES="$(eco_rtl)"
 
-signoff: layout eco grade-layout lp-layout
+signoff: layout eco grade-layout lp-layout r22-layout
 	status=0; \
 	signoff run signoff/gavelo_bin.toml -D layout=$(FLOW_BUILD) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-sim xcheck xcheck-layout measure SCAN_DEF=$(FINAL)/gavelo_bin.def || status=1; \
@@ -572,6 +572,14 @@ signoff: layout eco grade-layout lp-layout
 	$(MAKE) lp-insertion-check || status=1; \
 	$(MAKE) handoff-lp || status=1; \
 	$(MAKE) compare-abstract-lp || status=1; \
+	signoff run signoff/gavelo_bin_$(R22_GRADE).toml -D layout=build/flow_$(R22_GRADE) --out build/signoff/gavelo_bin_$(R22_GRADE) \
+	    $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) r22-own-checks || status=1; \
+	$(MAKE) r22-port-paths || status=1; \
+	$(MAKE) r22-insertion-check || status=1; \
+	$(MAKE) r22-late-exit || status=1; \
+	$(MAKE) handoff-r22 || status=1; \
+	$(MAKE) compare-abstract-r22 || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -1007,6 +1015,43 @@ handoff-lp:
 
 compare-abstract-lp:
 	$(MAKE) --no-print-directory compare-abstract $(LP_SETTINGS)
+
+# RELEASE 2.2
+# Release 2.1 with the memory BIST results cleared at an exit from the drain, before mbist_done
+# (eco/release_2_2.patch, after release 2.1's patch), laid out again with release 2.1's flow
+# settings and signed off at release 2.1's limits.
+R22_GRADE := 160mhz_lp_22
+R22_SETTINGS = GRADE=$(R22_GRADE) GRADE_PATCHES="eco/release_2_1.patch eco/release_2_2.patch" \
+    GRADE_FLOW_EXTRA="LOW_POWER=1 SPARE_FLOP_CLOCK=$(LP_SPARE_FLOP_CLOCK) TEST_HOLD_MARGIN=$(LP_TEST_HOLD_MARGIN) \
+    FLOORPLAN_UTILIZATION=$(LP_FLOORPLAN_UTILIZATION)"
+
+.PHONY: $(addprefix r22-,$(LP_TARGETS)) handoff-r22 compare-abstract-r22 r22-gate-closing
+
+$(addprefix r22-,$(LP_TARGETS)): r22-%:
+	$(MAKE) --no-print-directory grade-$* $(R22_SETTINGS)
+
+handoff-r22:
+	$(MAKE) --no-print-directory handoff-grade $(R22_SETTINGS)
+
+compare-abstract-r22:
+	$(MAKE) --no-print-directory compare-abstract $(R22_SETTINGS)
+
+# The bench of 2.2 fails 2.1's RTL on an exit in the last cycles before mbist_done, and passes 2.2's
+# (tools/sim.mk).
+.PHONY: r22-late-exit
+r22-late-exit:
+	$(MAKE) --no-print-directory grade-src $(LP_SETTINGS)
+	$(MAKE) --no-print-directory grade-src $(R22_SETTINGS)
+	$(MAKE) --no-print-directory late-exit-sim SIM_DIR=build/v3_$(R22_GRADE) \
+	    LATE_EXIT_BENCH="$$(python3 -c "import json; print(' '.join(f for f in json.load(open('build/grade_$(R22_GRADE)/design.json'))['bench']['files'] if not f.endswith('bench_paths.sv')))")" \
+	    LATE_EXIT_CASES=build/grade_$(R22_GRADE)/src/tests/cases \
+	    LATE_EXIT_GOOD_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('build/grade_$(R22_GRADE)/design.json'))['files']))")" \
+	    LATE_EXIT_BAD_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('build/grade_$(LP_GRADE)/design.json'))['files']))")"
+
+r22-gate-closing:
+	$(MAKE) --no-print-directory grade-src $(R22_SETTINGS)
+	$(MAKE) --no-print-directory gate-closing GATE_DESIGN=build/grade_$(R22_GRADE)/design.json GATE_COUNT=95 \
+	    SIM_DIR=build/v3_$(R22_GRADE)
 
 # MUTANT 18 OF RELEASE 2.1
 # The locked bench's markers run on the project's own case with colour 1's top-right weight

@@ -61,6 +61,15 @@ step layer_rc_bad_input make layer-rc-bad
 step port_paths_bad_input make port-paths-bad
 step insertion_check_bad_input make insertion-check-bad
 
+# RELEASE 2.2: RELEASE 2.1 WITH ITS BIST RESULTS MENDED
+step r22_function sh -c "make r22-src && signoff run signoff/gavelo_bin_160mhz_lp_22.toml --only lock,design,bench --out build/ci/signoff_r22_function"
+step r22_late_exit make r22-late-exit
+step r22_reset_xcheck make r22-xcheck
+step r22_gates_close make r22-gate-closing
+step r22_placement make r22-ci-place
+step r22_equivalence make r22-eq
+step r22_early signoff run signoff/gavelo_bin_160mhz_lp_22.toml --early build/flow_160mhz_lp_22/def/3_3_place_gp.def --out build/ci/signoff_r22_early
+
 # OWN SIMULATIONS AND MEASUREMENT CHECKS
 step scan_shift make scan-sim SCAN_DEF=build/flow/def/3_3_place_gp.def
 step scan_shift_bad_input make scan-sim-bad SCAN_DEF=build/flow/def/3_3_place_gp.def
