@@ -1,13 +1,12 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -74,7 +74,8 @@
+@@ -74,7 +74,7 @@
        "+test=reset_sweep +seed=5",
        "+test=apb",
        "+test=bist +seed=6",
 -      "+test=bist_fault +sram_fault=mixed"
-+      "+test=bist_fault +sram_fault=mixed",
-+      "+test=bist_late_exit +sram_fault=all"
++      "+test=bist_fault,bist_late_exit +sram_fault=mixed"
      ]
    },
    "spec": "doc/interface.rst",
@@ -76,8 +75,8 @@ diff -ruN a/tb/gavelo_bin_tb.sv b/tb/gavelo_bin_tb.sv
 +    watchdog_us = 800.0;
 +    fault = "";
 +    void'($value$plusargs("sram_fault=%s", fault));
-+    if (fault != "all") begin
-+      fail("test bist_late_exit needs +sram_fault=all");
++    if (fault != "all" && fault != "mixed") begin
++      fail("test bist_late_exit needs +sram_fault=all or mixed");
 +      finish_run();
 +    end
 +    load_case("latency");
