@@ -1048,6 +1048,15 @@ r22-late-exit:
 	    LATE_EXIT_GOOD_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('build/grade_$(R22_GRADE)/design.json'))['files']))")" \
 	    LATE_EXIT_BAD_RTL="$$(python3 -c "import json; print(' '.join(json.load(open('build/grade_$(LP_GRADE)/design.json'))['files']))")"
 
+# The own case of 2.1's mutant 18 on 2.2's RTL, whose draw leaves the same survivor (tools/sim.mk).
+.PHONY: r22-parked-weight
+r22-parked-weight: parked-weight-case
+	$(MAKE) --no-print-directory grade-src $(R22_SETTINGS)
+	$(MAKE) --no-print-directory parked-weight-sim $(R22_SETTINGS) SIM_DIR=build/v3_$(R22_GRADE) \
+	    SIM_RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('build/grade_$(R22_GRADE)/design.json'))['files']))")" \
+	    PARKED_BENCH="$$(python3 -c "import json; print(' '.join(f for f in json.load(open('build/grade_$(R22_GRADE)/design.json'))['bench']['files'] if not f.endswith('bench_paths.sv')))")" \
+	    PARKED_LOCKED_CASES=build/grade_$(R22_GRADE)/src/tests/cases
+
 r22-gate-closing:
 	$(MAKE) --no-print-directory grade-src $(R22_SETTINGS)
 	$(MAKE) --no-print-directory gate-closing GATE_DESIGN=build/grade_$(R22_GRADE)/design.json GATE_COUNT=95 \

@@ -223,7 +223,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, five of 713 flops and t
 Memory BIST
 -----------
 
-Raising ``mbist_en`` starts March C- on all twelve SRAMs at ``pix_clk``, in the bist mode's constraints. The pin is synchronized, so it can change at any time, and it must stay high until ``mbist_done`` rises. ``mbist_fail`` is valid while ``mbist_done`` is high, and register BIST_FAIL_MAP names the failing macros. ``px_ready`` falls for the test and every beat not yet presented is dropped, of earlier frames too, although a beat already presented on the stream still waits to be accepted. Lowering ``mbist_en`` returns the block to functional use, ``px_ready`` rises within 24 ``pix_clk`` cycles, and input resumes at the next ``px_sof``.
+Raising ``mbist_en`` starts March C- on all twelve SRAMs at ``pix_clk``, in the bist mode's constraints. The pin is synchronized, so it can change at any time, and it must stay high until ``mbist_done`` rises. ``mbist_fail`` is valid while ``mbist_done`` is high, and register BIST_FAIL_MAP names the failing macros. ``px_ready`` falls for the test and every beat not yet presented is dropped, of earlier frames too, although a beat already presented on the stream still waits to be accepted. Lowering ``mbist_en`` returns the block to functional use, ``px_ready`` rises within 24 ``pix_clk`` cycles, and input resumes at the next ``px_sof``. An exit before ``mbist_done`` leaves ``mbist_done``, ``mbist_fail`` and BIST_FAIL_MAP at zero in release 2.2. In releases 1.0 to 2.1 an exit that the synchronizer takes in the last eight cycles before ``mbist_done`` would rise leaves ``mbist_fail`` and BIST_FAIL_MAP set until the next entry, so firmware of those releases must read them only while ``mbist_done`` is high.
 
 Resets
 ------

@@ -316,3 +316,8 @@ Port paths at sign-off                     met                    0.05 ns of set
 =========================================  =====================  =====================
 
 The chip balances its registers on these ports to release 2.1's own insertion delay, taken from its timing models, as it did for release 2.0.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the memory BIST results cleared at an exit before ``mbist_done``, so that such an exit leaves ``mbist_done``, ``mbist_fail``, STATUS bits 2 to 4 and BIST_FAIL_MAP zero, as Memory BIST states. In releases 1.0 to 2.1 an exit that the synchronizer takes in the last eight cycles before ``mbist_done`` would rise (``mbist_en`` falling 3 to 10 ``pix_clk`` cycles before it) leaves ``mbist_fail``, STATUS.BIST_FAIL and BIST_FAIL_MAP as the test found them, until the next entry. Everything else at the ports and in the registers, ID included, is that of release 2.1, as are the periods, the outside delays and the abstract.

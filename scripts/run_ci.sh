@@ -64,6 +64,7 @@ step insertion_check_bad_input make insertion-check-bad
 # RELEASE 2.2: RELEASE 2.1 WITH ITS BIST RESULTS MENDED
 step r22_function sh -c "make r22-src && signoff run signoff/gavelo_bin_160mhz_lp_22.toml --only lock,design,bench --out build/ci/signoff_r22_function"
 step r22_late_exit make r22-late-exit
+step r22_mutant_18_own_case make r22-parked-weight
 step r22_reset_xcheck make r22-xcheck
 step r22_gates_close make r22-gate-closing
 step r22_placement make r22-ci-place
