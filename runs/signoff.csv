@@ -45,6 +45,21 @@ gavelo_bin_160mhz_lp,setup_slack_ns,0.335787
 gavelo_bin_160mhz_lp,synth_cells,21126
 gavelo_bin_160mhz_lp,timed_endpoints,56373
 gavelo_bin_160mhz_lp,wire_length_um,3.04851e+06
+gavelo_bin_160mhz_lp_22,bench_fullres_latency,5
+gavelo_bin_160mhz_lp_22,bench_row_cycles,512
+gavelo_bin_160mhz_lp_22,cell_area_um2,610279
+gavelo_bin_160mhz_lp_22,core_area_um2,2.81609e+06
+gavelo_bin_160mhz_lp_22,die_area_um2,3.02879e+06
+gavelo_bin_160mhz_lp_22,excepted_endpoints,940
+gavelo_bin_160mhz_lp_22,exceptions,21
+gavelo_bin_160mhz_lp_22,hold_slack_ns,0.057605
+gavelo_bin_160mhz_lp_22,max_delays_ns,6.25
+gavelo_bin_160mhz_lp_22,period_ns,6.25
+gavelo_bin_160mhz_lp_22,power_mw,35.3889
+gavelo_bin_160mhz_lp_22,setup_slack_ns,0.399836
+gavelo_bin_160mhz_lp_22,synth_cells,21262
+gavelo_bin_160mhz_lp_22,timed_endpoints,56374
+gavelo_bin_160mhz_lp_22,wire_length_um,2.95461e+06
 gavelo_bin_eco1,bench_fullres_latency,5
 gavelo_bin_eco1,bench_row_cycles,512
 gavelo_bin_eco1,cell_area_um2,668928
