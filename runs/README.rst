@@ -1,7 +1,7 @@
 Runs
 ====
 
-One line for each run that decided something, from the first synthesis to the tenth sign-off pass, with the metal-only change of release 1.1, the 160 MHz grade, release 2.0, and its low-power build, release 2.1. The grade's rows G1 to L3 are func at 6.25 ns; the G1 row reads the constraints before the wires, as release 1.0's stage reports did, and the later rows read them after. A1 is release 1.0's final database at 140 MHz, timed by class. WNS, TNS and hold are the worst of the func and bist modes at the slow corner for setup and the fast corner for hold (placement runs: slow corner with ideal clocks, hold unrepaired). Overflow is global routing's, on the real tracks. DRC counts router markers for layout runs and the kit's deck markers for sign-off passes. Cell area leaves out macros, decap and fill. Each record gives paths, causes, fixes and the run's inputs. The whole sign-off attempts on L8 and L9 are described with those runs.
+One line for each run that decided something, from the first synthesis to the tenth sign-off pass, with the metal-only change of release 1.1, the 160 MHz grade, release 2.0, its low-power build, release 2.1, and release 2.2, which mends 2.1's BIST results. The grade's rows G1 to L3 are func at 6.25 ns; the G1 row reads the constraints before the wires, as release 1.0's stage reports did, and the later rows read them after. A1 is release 1.0's final database at 140 MHz, timed by class. WNS, TNS and hold are the worst of the func and bist modes at the slow corner for setup and the fast corner for hold (placement runs: slow corner with ideal clocks, hold unrepaired). Overflow is global routing's, on the real tracks. DRC counts router markers for layout runs and the kit's deck markers for sign-off passes. Cell area leaves out macros, decap and fill. Each record gives paths, causes, fixes and the run's inputs. The whole sign-off attempts on L8 and L9 are described with those runs.
 
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 Run     Stage reached     WNS (ns)   TNS (ns)  Hold (ns)  Overflow    DRC             Cell area (um2)  Record
@@ -60,6 +60,10 @@ P10     sign-off, 1.1     +0.739     0.00      +0.085                 0 deck    
 P10     sign-off, 2.0     +0.235     0.00      +0.003                 0 deck          678,328          runs/signoff_pass10.rst
 P10     sign-off, 2.1     +0.336     0.00      +0.061                 0 deck          615,822          runs/signoff_pass10.rst
 T1      trial, 2.1        +0.339     0.00      +0.060                 0 router        not read         runs/lowpower_21.rst
+M1      routed, 2.2       +0.414     0.00      +0.059     none        0 router        not read         runs/release_22.rst
+M2      sign-off, 2.2     +0.400     0.00      +0.058                 not run         not read         runs/release_22.rst
+M3      sign-off, 2.2     +0.400     0.00      +0.058                 0 deck          610,279          runs/release_22.rst
+M4      release, 2.2      +0.400     0.00      +0.058                 0 deck          610,279          runs/release_22.rst
 ======  ================  =========  ========  =========  ==========  ==============  ===============  ======================
 
-T1's figures are func mode alone, on the layout tool's own extraction of the trial's database, and its router count is that of the change's own detailed route. P10's are those of the whole runs in sign-off pass 10, which equal P9's and S2's. ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs (pass 8 for release 2.0 under ``gavelo_bin_160mhz``, and pass 6, a ``make signoff`` from a clean checkout, under ``gavelo_bin`` for release 1.0 and ``gavelo_bin_eco1`` for release 1.1), which the sign-off's ``record`` check compares with later runs. Pass 7 wrote them again with the same values. E1's slacks are those of its sign-off in pass 6, and its router count is that of the change's own detailed route. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors, and ``runs/handoff.rst`` the hand-off views of L10 (run H1), of pass 4 (run H2), of pass 5 (run H3) and of pass 6 (runs H4 for release 1.0 and H5 for release 1.1).
+M1's figures are the flow's final report on its own extraction, M2's those of the whole sign-off of M1 that failed its design check on a bench of 13 runs and was stopped in the DRC, M3's those of the whole sign-off after the fix and M4's those of its ``--release`` run (``runs/release_22.rst``). T1's figures are func mode alone, on the layout tool's own extraction of the trial's database, and its router count is that of the change's own detailed route. P10's are those of the whole runs in sign-off pass 10, which equal P9's and S2's. ``runs/signoff.csv`` holds the main figures of the recorded sign-off runs (pass 8 for release 2.0 under ``gavelo_bin_160mhz``, and pass 6, a ``make signoff`` from a clean checkout, under ``gavelo_bin`` for release 1.0 and ``gavelo_bin_eco1`` for release 1.1), which the sign-off's ``record`` check compares with later runs. Pass 7 wrote them again with the same values. E1's slacks are those of its sign-off in pass 6, and its router count is that of the change's own detailed route. ``runs/simulation.rst``, ``runs/measurements.rst`` and ``runs/mutants.rst`` record the project's own simulations, measurements and the mutant survivors, and ``runs/handoff.rst`` the hand-off views of L10 (run H1), of pass 4 (run H2), of pass 5 (run H3) and of pass 6 (runs H4 for release 1.0 and H5 for release 1.1).

@@ -320,3 +320,17 @@ Run H10, all four releases in pass 10
 -------------------------------------
 
 Sign-off pass 10 (``runs/signoff_pass10.rst``), from a clean checkout of ``7a261b1``, wrote the views of all four releases with ``make handoff``, ``make handoff-eco``, ``make handoff-grade`` and ``make handoff-lp``. Each manifest equals the README's table file for file: 16 files of 1.0 and 16 of 1.1 as in H4 and H5, 17 of 2.0 as in H8 and 17 of 2.1 as in H9. In each of the four, the views check, the models against flat timing and the host read passed (VIEWS PASS, MODELS PASS and HOST READ PASS in the pass's log), and the abstracts of 2.0 and 2.1 equal 1.0's (263 pins, 20 taps). Since every file is the same, the model differences and host-read slacks are those of H4, H5, H8 and H9.
+
+Run H11, release 2.2
+--------------------
+
+The views of release 2.2 were written by ``make handoff-r22`` in the working tree at commit ``98d5a20``, on layout M1 and its whole sign-off M3 (``runs/release_22.rst``), in 56 s. The manifest gives the sums of the README: 17 files, with the spare clock map of release 2.1's kind. VIEWS PASS, MODELS PASS (6 models within the tolerance of flat timing) and HOST READ PASS, with all twenty taps reached.
+
+=======  ======================================  ======================================
+Corner   Models against flat, worst difference   Host read, func
+=======  ======================================  ======================================
+slow     +8.59 ps, setup, ``apb_paddr[1]``       ``px_valid`` in: setup +0.296, hold +0.653 ns
+fast     +6.47 ps, setup, ``apb_pwdata[7]``      ``m_axis_tvalid`` out: setup +2.630, hold +0.036 ns
+=======  ======================================  ======================================
+
+As for release 2.1, the worst model arcs end at the snapshot gate's enable, and the model is the pessimistic side. The abstract comparison with 1.0's needs release 1.0's views, which the working tree did not hold; sign-off pass 11 runs it (``make compare-abstract-r22``).

@@ -92,3 +92,8 @@ mutant 18             own             BENCH FAIL, from 2x2 beat 72 on (binned da
 ====================  ==============  ============================================================
 
 So the own case kills mutant 18 and the locked one does not. The case runs in CI (step ``lp_mutant_18_own_case``). The run is the project's own, not the sign-off's mutant check, and its fault is put in by an RTL edit, not by the sign-off's mutant tool.
+
+Release 2.2
+-----------
+
+Release 2.2's draw follows its own RTL, which differs from 2.1's in the BIST controller alone. In M3 (``runs/release_22.rst``) it caught 28 of 30 and all 20 of the control draw, with mutants 12 and 105 set aside by the same rule and redrawn. The survivors are release 2.1's two: 17 (``u_ingress.beat_valid`` stuck at 1 in ``beat_valid & beat_pad``, which changes no output) and 18 (``u_ingress.parked_cfg[36]`` stuck at 0). ``make r22-parked-weight`` runs the own case on 2.2's RTL, in the working tree at commit ``4cd34f3``: BENCH PASS on the RTL, BENCH PASS for mutant 18 on the locked markers case, and BENCH FAIL from 2x2 beat 72 on for mutant 18 on the own case. It is CI step ``r22_mutant_18_own_case``.

@@ -234,3 +234,12 @@ eco-gate-closing``)
 ===============================  =====  =====================  ==========================================
 
 No edge had an unknown enable in any run. The full-resolution gate is the busiest of 1.0's: closed on 10% of the workload run's edges. ``make gate-closing-bad`` holds that gate open in a copy of 1.0's RTL (``tests/cases/gate_closing_bad/full_gate_on.patch``, mutant 99 of 1.0's control draw, which survives the locked bench): the bench still passes every run, and the check fails with ``GATE CLOSING FAIL: u_packer.u_full_gate never closes`` and no other line. All four targets run in CI.
+
+BIST exit before done, release 2.2
+----------------------------------
+
+``make r22-late-exit`` runs the ``bist_late_exit`` test of release 2.2's bench (``eco/release_2_2.patch``) with ``+sram_fault=all`` at 6.25 ns, on release 2.2's RTL and on release 2.1's, in the simulator with four states. In the working tree at commit ``e4719e6`` it took 1.5 s a run. On 2.2's RTL the test measured 5,145 edges from ``mbist_en`` to ``mbist_done``, saw the exits 1 and 2 cycles early complete the test and the exits 3 to 12 cycles early end before ``mbist_done``, and gave BENCH PASS. On 2.1's RTL it gave BENCH FAIL with one error for each exit 3 to 10 cycles early::
+
+    ERROR at 19593 ns: exit 5 cycles before mbist_done: mbist_done 0, mbist_fail 1, BIST_FAIL_MAP fff, STATUS[4:2] 100, expected 0 0 000 000
+
+The target fails unless the first run passes and the second fails with that exit's error. The bench prints its times through ``%t`` after a division by 1000, so the figure in these lines is not in ns. The sign-off's bench runs the same test after ``bist_fault`` with ``+sram_fault=mixed`` (run M3).
