@@ -333,4 +333,4 @@ slow     +8.59 ps, setup, ``apb_paddr[1]``       ``px_valid`` in: setup +0.296, 
 fast     +6.47 ps, setup, ``apb_pwdata[7]``      ``m_axis_tvalid`` out: setup +2.630, hold +0.036 ns
 =======  ======================================  ======================================
 
-As for release 2.1, the worst model arcs end at the snapshot gate's enable, and the model is the pessimistic side. The abstract comparison with 1.0's needs release 1.0's views, which the working tree did not hold; sign-off pass 11 runs it (``make compare-abstract-r22``).
+As for release 2.1, the worst model arcs end at the snapshot gate's enable, and the model is the pessimistic side. The abstract comparison with 1.0's needs release 1.0's abstract, which the working tree did not hold. Sign-off pass 11 ran it (``make compare-abstract-r22``: ABSTRACT MATCH, 263 pins, 20 tap shapes) and wrote the 17 views again with H11's sums (``runs/signoff_pass11.rst``).
