@@ -3,7 +3,7 @@ Gavelo-BIN integration notes
 
 Gavelo-BIN is one hard block, ``gavelo_bin``, on the logic die of the stacked sensor. Its pixel input faces the hybrid-bond field on the south edge and its 96-bit stream leaves toward the CSI-2 packetizer on the north edge. The chip sees a macro of 2,201.28 x 1,375.92 um with its own power grid, clock trees, scan chains and memory BIST. The ports and registers are specified in ``interface.rst``, and the floorplan and clocking in ``plan.rst``.
 
-Four releases are handed off. Release 1.0 is layout L13 (``runs/layout.rst``). Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``), which changes the reset values of ID and CTRL and nothing else at the ports. Release 2.0 is the 160 MHz grade, a new base-layer build of 1.1's function that takes 1.0's place in the chip (``runs/grade_160mhz.rst``). Sign-off pass 8, P8 (``runs/signoff_pass8.rst``), one ``make signoff`` from a clean checkout of commit ``0fb2903``, built all three, signed each off and wrote each release's views. Releases 1.0 and 1.1 came out with every hand-off sum of passes 6 and 7. The grade's own scan chain trace stopped in that pass on an inverter pair in front of a scan-out gate, and passed on the same build once mended (``runs/signoff_pass8.rst``). What was not checked is listed at the end.
+Five releases are handed off. Release 1.0 is layout L13 (``runs/layout.rst``). Release 1.1 is the metal-only change E1 on L13 (``runs/eco1.rst``), which changes the reset values of ID and CTRL and nothing else at the ports. Release 2.0 is the 160 MHz grade, a new base-layer build of 1.1's function that takes 1.0's place in the chip (``runs/grade_160mhz.rst``). Release 2.1 is its low-power build (``runs/lowpower_21.rst``), and release 2.2 is release 2.1 with its memory BIST results mended (``runs/release_22.rst``). Sign-off pass 10 (``runs/signoff_pass10.rst``), one ``make signoff`` from a clean checkout of commit ``7a261b1``, built releases 1.0 to 2.1, signed each off and wrote each release's views. Release 2.2 was signed off in the working tree (runs M3 and M4) and again from a clean checkout in pass 11 (``runs/signoff_pass11.rst``), which wrote its views with the same sums. What was not checked is listed at the end.
 
 Release 1.1
 -----------
@@ -63,6 +63,24 @@ Skew, slow and fast corners          0.38, 0.14 ns   0.21, 0.13 ns
 The insertion delay is 0.28 ns shorter at the slow corner and 0.12 ns shorter at the fast corner than release 2.0's, because release 2.1's tree spaces its buffers 300 um apart (``doc/plan.rst``). The chip must therefore clock its registers on the block's ``pix_clk`` ports that much earlier than for release 2.0, by the figures that the timing models carry. Every port path keeps at least 0.05 ns of setup and hold at sign-off in every mode and corner (``make lp-port-paths``), so a balance that errs by that much still meets timing.
 
 The views have the names of 1.0's and are written by ``make handoff-lp`` into ``build/handoff_160mhz_lp/``. The spare clock map has a column that says how each spare flop is brought into use: the 170 on ``pix_clk`` have their clock pins tied low, so a metal-only change moves the pin to the nearest leaf net of the tree before it connects D and Q, and the 30 on the register clock are clocked and need only D and Q. The leaf net must be on the branch of the registers that the new flop works with (below the same clock gate, or below none), with fewer than eight loads. Trial T1 on release 2.1's routed database (``runs/lowpower_21.rst``, ``flow/eco_tied_flop.tcl``) brought two tied flops into use that way, as copies of an ungated and a gated register: the change routed clean, each flop landed on its register's own leaf net and arrived with it, and the extra load on one data net cost the slow corner's worst setup 25 ps by the layout tool's extraction. The trial was not signed off and is not part of the release.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with its memory BIST results cleared at an exit before ``mbist_done`` (layout M1 of ``runs/release_22.rst``), and is the release to build into the chip. Its ports, registers, ID, periods, port budgets, pins, abstract and supply taps are release 2.1's, and ``make compare-abstract-r22`` holds its abstract and taps to release 1.0's. Flat synthesis mapped the netlist afresh for the one-term change, so the layout is new, and the chip balances its clock to release 2.2's own timing models.
+
+===================================  ==============  ==============
+Figure                               Release 2.1     Release 2.2
+===================================  ==============  ==============
+Power, sustained workload, typical   35.75 mW        35.39 mW
+Static drop at 1.25 times, VDD       0.205%          0.216%
+Static drop at 1.25 times, VSS       0.151%          0.146%
+Insertion delay, slow corner         2.30 ns         2.09 ns
+Insertion delay, fast corner         0.95 ns         0.87 ns
+Skew, slow and fast corners          0.21, 0.13 ns   0.27, 0.15 ns
+===================================  ==============  ==============
+
+The insertion delay is 0.21 ns shorter at the slow corner than release 2.1's, so the chip's registers on the block's ``pix_clk`` ports move earlier by that much, by the figures that release 2.2's timing models carry. Every port path keeps at least 0.05 ns of setup and hold at sign-off in every mode and corner (``make r22-port-paths``). The views have the names of 1.0's and are written by ``make handoff-r22`` into ``build/handoff_160mhz_lp_22/``, with the spare clock map of release 2.1's kind. A metal-only change on release 2.2 takes its spare flops as release 2.1's notes above describe.
 
 Views
 -----
