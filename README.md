@@ -182,6 +182,8 @@ Open:
 - No whole `make signoff` of the newest commit ran to the end. Pass 11 (`runs/signoff_pass11.rst`) rebuilt all five layouts from a clean checkout with the sums of pass 10 and M1 and signed off release 2.2. Its whole sign-offs of 1.0 and 2.0 were stopped by the kernel when the machine ran out of memory with four sign-off runs up at once, after every check that had ended had passed. Releases 1.0 to 2.1 keep the verdicts of pass 10 (commit `7a261b1`). CI passed on a clean clone of `e5a64a0`, after which only records and documents changed.
 - Releases 1.0 to 2.1 keep the BIST fault that 2.2 mends: an exit in the last eight cycles before `mbist_done` leaves `mbist_fail`, STATUS.BIST_FAIL and BIST_FAIL_MAP set until the next entry. Their RTL and testbench are frozen, and firmware for them must read the results only while `mbist_done` is high (`doc/integration.rst`).
 - Release 2.2 reads the same ID as releases 1.1 to 2.1 (`0x47420002`), so software cannot tell 2.2 from 2.1 by a register read.
+- The `bist_late_exit` test drives `mbist_en` a fixed 1 ns after a `pix_clk` edge, so it meets each cycle of the window once. A fall close to the edge, which the synchronizer can take a cycle later, is not swept, and the test reads the results only after each exit, not during the drain.
+- The mend was made by a new layout, not by a metal-only change on release 2.1's routed database: release 1.1's change script maps changed register data inputs only, and the new term also drives the fail map's clock-gate enable (`runs/release_22.rst`).
 - Release 2.2's draw in M3 left release 2.1's two survivors, 17 and 18, with 28 of 30. Survivor 18 is killed by the own case on 2.2's RTL (`make r22-parked-weight`, in CI).
 - Release 2.1's mutant draw moves with the machine's load like 1.0's: survivor 17 of pass 10, `u_ingress.beat_valid` stuck at 1 in `beat_valid & beat_pad`, is the fault that changes no output and whose proof has a fixed CPU limit (below); S2 gave 29 of 30 and pass 10, beside a release run, 28 of 30, both above the bar.
 - Release 2.1's mutant draw leaves survivor 18, a weight bit of the parked configuration stuck at 0, in the sign-off's count, since the testbench and its cases are locked. The locked markers case gives that weight 7, whose bit 3 is 0. The project's own case `tests/cases/parked_weight` sets it to 9 and kills the mutant in the simulator (`make lp-parked-weight`, in CI; `runs/mutants.rst`), outside the sign-off.
