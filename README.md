@@ -175,11 +175,11 @@ Trial T1 (`flow/eco_tied_flop.tcl`, `flow/report_flop_use.tcl`, `flow/write_db_d
 
 RTL freeze is declared from commit `aaa9bd6` on, with the outline fixed at a die of 2,201.28 x 1,375.92 um and a core of 2,140.80 x 1,315.44 um (`doc/plan.rst`); later RTL changes need a reason from a report, a review or a failing test.
 
-Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, release 2.1 with its clock gates, fitted wire values, tied spare clocks, port-path and insertion-delay checks and its own configuration, release 2.2 with the BIST results cleared at an exit before `mbist_done`, its late-exit test and its own configuration, the own checks that every clock gate closes and opens (1.0, 1.1, 2.1, 2.2) and that the own case kills mutant 18 of 2.1 and 2.2, and CI (44 steps, 21 min 28 s on a clean clone of `e5a64a0`). `make signoff` rebuilds all five releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 10 (commit `7a261b1`, 3 h 15 min) all four gave SIGNOFF PASS, every own check and hand-off passed, every netlist, routed DEF, GDS and hand-off file kept its sum, and the four `--release` runs on its build passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0. Release 2.2 gave SIGNOFF PASS in its whole run M3, its `--release` run M4 and pass 11 from a clean checkout, with every own check and hand-off passing.
+Closed: the specification (`doc/interface.rst`), the plan with its derived budgets (`doc/plan.rst`), the review tables (`doc/design_review.rst`), the RTL, the reference model and the testbench with its checks of the macro clock gating, constraints for the func, shift, capture and bist modes at both speed grades, synthesis, floorplan, power grid, scan, clock tree, routing, finishing and the filled GDS, the hand-off views with their checks and the integration notes (`doc/integration.rst`), the metal-only change of release 1.1 with its own sign-off configuration, the 160 MHz grade with its own configuration, abstract comparison and register-clock spares, release 2.1 with its clock gates, fitted wire values, tied spare clocks, port-path and insertion-delay checks and its own configuration, release 2.2 with the BIST results cleared at an exit before `mbist_done`, its late-exit test and its own configuration, the own checks that every clock gate closes and opens (1.0, 1.1, 2.1, 2.2) and that the own case kills mutant 18 of 2.1 and 2.2, and CI (44 steps, 21 min 39 s on a clean clone of `516d3fd`). `make signoff` rebuilds all five releases from a clean checkout and runs each one's sign-off, own checks and hand-off. In pass 10 (commit `7a261b1`, 3 h 15 min) all four gave SIGNOFF PASS, every own check and hand-off passed, every netlist, routed DEF, GDS and hand-off file kept its sum, and the four `--release` runs on its build passed: the lock, timing in every mode and corner, electrical rules, equivalence, gate-level simulation, coverage and mutants, crossings, power and drop, DRC with density, LVS, antennas, the outline goals and the record, and for 1.1 the frozen layout of 1.0. Release 2.2 gave SIGNOFF PASS in its whole run M3, its `--release` run M4 and pass 11 from a clean checkout, with every own check and hand-off passing.
 
 Open:
 
-- No whole `make signoff` of the newest commit ran to the end. Pass 11 (`runs/signoff_pass11.rst`) rebuilt all five layouts from a clean checkout with the sums of pass 10 and M1 and signed off release 2.2. Its whole sign-offs of 1.0 and 2.0 were stopped by the kernel when the machine ran out of memory with four sign-off runs up at once, after every check that had ended had passed. Releases 1.0 to 2.1 keep the verdicts of pass 10 (commit `7a261b1`). CI passed on a clean clone of `e5a64a0`, after which only records and documents changed.
+- No whole `make signoff` of the newest commit ran to the end. Pass 11 (`runs/signoff_pass11.rst`) rebuilt all five layouts from a clean checkout with the sums of pass 10 and M1 and signed off release 2.2. Its whole sign-offs of 1.0 and 2.0 were stopped by the kernel when the machine ran out of memory with four sign-off runs up at once, after every check that had ended had passed. Releases 1.0 to 2.1 keep the verdicts of pass 10 (commit `7a261b1`). CI passed on clean clones of `e5a64a0` and `516d3fd`, after which only the README changed.
 - Releases 1.0 to 2.1 keep the BIST fault that 2.2 mends: an exit in the last eight cycles before `mbist_done` leaves `mbist_fail`, STATUS.BIST_FAIL and BIST_FAIL_MAP set until the next entry. Their RTL and testbench are frozen, and firmware for them must read the results only while `mbist_done` is high (`doc/integration.rst`).
 - Release 2.2 reads the same ID as releases 1.1 to 2.1 (`0x47420002`), so software cannot tell 2.2 from 2.1 by a register read.
 - The `bist_late_exit` test drives `mbist_en` a fixed 1 ns after a `pix_clk` edge, so it meets each cycle of the window once. A fall close to the edge, which the synchronizer can take a cycle later, is not swept, and the test reads the results only after each exit, not during the drain.
